@@ -52,3 +52,4 @@ report_design_area > $out/area.rpt
 report_checks -path_count 20 -group_path_count 5 > $out/paths.rpt
 report_wns > $out/wns.rpt
 report_tns >> $out/wns.rpt
+report_estimate -path_count 4 > $out/estimate.rpt

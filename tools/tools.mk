@@ -309,3 +309,125 @@ arrival-port:
 	done
 	python3 flow/clock_arrival.py --skew $(ARRIVAL_SKEW) --pending signoff/pending --key clock-arrival-tfa_port $(foreach mode,$(ARRIVAL_MODES),$(ARRIVAL_PORT)/$(mode).slow.txt $(ARRIVAL_PORT)/$(mode).fast.txt) \
 	  | tee $(ARRIVAL_PORT)/arrival.rpt; exit $${PIPESTATUS[0]}
+
+# TOP NETLIST
+# The top's scan and divider checks read its newest layout, written as
+# Verilog from a copy of the latest saved stage, since the top's flow can
+# rewrite its results during a check. A stage older than the one before it is
+# left over from an earlier layout and is passed over. The floorplan only
+# dates the others, since its chains are not stitched yet. Set TOP_CHECK_DB
+# to check another saved database of the top (outside TOP_CHECK).
+TOP_CHECK = $(BUILD)/top_check
+TOP_CHECK_NETLIST = $(TOP_CHECK)/tfa_top.v
+TOP_CHECK_STAGES = 2_floorplan 3_place 4_cts 5_route 6_final
+TOP_CHECK_DB ?=
+
+.PHONY: netlist-top
+
+netlist-top:
+	rm -rf $(TOP_CHECK) && mkdir -p $(TOP_CHECK)
+	@database=$(TOP_CHECK_DB); \
+	if [ -z "$$database" ]; then \
+	  for stage in $(TOP_CHECK_STAGES); do \
+	    if [ -f $(TOP_RESULTS)/$$stage.odb ] && { [ -z "$$database" ] || [ ! $(TOP_RESULTS)/$$stage.odb -ot $$database ]; }; \
+	      then database=$(TOP_RESULTS)/$$stage.odb; fi; \
+	  done; \
+	fi; \
+	[ -f "$$database" ] && [ $$(basename $$database) != 2_floorplan.odb ] \
+	  || { echo "no placed layout of tfa_top in $(or $(TOP_CHECK_DB),$(TOP_RESULTS))"; exit 1; }; \
+	stage=$$(basename $$database .odb); \
+	cp -p $$database $(TOP_CHECK)/ || exit 1; \
+	[ ! $$database -nt $(TOP_CHECK)/$$stage.odb ] || { echo "$$stage.odb changed while it was copied"; exit 1; }; \
+	echo $$stage > $(TOP_CHECK)/stage; \
+	echo "top netlist from $$stage.odb of $$(date -r $(TOP_CHECK)/$$stage.odb '+%F %T')"; \
+	NETLIST_DB=$(abspath $(TOP_CHECK))/$$stage.odb NETLIST_VERILOG=$(abspath $(TOP_CHECK_NETLIST)) \
+	  $(ROUTER) -exit -no_init -threads $(THREADS) tests/scan/top_netlist.tcl > $(TOP_CHECK)/write.log 2>&1 \
+	  || { tail -20 $(TOP_CHECK)/write.log; exit 1; }
+
+# SCAN SHIFT OF THE TOP
+# Each partition instance of the top netlist is modelled by the partition's
+# routed netlist, so that all 72 chains, the top's own 8 and the 64 through
+# the partitions, are shifted from the top's scan_in to its scan_out.
+SCAN_TOP = $(BUILD)/scan_top
+SCAN_TOP_TRACE = python3 tests/scan/top_chains.py --chains 72 --own 8 \
+  --block-netlist $(SCAN_PORT_NETLIST) --block-chains 16
+
+# $(call scan_shift_top,DIR,NETLIST): build and run the top's bench on a netlist
+scan_shift_top = start=$$SECONDS; \
+  $(SIMULATOR) verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module scan_top_tb \
+    -Mdir $(1)/obj -j $(THREADS) +incdir+$(1) -f $(1)/cells.f $(abspath $(2)) $(abspath $(SCAN_PORT_NETLIST)) \
+    $(abspath tb/fakeram_256x128_model.sv) $(abspath tests/scan/scan_top_tb.sv) \
+    > $(1)/build.log 2>&1 || { grep -v '^ *>' $(1)/build.log | tail -20; exit 1; }; \
+  built=$$SECONDS; \
+  $(1)/obj/Vscan_top_tb > $(1)/shift.log 2>&1; status=$$?; \
+  echo "bench built in $$((built - start)) s, shifted in $$((SECONDS - built)) s"; \
+  grep MISMATCH $(1)/shift.log | head -3; grep -E "bits wrong|PASS|FAIL" $(1)/shift.log | head -12; \
+  grep -q "^PASS" $(1)/shift.log && [ $$status -eq 0 ]
+
+.PHONY: scan-top scan-top-negative
+
+scan-top: netlist-top
+	rm -rf $(SCAN_TOP)/check && mkdir -p $(SCAN_TOP)/check
+	$(SCAN_TOP_TRACE) $(TOP_CHECK_NETLIST) --table $(SCAN_TOP)/check/chains.svh > $(SCAN_TOP)/check/trace.log \
+	  || { grep -E "ERROR|of" $(SCAN_TOP)/check/trace.log; exit 1; }
+	grep -E "^chain  [07]:|^chain 71:|of" $(SCAN_TOP)/check/trace.log
+	$(call scan_models,$(SCAN_TOP)/check)
+	@$(call scan_shift_top,$(SCAN_TOP)/check,$(TOP_CHECK_NETLIST))
+
+# A copy of the checked netlist loses one flop of chain 0 and gains an
+# inverter at u_port1's scan_in[5], which carries chain 29. The tracer must
+# refuse the copy, and the bench, which expects the chains of the checked
+# netlist, must find wrong bits on both chains.
+SCAN_TOP_BREAK = --drop 0 100 --invert u_port1 5
+SCAN_TOP_BROKEN = 0 29
+
+scan-top-negative: scan-top
+	rm -rf $(SCAN_TOP)/negative && mkdir -p $(SCAN_TOP)/negative
+	python3 tests/scan/break_chains.py $(TOP_CHECK_NETLIST) $(SCAN_TOP)/negative/broken.v $(SCAN_TOP_BREAK)
+	@if $(SCAN_TOP_TRACE) $(SCAN_TOP)/negative/broken.v > $(SCAN_TOP)/negative/trace.log; \
+	  then echo "negative scan check of tfa_top: FAILED, the tracer took the copy"; exit 1; \
+	  else grep ERROR $(SCAN_TOP)/negative/trace.log; fi
+	cp $(SCAN_TOP)/check/chains.svh $(SCAN_TOP)/check/cells.f $(SCAN_TOP)/negative/
+	@if ( $(call scan_shift_top,$(SCAN_TOP)/negative,$(SCAN_TOP)/negative/broken.v) ); \
+	  then echo "negative scan check of tfa_top: FAILED, the bench passed the copy"; exit 1; fi; \
+	for chain in $(SCAN_TOP_BROKEN); do \
+	  grep -q "^chain $$chain: .* bits wrong" $(SCAN_TOP)/negative/shift.log \
+	    || { echo "negative scan check of tfa_top: FAILED, chain $$chain shifted as before"; exit 1; }; \
+	done; \
+	echo "negative scan check of tfa_top: passed, the tracer refuses the copy and the bench fails chains $(SCAN_TOP_BROKEN)"
+
+# DIVIDER EDGES OF THE TOP
+# clk_cfg at every partition pin and each partition's mac_clk_out, judged
+# from sync_pulse, on the RTL and on the top netlist with the partition's
+# routed netlist in each instance.
+TOP_PHASE_FILES = tb/fakeram_256x128_model.sv tests/xcheck/tfa_top_phase.sv $(CELL_MODELS)
+SIMULATOR_THREADS = --threads $(THREADS) --build-threads $(THREADS)
+
+.PHONY: phase-top phase-top-negative
+
+phase-top: netlist-top $(XCHECK)/cells_L.v $(XCHECK)/cells_SL.v
+	@echo "RTL"; $(call simulate,$(XCHECK)/phase_top_rtl,tfa_top_phase,$(TOP_RTL) $(sort $(wildcard rtl/port/*.sv)) \
+	  $(TOP_PHASE_FILES),$(SIMULATOR_THREADS) $(PHASE_ARGS),PHASE)
+	@echo "netlist $$(cat $(TOP_CHECK)/stage) with $(PORT_PHASE_NETLIST)"; test -f $(PORT_PHASE_NETLIST) && \
+	  $(call simulate,$(XCHECK)/phase_top_netlist,tfa_top_phase,$(TOP_CHECK_NETLIST) $(PORT_PHASE_NETLIST) \
+	  $(TOP_PHASE_FILES) $(XCHECK)/cells_L.v $(XCHECK)/cells_SL.v,$(SIMULATOR_THREADS) $(PHASE_ARGS),PHASE)
+
+# A copy of the checked netlist whose sync_divider flop takes sync_stage's
+# input, so the pulse reaches the clk_cfg counter one edge early and clk_cfg
+# rises on core edges 7, 11, 15. The bench must fail it.
+PHASE_TOP_SHIFTED = $(XCHECK)/phase_top_negative/shifted.v
+
+phase-top-negative: phase-top
+	mkdir -p $(dir $(PHASE_TOP_SHIFTED))
+	stage=$$(awk '/u_clocking\.sync_stage\$$_DFF/ {found = 1} found && /\.D\(/ {match($$0, /\.D\([^)]*\)/); \
+	  print substr($$0, RSTART, RLENGTH); exit}' $(TOP_CHECK_NETLIST)); \
+	[ -n "$$stage" ] || { echo "no sync_stage flop in $(TOP_CHECK_NETLIST)"; exit 1; }; \
+	awk -v stage="$$stage" '/u_clocking\.sync_divider\$$_DFF/ {inside = 1} \
+	  inside && /\.D\(/ {sub(/\.D\([^)]*\)/, stage); inside = 0} {print}' $(TOP_CHECK_NETLIST) > $(PHASE_TOP_SHIFTED); \
+	! diff $(TOP_CHECK_NETLIST) $(PHASE_TOP_SHIFTED)
+	@if ( $(call simulate,$(XCHECK)/phase_top_negative,tfa_top_phase,$(PHASE_TOP_SHIFTED) $(PORT_PHASE_NETLIST) \
+	  $(TOP_PHASE_FILES) $(XCHECK)/cells_L.v $(XCHECK)/cells_SL.v,$(SIMULATOR_THREADS),PHASE) ); \
+	  then echo "negative phase check of tfa_top: FAILED, the bench passed the shifted divider"; exit 1; fi; \
+	grep -q "^PHASE FAIL clk_cfg at u_port0 edge on core edge 7 after pulse 0" $(XCHECK)/phase_top_negative/sim.log \
+	  || { echo "negative phase check of tfa_top: FAILED, the run did not fail on the clk_cfg edge"; exit 1; }; \
+	echo "negative phase check of tfa_top: passed, the shifted divider is found"
