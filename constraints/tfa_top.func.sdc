@@ -114,10 +114,16 @@ set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_core_n rs
 set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]
 
 # SCAN PORTS
-# Scan data is static in functional mode, but the chains run on the core tree.
-# The partitions' chains pass straight through, and the partition expects
-# their inputs 330 ps after the clock, so the die pins keep to 200 ps.
+# Every chain's ends pass a gate that scan_en opens, so with scan_en held low
+# the scan pins are constant here and their wires are timed in shift mode.
 set_input_delay {*}$core_clock -max 200 [get_ports {scan_in* scan_en}]
 set_input_delay {*}$core_clock -min 0 [get_ports {scan_in* scan_en}]
 set_output_delay {*}$core_clock -max 200 [get_ports scan_out*]
 set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
+if {[info exists ::env(SCAN_EN_FREE)]} {
+  # The layout flow leaves scan_en free for the shift paths' hold repair, which
+  # would also give the chain ends functional setup paths across the die that
+  # the gates block in both sign-off modes. Their setup is left out here.
+  set_false_path -setup -from [get_ports scan_in*]
+  set_false_path -setup -to [get_ports scan_out*]
+}

@@ -272,13 +272,14 @@ configuration logic is in reset.
    * - Figure
      - clk_cfg edges
    * - from the edge that samples cfg_req high to the edge that raises cfg_ack, global register
-     - 0 (the same edge)
+     - 1
    * - the same, port register
-     - 3
+     - 4
 
-The top's slave samples cfg_req at the pin. A global access is answered at once. A port access is
-passed on the partition register bus on the sampling edge, registered at the partition's pins on
-the next, acknowledged by the partition on the one after, and the top raises cfg_ack on the third.
+The top's slave registers cfg_req and the other request pins at the pins and decodes them on the
+next edge. A global access is answered on that edge. A port access is passed on the partition
+register bus on that edge, registered at the partition's pins on the next, acknowledged by the
+partition on the one after, and the top raises cfg_ack on the fourth edge after sampling.
 
 Register map
 ============
@@ -437,7 +438,8 @@ Counters
 --------
 
 The counters are in the core domain. A core reset clears them and a configuration reset keeps
-them.
+them. The top's global counters and STATUS are copied into the configuration domain on every
+clk_cfg edge, so a read returns their value at the clk_cfg edge before the one that decodes it.
 
 .. list-table::
    :header-rows: 1
@@ -803,8 +805,8 @@ checks that the first one is taken at the edge below.
    * - rst_cfg_n
      - cfg_*
      - clk_cfg
-     - cfg_req is first taken on edge 3. cfg_ack rises on edge 3 for a global register and on
-       edge 6 for a port register, whose partition has left reset on edge 3
+     - cfg_req is first sampled on edge 3. cfg_ack rises on edge 4 for a global register and on
+       edge 7 for a port register, whose partition has left reset on edge 3
    * - rst_cfg_n
      - fab_*, macN_*
      -
@@ -879,7 +881,8 @@ These are the cases where two requests meet on one address or resource, with the
        the tracker.
    * - cfg write to a route entry while a TLP is looked up
      - Each lookup uses each of ROUTE_KEY_e and ROUTE_DEST_e whole, as it is in the core cycle of
-       the lookup. The entry is written on the clk_cfg edge that samples cfg_req, and a TLP is
+       the lookup. The entry is written on the clk_cfg edge after the one that samples cfg_req (the
+       edge that raises cfg_ack), and a TLP is
        looked up when its header leaves the parser's second stage, at the earliest two core
        cycles after its beat is taken and later while it waits for a lookahead beat or for earlier
        parts. A TLP whose first beat is taken after cfg_ack is routed by the new value, and an

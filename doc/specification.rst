@@ -254,7 +254,7 @@ Top pipeline
 ------------
 
 Cycles are core cycles, counted from the one in which the fabric drives a beat on the fab pins.
-The input register holds the beat in cycle 1, and the partition's in_* pins carry it in cycle 5.
+The input register holds the beat in cycle 1, and the partition's in_* pins carry it in cycle 6.
 
 .. list-table::
    :header-rows: 1
@@ -274,13 +274,14 @@ The input register holds the beat in cycle 1, and the partition's in_* pins carr
      - 4
      - 3
    * - distribution
-     - one register stage in each port's slice, driving the partition's in_* pins
+     - the ring's read register and a register for the part's fields near the central band, then
+       one register stage in each port's slice, driving the partition's in_* pins
      - 1
-     - 1
+     - 2
    * - fab pins to in_* pins
      -
      - 6
-     - 5
+     - 6
    * - head path
      - tracker table write to the partition's ord_head pin flop (head register, distribution
        register, pin flop)
@@ -289,6 +290,11 @@ The input register holds the beat in cycle 1, and the partition's in_* pins carr
 
 A part that is held, or a header that waits for its lookahead beat, adds its waiting cycles to
 the middle row.
+
+The distribution takes two stages where the plan has one, and the middle row takes one cycle less
+than the plan, so the whole path keeps its six cycles. The pins of
+the outer partitions lie about 300 um from the ring, and the 1024-bit read of the ring and that
+wire did not fit one core cycle (run R9, -1.9 ns into the distribution registers of ports 0 and 3).
 
 Every part must see the slot, run, count and open-frame updates of the part before it, whether
 the tracker and admission read and write their tables in one cycle or forward the previous part's

@@ -185,6 +185,15 @@ proc place_beside {inst anchor} {
 set buffer [$db findMaster BUFx2_ASAP7_75t_L]
 set latch [$db findMaster DLLx1_ASAP7_75t_L]
 
+# Where SCAN_GATE names the scan enable port, each chain's ends pass an AND
+# gate that it opens, so that scan_in and scan_out are constant in functional
+# mode and the top's wires to the far chains are timed in shift mode alone.
+set gate_net NULL
+if {[info exists ::env(SCAN_GATE)] && $::env(SCAN_GATE) ne ""} {
+  set gate_net [[$block findBTerm $::env(SCAN_GATE)] getNet]
+  set gate [$db findMaster AND2x2_ASAP7_75t_L]
+}
+
 # Chains are cut at equal shares of the order, moved on past any linked flop
 # so that a unit stays in one chain.
 set cuts {0}
@@ -208,6 +217,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
   # Scan in
   set scan_in [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  if {$gate_net ne "NULL"} {
+    set in_gate [odb::dbInst_create $block $gate "scan_in_gate_$chain"]
+    [$in_gate findITerm A] connect $scan_in
+    [$in_gate findITerm B] connect $gate_net
+    set scan_in [odb::dbNet_create $block "scan_in_gated_$chain"]
+    [$in_gate findITerm Y] connect $scan_in
+    place_beside $in_gate [lindex $members 0]
+  }
   [[lindex $members 0] findITerm SI] connect $scan_in
 
   # Flop to flop, with a lockup latch where the clock changes. The latch opens
@@ -248,7 +265,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set port_net [odb::dbNet_create $block "scan_out_$chain"]
   $port connect $port_net
   set last [lindex $members end]
-  set out_buffer [odb::dbInst_create $block $buffer "scan_out_buffer_$chain"]
+  if {$gate_net ne "NULL"} {
+    set out_buffer [odb::dbInst_create $block $gate "scan_out_gate_$chain"]
+    [$out_buffer findITerm B] connect $gate_net
+  } else {
+    set out_buffer [odb::dbInst_create $block $buffer "scan_out_buffer_$chain"]
+  }
   [$out_buffer findITerm A] connect [output_net $last QN]
   [$out_buffer findITerm Y] connect $port_net
   place_beside $out_buffer $last

@@ -1493,8 +1493,8 @@ module tfa_tb;
       fail($sformatf("first access after cfg reset read %h", host_rdata));
     // the host sees cfg_ack one clk_cfg edge after the DUT raised it
     zero = divided_edge_from(PORTS, 4, cfg_release);
-    if (host_start + host_latency - 4 != zero + 12)
-      fail($sformatf("first access after rst_cfg_n acknowledged on clk_cfg edge %0d of the release, expected 3",
+    if (host_start + host_latency - 4 != zero + 16)
+      fail($sformatf("first access after rst_cfg_n acknowledged on clk_cfg edge %0d of the release, expected 4",
                      (host_start + host_latency - 4 - zero) / 4));
     check_register_reset(when);
     stim.mode = GEN_OFF;

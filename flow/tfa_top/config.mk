@@ -59,13 +59,29 @@ export MACRO_ROWS_HALO_Y = 3.24
 
 # PLACE
 # The top's own flops form 8 chains, stitched by location after a first
-# global placement. The partitions' chains pass straight through.
+# global placement, with their ends gated by scan_en as the partitions' chains
+# are in the RTL.
 export PLACE_DENSITY          = 0.65
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN      = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW_DIR)/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL  = $(TOP_FLOW_DIR)/post_detail_place.tcl
 export SCAN_CHAINS            = 8
+export SCAN_GATE              = scan_en
+
+# CTS
+# The partitions' views carry their own clock insertion, which the tree
+# builder balances against. Port budgets follow the tree, so the SDC is read
+# again once it is built and timing is repaired after that.
+export TOP_SDC                = $(SDC_FILE)
+export LAYER_PARASITICS_FILE  = $(PROJECT_DIR)/flow/tfa_port/wire_rc.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(TOP_FLOW_DIR)/post_cts.tcl
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 10
+export TNS_END_PERCENT        = 100
 
 # ROUTE
 export MIN_ROUTING_LAYER     = M2

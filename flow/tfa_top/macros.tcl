@@ -43,16 +43,19 @@ if {$sram_count != 36} {
 }
 
 # DISTRIBUTION REGISTERS
-# The distribution registers of ports 0 and 3 are fenced into the western part
-# of their outer bands, which hold nothing else, so that they stay beside the
-# partition's beat pins at the far end of the beat's climb from the central
-# band. A fence only as wide as the registers need made the whole beat enter
+# The last distribution registers of ports 0 and 3 (in_* and ord_head, not the
+# stage before them, which belongs on the way) are fenced into the western part
+# of their outer bands, so that they stay beside the partition's beat pins at
+# the far end of the beat's climb from the central band. The fence is
+# inclusive: an exclusive one kept out the inverters and buffers between the
+# registers and the pins, and legalization moved them 200 um east of the
+# partition (run R10, -1.3 ns). A fence only as wide as the registers need made the whole beat enter
 # through its western edge and overflowed there. Those of ports 1 and 2 share the central band with the parser, tracker
 # and admission unit and are left to the placer, which puts them beside the
 # partitions' pins. Fences there made the whole beat enter through one edge
 # of the fence and overflowed.
 foreach slice {0 3} {
-  set pattern [format {^g_distribution\\?\[%d\\?\][./]} $slice]
+  set pattern [format {^g_distribution\\?\[%d\\?\][./]u_distribution[./](in_|ord_head)} $slice]
   set members {}
   foreach inst [$block getInsts] {
     if {[regexp $pattern [$inst getName]]} {
@@ -69,7 +72,7 @@ foreach slice {0 3} {
   set x0 [expr {$core_x0 + 2.16}]
   set x1 [snap [expr {$port_x - $::env(MACRO_ROWS_HALO_X)}] $site_w $core_x0]
   set region [odb::dbRegion_create $block "dist$slice"]
-  $region setRegionType EXCLUSIVE
+  $region setRegionType INCLUSIVE
   odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
     [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
   set group [odb::dbGroup_create $region "dist$slice"]

@@ -81,7 +81,7 @@ $(TOP_BUILD)/floorplan.def: $(TOP_NETLIST) $(TOP_FUNC_SDC) $(TOP_CONFIG) $(TOP_L
 	$(call top_stage,,floorplan,$(TOP_BUILD)/floorplan.log)
 	$(call top_def,2_floorplan,$@)
 
-$(TOP_BUILD)/place.def: $(TOP_BUILD)/floorplan.def flow/tfa_top/post_global_place.tcl flow/scan_stitch.tcl
+$(TOP_BUILD)/place.def: $(TOP_BUILD)/floorplan.def flow/tfa_top/post_global_place.tcl flow/tfa_top/post_detail_place.tcl flow/scan_stitch.tcl
 	rm -f $(TOP_RESULTS)/3_*
 	$(call top_stage,2_floorplan,place,$(TOP_BUILD)/place.log)
 	$(call top_def,3_place,$@)
@@ -93,7 +93,7 @@ $(TOP_BUILD)/place_route.rpt: $(TOP_BUILD)/place.def flow/tfa_top/judge.tcl
 	  > $(TOP_BUILD)/judge.log 2>&1 || { tail -40 $(TOP_BUILD)/judge.log; exit 1; }
 	cat $(TOP_BUILD)/reports/asap7/tfa_top/base/3_judge_timing.rpt > $@
 
-$(TOP_BUILD)/cts.def: $(TOP_BUILD)/place.def
+$(TOP_BUILD)/cts.def: $(TOP_BUILD)/place.def flow/tfa_top/post_cts.tcl
 	rm -f $(TOP_RESULTS)/4_*
 	$(call top_stage,3_place,cts,$(TOP_BUILD)/cts.log)
 	$(call top_def,4_cts,$@)

@@ -59,7 +59,7 @@ module tfa_admission
 
   // INGRESS RING
   output logic                          release_beat,
-  output logic [2:0]                    read_index,
+  output logic [7:0][2:0]               read_index,     // one copy for each 128-bit slice of the ring
 
   // PARTS TO THE DISTRIBUTION STAGES (slot 0 continuation, slot 1 the start)
   output logic [PORTS-1:0]              part_valid,
@@ -138,7 +138,7 @@ module tfa_admission
   logic                    bubble;
   logic                    bubble_next;     // the held beat is decided again next cycle
   logic [4:0]              go;
-  logic [2:0]              d_index;
+  logic [7:0][2:0]         d_index;         // ring entry of the held beat, one copy a slice
   logic [4:0]              d_remain;
   logic [4:0][4:0]         d_first;
   logic [4:0][4:0]         d_last;
@@ -746,7 +746,7 @@ module tfa_admission
 
   always_ff @(posedge clk) begin
     if (hold_load) begin
-      d_index <= q_index;
+      d_index <= {8{q_index}};
       d_first <= q_seg_first;
       d_last <= q_seg_last;
       d_end <= q_seg_end;

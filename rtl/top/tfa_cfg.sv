@@ -73,9 +73,55 @@ module tfa_cfg
     end
   end
 
+  // COUNTER COPIES (clk_cfg)
+  // The counters and status bits are copied on every clk_cfg edge and read
+  // from the copies. The core-clock path then ends at a flop beside the
+  // counter, and the read mux has the whole clk_cfg period. A read returns
+  // the value of one clk_cfg cycle earlier.
+  logic [31:0] read_unrouted;
+  logic [31:0] read_malformed;
+  logic [31:0] read_truncated;
+  logic [31:0] read_long;
+  logic [31:0] read_admitted;
+  logic        read_full;
+  logic        read_closing;
+
+  always_ff @(posedge clk_cfg) begin
+    read_unrouted <= count_unrouted;
+    read_malformed <= count_malformed;
+    read_truncated <= count_truncated;
+    read_long <= count_long;
+    read_admitted <= count_admitted;
+    read_full <= status_full;
+    read_closing <= status_closing;
+  end
+
   // ==========================================================================
   // TRANSFER CONTROL (clk_cfg)
   // ==========================================================================
+
+  // REQUEST REGISTERS
+  // The request is registered at the pins and decoded a cycle later, because
+  // the pins are on the south edge and the decode reaches the route table and
+  // every partition's register bus. The host holds its request until cfg_ack.
+  logic        request;
+  logic        request_write;
+  logic [15:0] request_addr;
+  logic [31:0] request_wdata;
+
+  always_ff @(posedge clk_cfg) begin
+    if (cfg_reset) begin
+      request <= 1'b0;
+    end else begin
+      request <= cfg_req;
+    end
+  end
+
+  always_ff @(posedge clk_cfg) begin
+    request_write <= cfg_write;
+    request_addr <= cfg_addr;
+    request_wdata <= cfg_wdata;
+  end
 
   typedef enum logic [1:0] {
     IDLE,
@@ -89,30 +135,30 @@ module tfa_cfg
   logic        is_port;
   logic [1:0]  port_index;
 
-  assign is_global = (cfg_addr[15:8] == 8'h00);
-  assign is_port = (cfg_addr[15:10] == 6'b000100);
-  assign port_index = cfg_addr[9:8];
-  assign accept = (state == IDLE) && cfg_req;
+  assign is_global = (request_addr[15:8] == 8'h00);
+  assign is_port = (request_addr[15:10] == 6'b000100);
+  assign port_index = request_addr[9:8];
+  assign accept = (state == IDLE) && request;
 
-  assign route_index = cfg_addr[4:0];
-  assign route_write_data = cfg_wdata;
-  assign route_write_key = accept && cfg_write && is_global && (cfg_addr[7:5] == 3'b001);
-  assign route_write_dest = accept && cfg_write && is_global && (cfg_addr[7:5] == 3'b010);
+  assign route_index = request_addr[4:0];
+  assign route_write_data = request_wdata;
+  assign route_write_key = accept && request_write && is_global && (request_addr[7:5] == 3'b001);
+  assign route_write_dest = accept && request_write && is_global && (request_addr[7:5] == 3'b010);
 
   // GLOBAL READ DATA
   logic [31:0] global_rdata;
 
   always_comb begin
     global_rdata = '0;
-    case (cfg_addr[7:0]) inside
+    case (request_addr[7:0]) inside
       8'h00: global_rdata = ID_VALUE;
-      8'h01: global_rdata = {30'd0, status_closing, status_full};
-      [8'h02:8'h05]: global_rdata = {22'd0, frame_limit[cfg_addr[1:0] - 2'd2]};
-      8'h10: global_rdata = count_unrouted;
-      8'h11: global_rdata = count_malformed;
-      8'h12: global_rdata = count_truncated;
-      8'h13: global_rdata = count_long;
-      8'h14: global_rdata = count_admitted;
+      8'h01: global_rdata = {30'd0, read_closing, read_full};
+      [8'h02:8'h05]: global_rdata = {22'd0, frame_limit[request_addr[1:0] - 2'd2]};
+      8'h10: global_rdata = read_unrouted;
+      8'h11: global_rdata = read_malformed;
+      8'h12: global_rdata = read_truncated;
+      8'h13: global_rdata = read_long;
+      8'h14: global_rdata = read_admitted;
       [8'h20:8'h3f]: global_rdata = route_read_key;
       [8'h40:8'h5f]: global_rdata = route_read_dest;
       default: global_rdata = '0;
@@ -126,20 +172,20 @@ module tfa_cfg
       for (int p = 0; p < PORTS; p++) begin
         frame_limit[p] <= 10'd512;
       end
-    end else if (accept && cfg_write && is_global && (cfg_addr[7:0] >= 8'h02) && (cfg_addr[7:0] <= 8'h05)) begin
-      if (cfg_wdata < 32'd16) begin
-        frame_limit[cfg_addr[1:0] - 2'd2] <= 10'd16;
-      end else if (cfg_wdata > 32'd512) begin
-        frame_limit[cfg_addr[1:0] - 2'd2] <= 10'd512;
+    end else if (accept && request_write && is_global && (request_addr[7:0] >= 8'h02) && (request_addr[7:0] <= 8'h05)) begin
+      if (request_wdata < 32'd16) begin
+        frame_limit[request_addr[1:0] - 2'd2] <= 10'd16;
+      end else if (request_wdata > 32'd512) begin
+        frame_limit[request_addr[1:0] - 2'd2] <= 10'd512;
       end else begin
-        frame_limit[cfg_addr[1:0] - 2'd2] <= cfg_wdata[9:0];
+        frame_limit[request_addr[1:0] - 2'd2] <= request_wdata[9:0];
       end
     end
   end
 
   // STATE MACHINE
-  // After an acknowledge the slave waits for cfg_req to fall, so a request
-  // still high in the acknowledge cycle is not taken twice.
+  // After an acknowledge the slave waits for the registered request to fall,
+  // so a request still high in the acknowledge cycle is not taken twice.
   logic [1:0] active_port;
 
   always_ff @(posedge clk_cfg) begin
@@ -153,14 +199,14 @@ module tfa_cfg
       cfg_ack <= 1'b0;
       case (state)
         IDLE: begin
-          if (cfg_req) begin
+          if (request) begin
             if (is_port) begin
               port_req[port_index] <= 1'b1;
               active_port <= port_index;
               state <= PORT_WAIT;
             end else begin
               cfg_ack <= 1'b1;
-              cfg_rdata <= (is_global && !cfg_write) ? global_rdata : 32'd0;
+              cfg_rdata <= (is_global && !request_write) ? global_rdata : 32'd0;
               state <= RELEASE;
             end
           end
@@ -169,12 +215,12 @@ module tfa_cfg
           if (port_ack[active_port]) begin
             port_req[active_port] <= 1'b0;
             cfg_ack <= 1'b1;
-            cfg_rdata <= cfg_write ? 32'd0 : port_rdata[active_port];
+            cfg_rdata <= request_write ? 32'd0 : port_rdata[active_port];
             state <= RELEASE;
           end
         end
         default: begin
-          if (!cfg_req) begin
+          if (!request) begin
             state <= IDLE;
           end
         end
@@ -185,9 +231,9 @@ module tfa_cfg
   // Bus fields follow the held host request.
   always_ff @(posedge clk_cfg) begin
     for (int p = 0; p < PORTS; p++) begin
-      port_write[p] <= cfg_write;
-      port_addr[p] <= cfg_addr[7:0];
-      port_wdata[p] <= cfg_wdata;
+      port_write[p] <= request_write;
+      port_addr[p] <= request_addr[7:0];
+      port_wdata[p] <= request_wdata;
     end
   end
 

@@ -21,8 +21,8 @@ module tfa_ingress #(
 
   // RING
   input  logic                       release_beat,   // the oldest beat has left
-  input  logic [2:0]                 read_index,
-  output logic [1023:0]              read_data
+  input  logic [7:0][2:0]            read_index,     // one copy for each 128-bit slice
+  output logic [1023:0]              read_data       // the indexed beat, one cycle later
 );
 
   // INPUT REGISTER
@@ -95,11 +95,24 @@ module tfa_ingress #(
     end
   end
 
+  // READ REGISTER
+  // The indexed beat is registered beside the ring, so that its wires to the
+  // outer partitions start at a flop. Every field that goes with it is
+  // delayed by the same cycle in the distribution stages.
+  logic [1023:0] read_mux;
+
   always_comb begin
-    read_data = '0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      read_data = read_data | (ring[e] & {1024{read_index == 3'(e)}});
+    read_mux = '0;
+    for (int slice = 0; slice < 8; slice++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        read_mux[128*slice +: 128] = read_mux[128*slice +: 128]
+                                   | (ring[e][128*slice +: 128] & {128{read_index[slice] == 3'(e)}});
+      end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    read_data <= read_mux;
   end
 
   // ASSERTIONS

@@ -111,10 +111,19 @@ module tfa_top
 
   // Top chains are stitched after placement
   // verilator lint_off UNUSEDSIGNAL
-  logic [8:0] scan_top_unused;
-  assign scan_top_unused = {scan_en, scan_in[7:0]};
+  logic [7:0] scan_top_unused;
+  assign scan_top_unused = scan_in[7:0];
   // verilator lint_on UNUSEDSIGNAL
   assign scan_out[7:0] = 8'd0;
+
+  // The partitions' chains pass through gates that scan_en opens at both
+  // ends, so that their pins are constant in functional mode and the long
+  // wires to the outer partitions are timed only in shift mode.
+  logic [PORTS-1:0][15:0] port_scan_in;
+  logic [PORTS-1:0][15:0] port_scan_out;
+
+  assign port_scan_in = scan_in[71:8] & {64{scan_en}};
+  assign scan_out[71:8] = port_scan_out & {64{scan_en}};
 
   // ==========================================================================
   // INGRESS AND PARSER
@@ -128,7 +137,7 @@ module tfa_top
   logic [31:0]   beat_eop;
   logic [2:0]    beat_index;
   logic          release_beat;
-  logic [2:0]    read_index;
+  logic [7:0][2:0] read_index;
   logic [1023:0] part_data;
 
   tfa_ingress #(
@@ -531,8 +540,8 @@ module tfa_top
     .rst_mac_n      (rst_mac0_n),
     .scan_mode      (scan_mode),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[8 +: 16]),
-    .scan_out       (scan_out[8 +: 16]),
+    .scan_in        (port_scan_in[0]),
+    .scan_out       (port_scan_out[0]),
     .in_valid       (in_valid[0]),
     .in_data        (in_data[0]),
     .in_seg_valid   (in_seg_valid[0]),
@@ -599,8 +608,8 @@ module tfa_top
     .rst_mac_n      (rst_mac1_n),
     .scan_mode      (scan_mode),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[24 +: 16]),
-    .scan_out       (scan_out[24 +: 16]),
+    .scan_in        (port_scan_in[1]),
+    .scan_out       (port_scan_out[1]),
     .in_valid       (in_valid[1]),
     .in_data        (in_data[1]),
     .in_seg_valid   (in_seg_valid[1]),
@@ -667,8 +676,8 @@ module tfa_top
     .rst_mac_n      (rst_mac2_n),
     .scan_mode      (scan_mode),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[40 +: 16]),
-    .scan_out       (scan_out[40 +: 16]),
+    .scan_in        (port_scan_in[2]),
+    .scan_out       (port_scan_out[2]),
     .in_valid       (in_valid[2]),
     .in_data        (in_data[2]),
     .in_seg_valid   (in_seg_valid[2]),
@@ -735,8 +744,8 @@ module tfa_top
     .rst_mac_n      (rst_mac3_n),
     .scan_mode      (scan_mode),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[56 +: 16]),
-    .scan_out       (scan_out[56 +: 16]),
+    .scan_in        (port_scan_in[3]),
+    .scan_out       (port_scan_out[3]),
     .in_valid       (in_valid[3]),
     .in_data        (in_data[3]),
     .in_seg_valid   (in_seg_valid[3]),

@@ -1,0 +1,13 @@
+# SETUP REPAIR
+# The top's paths are mostly wires between the central band and the far
+# slices, which the slew repair before this buffers as chains. Setup is
+# repaired here on placement wires, so that the placed design is judged with
+# its buffering and the clock tree starts from it. Hold waits for the tree.
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+detailed_placement
+optimize_mirroring
+utl::info FLW 931 "Placement violations [check_placement -verbose]."
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
