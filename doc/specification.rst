@@ -565,7 +565,9 @@ What the models leave out
   ports see the head through equal delays. Wrapping is the cycle model's.
 * The cycle model has the segment and sent paths at one cycle, shorter than the RTL's, so it finds
   the head lag on the pessimistic side. It leaves credit to the message model and lets the port
-  close before a fenced write directly.
+  close before a fenced write directly. A second run with the segment path at two cycles, so that
+  segments reach the port later than the head, also passes (126,029 states), which covers the
+  distribution's second register stage.
 * Non-posted TLPs, MAC reset drops and truncated TLPs only add TLPs to a queue and end runs as
   sent, and are left out.
 * Sizes are two requesters, one or two slots, two runs and two queues. Two slots with three writes

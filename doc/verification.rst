@@ -45,7 +45,7 @@ Ordering models
 
 ``make model`` runs the message model and the cycle model in ``murphi/`` with four threads, outside
 CI. Their sizes, state counts and findings are in the specification, section Posted-write
-ordering. Both models pass. The run also feeds four bad inputs to the models (a close to an empty
+ordering. Both models pass, the cycle model also with a two-cycle segment path. The run also feeds four bad inputs to the models (a close to an empty
 frame without credit return, a deadline report by length, a run tag of one bit, no retire bypass)
 and one with the head lag set to 0, and it fails unless each of them finds its error.
 

@@ -82,6 +82,8 @@ catch msg_deadline_length
 # CYCLE MODEL
 variant order_cycle cycle
 pass cycle
+variant order_cycle cycle_segment_lag SEGMENT_DELAY=2
+pass cycle_segment_lag
 variant order_cycle cycle_narrow_tag RUN_TAGS=2
 catch cycle_narrow_tag
 variant order_cycle cycle_no_bypass RETIRE_BYPASS=0
