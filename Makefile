@@ -51,7 +51,7 @@ $(STAMPS)/route.key: $(PORT_BUILD)/cts.def FORCE
 	$(call content_key,$(PORT_BUILD)/cts.def $(PORT_RESULTS)/4_cts.sdc,$(call config_section,ROUTE))
 
 $(STAMPS)/final.key: $(PORT_BUILD)/route.def FORCE
-	$(call content_key,$(PORT_BUILD)/route.def $(PORT_RESULTS)/5_route.sdc,$(call config_section,FINAL))
+	$(call content_key,$(PORT_BUILD)/route.def $(PORT_RESULTS)/5_route.sdc flow/tfa_port/clock_spread.tcl,$(call config_section,FINAL))
 
 # PARTITION TARGETS
 .PHONY: synth-port units-port floorplan-port place-port cts-port route-port port early-port

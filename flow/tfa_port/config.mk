@@ -77,3 +77,8 @@ export SKIP_INCREMENTAL_REPAIR = 0
 
 # FINAL
 export SKIP_REPORT_METRICS = 1
+# Leaf buffers of the clock tree that clock registers more than this (ps)
+# after the earliest clk_core register get a faster flavour before the final
+# report, 8 ps inside the 60 ps spread allowed in a partition.
+export PRE_FINAL_REPORT_TCL = $(PORT_FLOW)/clock_spread.tcl
+export PORT_CLOCK_SPREAD = 52
