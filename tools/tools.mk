@@ -431,3 +431,90 @@ phase-top-negative: phase-top
 	grep -q "^PHASE FAIL clk_cfg at u_port0 edge on core edge 7 after pulse 0" $(XCHECK)/phase_top_negative/sim.log \
 	  || { echo "negative phase check of tfa_top: FAILED, the run did not fail on the clk_cfg edge"; exit 1; }; \
 	echo "negative phase check of tfa_top: passed, the shifted divider is found"
+
+# FLAT TIMING
+# The top with the partition's routed netlist and SPEF in every tfa_port
+# instance, one router session for each mode and corner, beside the partition
+# alone and the top with the partition's timing view, judged by
+# flow/flat_timing.py. The top's netlist is written from a copy of its newest
+# layout by netlist-top. Once that is the final one, its SPEF is read too.
+# Before that the top's wires have no parasitics and every figure is an
+# estimate, which the report says.
+FLAT_TIMING ?= $(BUILD)/flat_timing
+FLAT_TIMING_MODES = func shift
+FLAT_TIMING_KEY = flat-timing
+FLAT_PORT_VERILOG = $(PORT_RESULTS)/6_final.v
+FLAT_PORT_SPEF = $(PORT_RESULTS)/6_final.spef
+
+# $(call flat_top,DIR): the top's netlist in DIR/tfa_top.v, and its SPEF in DIR/tfa_top.spef once routed
+flat_top = for input in $(FLAT_PORT_VERILOG) $(FLAT_PORT_SPEF) $(PORT_VIEWS)/tfa_port_slow.lib $(PORT_VIEWS)/tfa_port_fast.lib; do \
+    [ -f $$input ] || { echo "missing $$input"; exit 1; }; \
+  done; \
+  $(MAKE) --no-print-directory netlist-top TOP_CHECK=$(1) || exit 1; \
+  if [ "$$(cat $(1)/stage)" = 6_final ]; then \
+    [ -f $(TOP_RESULTS)/6_final.spef ] && [ ! $(TOP_RESULTS)/6_final.spef -ot $(1)/6_final.odb ] \
+      || { echo "missing the SPEF of the routed top, $(TOP_RESULTS)/6_final.spef"; exit 1; }; \
+    cp -p $(TOP_RESULTS)/6_final.spef $(1)/tfa_top.spef; \
+    echo "top parasitics: 6_final.spef of $$(date -r $(1)/tfa_top.spef '+%F %T')"; \
+  else \
+    echo "top parasitics: none, since the top is at $$(cat $(1)/stage); every figure is an estimate"; \
+  fi
+
+# $(call flat_session,VIEW,MODE,CORNER,DIR,TOP SDC,PARTITION SPEF): one session, with its run time
+flat_session = { if [ $(3) = slow ]; then libs="$(ARRIVAL_LIBS_slow)"; else libs="$(ARRIVAL_LIBS_fast)"; fi; \
+  if [ $(1) = top ]; then libs="$$libs $(abspath $(PORT_VIEWS))/tfa_port_$(3).lib"; fi; \
+  if [ $(1) = port ]; then sdc=$(abspath constraints)/tfa_port.$(2).sdc; else sdc=$(5); fi; \
+  start=$$SECONDS; \
+  FLAT_VIEW=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_LIBS="$$libs" FLAT_SDC=$$sdc \
+  FLAT_TOP_VERILOG=$(4)/top/tfa_top.v FLAT_TOP_SPEF=$$(ls $(4)/top/tfa_top.spef 2> /dev/null) \
+  FLAT_PORT_VERILOG=$(abspath $(FLAT_PORT_VERILOG)) FLAT_PORT_SPEF=$(6) FLAT_OUT=$(4)/$(1).$(2).$(3).txt \
+    $(ROUTER) -exit -no_init -threads $(THREADS) flow/flat_timing.tcl > $(4)/$(1).$(2).$(3).log 2>&1; \
+  session=$$?; \
+  echo "$(1) $(2) $(3): $$((SECONDS - start)) s"; \
+  [ $$session -eq 0 ] || { tail -5 $(4)/$(1).$(2).$(3).log; false; }; }
+
+.PHONY: flat-timing flat-timing-negative
+
+flat-timing:
+	rm -rf $(FLAT_TIMING) && mkdir -p $(FLAT_TIMING)
+	@$(call flat_top,$(abspath $(FLAT_TIMING))/top)
+	@status=0; \
+	for mode in $(FLAT_TIMING_MODES); do \
+	  for corner in slow fast; do \
+	    for view in flat port top; do \
+	      $(call flat_session,$$view,$$mode,$$corner,$(abspath $(FLAT_TIMING)),$(abspath constraints)/tfa_top.$$mode.sdc,$(abspath $(FLAT_PORT_SPEF))) \
+	        || status=1; \
+	    done; \
+	  done; \
+	done; \
+	python3 flow/flat_timing.py $(FLAT_TIMING) --modes $(FLAT_TIMING_MODES) --pending signoff/pending \
+	  --key $(FLAT_TIMING_KEY) | tee $(FLAT_TIMING)/flat_timing.rpt; \
+	[ $${PIPESTATUS[0]} -eq 0 ] && [ $$status -eq 0 ]
+
+# Functional mode at the slow corner on two broken copies: the partition's
+# SPEF cut after its first net, read into every instance of the flat view,
+# and the top's SDC with a constant on the input that u_port1's mac_clk_in
+# drives. The checker must find every partition's parasitics unread and
+# u_port1's MAC registers unconstrained in the flat view alone.
+FLAT_NEGATIVE = $(FLAT_TIMING)/negative
+
+flat-timing-negative:
+	rm -rf $(FLAT_NEGATIVE) && mkdir -p $(FLAT_NEGATIVE)
+	@$(call flat_top,$(abspath $(FLAT_NEGATIVE))/top)
+	sed '/^\*END/q' $(FLAT_PORT_SPEF) > $(FLAT_NEGATIVE)/one_net.spef
+	cp constraints/tfa_top.func.sdc $(FLAT_NEGATIVE)/stopped_mac.sdc
+	echo 'set_case_analysis 0 [lindex [get_pins -of_objects [get_nets u_port1/mac_clk_in] -filter "direction == input"] 0]' \
+	  >> $(FLAT_NEGATIVE)/stopped_mac.sdc
+	@$(call flat_session,flat,func,slow,$(abspath $(FLAT_NEGATIVE)),$(abspath $(FLAT_NEGATIVE))/stopped_mac.sdc,$(abspath $(FLAT_NEGATIVE))/one_net.spef) \
+	  && $(call flat_session,port,func,slow,$(abspath $(FLAT_NEGATIVE)),,$(abspath $(FLAT_PORT_SPEF))) \
+	  && $(call flat_session,top,func,slow,$(abspath $(FLAT_NEGATIVE)),$(abspath constraints)/tfa_top.func.sdc,)
+	@if python3 flow/flat_timing.py $(FLAT_NEGATIVE) --modes func --corners slow > $(FLAT_NEGATIVE)/check.rpt; \
+	  then echo "negative flat timing check: FAILED, the checker passed the broken copies"; exit 1; fi; \
+	grep -E "^FAIL .*(was not read|only in the flat view)" $(FLAT_NEGATIVE)/check.rpt; \
+	for partition in u_port0 u_port1 u_port2 u_port3; do \
+	  grep -q "^FAIL flat func slow: $$partition .* was not read" $(FLAT_NEGATIVE)/check.rpt \
+	    || { echo "negative flat timing check: FAILED, the SPEF of $$partition was taken as read"; exit 1; }; \
+	done; \
+	grep -q "^FAIL func slow: .* only in the flat view (.*u_port1 [0-9]" $(FLAT_NEGATIVE)/check.rpt \
+	  || { echo "negative flat timing check: FAILED, u_port1's stopped MAC clock was not found"; exit 1; }; \
+	echo "negative flat timing check: passed, the unread SPEF and the stopped MAC clock are found"
