@@ -130,6 +130,7 @@ ci: ci-bench ci-top
 .PHONY: signoff
 signoff: port top
 	$(MAKE) --no-print-directory scan-port arrival-port xcheck-port xcheck-top phase-port scan-top phase-top
+	$(MAKE) --no-print-directory flat-timing
 	signoff run signoff/tfa_port.toml -j 4
 	signoff run signoff/tfa_top.toml -j 4
 
