@@ -71,7 +71,10 @@ checked byte by byte against the segments sent.
    * - ``+test=frames``
      - directed frames: deadline and size closes, every queue, several starts for one queue or
        one port, the largest TLPs through the end of the ring, close requests beside segments, a
-       truncated TLP, a held beat, header fields sampled when the frame is built
+       truncated TLP, a held beat, header fields sampled when the frame is built, a close request
+       behind two TLPs of its queue in one beat, a close point past the end of a completed row on
+       every queue, close requests held by a TLP in progress (one ending truncated on every
+       queue), three close points in one beat on every frame FIFO entry
      - pass
    * - ``+test=random +seed=1``, ``2``, ``3``
      - random segments, closes and MAC stalls, three seeds
@@ -91,15 +94,29 @@ checked byte by byte against the segments sent.
        partial row that its rewrite clears, traffic after the injections
      - pass
    * - ``+test=macreset``
-     - cut after the sof with frames waiting behind, closing beat, drops counted
+     - cut after the sof with frames waiting behind, the eof beat held by mac_ready, a reset in a
+       gap between beats, closing beat, drops counted
      - pass
    * - ``+test=resets``
-     - core reset in mid traffic
+     - core reset in mid traffic and while a frame goes out at full rate, beats taken until the
+       reset reaches the clk_mac logic, bank pins low in reset
      - pass
    * - ``+test=regs``
      - registers, the divided clock phase after sync pulses an odd number of cycles apart, a
-       frame with new header fields
+       frame with new header fields, shift mode with clk_mac on every core edge and the divider
+       holding its phase
      - pass
+
+In every run, idle cycles carry stray descriptors with in_valid low, and the bank must see no
+access while the port is drained. The MAC model keeps a frame in flight until the first clk_mac
+edge at which the core reset has reached the clk_mac logic, and from that edge on mac_valid must
+be low. A gearbox without its one-cycle reset extension fails that check.
+
+Sign-off's coverage check on this bench reaches 100% of the partition's lines (1,325 of 1,325) and
+99.7% of its branches (331 of 332, two points excluded). The exclusion in signoff/tfa_port.toml
+covers a close point ranked above 3, which admission never makes (at most two charged closes a
+part and one held close). The branch not reached is the age counter held at 0xFFFF, which needs a
+TLP in progress for 65,536 core cycles.
 
 Top testbench
 =============
@@ -162,40 +179,11 @@ Mutants
 =======
 
 The sign-off mutant check inserts faults into the partition's logic and runs the partition testbench
-against each mutant. It passes: 26 of 30 mutants are caught (87%, at least 85% required) and 16 of
-20 control mutants (80%, at least 70%), with three further mutants proved equivalent. These eight
-survive:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 8 92
-
-   * - #
-     - Mutant
-   * - 1
-     - ``port_scheduler.sv:657``, bit 1 of ``close_tlps`` stuck at 0 in the TLP count of a closed
-       frame
-   * - 9
-     - ``port_segment_select.sv:48``, ``in_valid`` stuck at 1
-   * - 18
-     - a write address bit of the scheduler's ``beat_void`` memory inverted
-   * - 25
-     - ``port_tail.sv:183``, ``close_point && close_beyond`` stuck at 0 in the marker decision
-   * - 95
-     - ``port_bank_ctrl.sv:97``, ``bank_ce`` stuck at 1
-   * - 98
-     - ``port_bank_ctrl.sv:98``, reset constant of ``bank_we`` inverted
-   * - 99
-     - ``port_cfg.sv:196``, bit 10 of ``mac_reset_drops`` stuck at 0
-   * - 109
-     - ``port_scheduler.sv:799``, the ``load_frame`` compare inverted
-
-We have not yet shown which of them are invisible at the pins. ``in_valid`` stuck at 1 and
-``bank_ce`` stuck at 1 may well be, because the slot valid bits carry the same information and an
-extra enable without ``bank_we`` only reads. The others point at cases the bench does not reach or
-does not observe: a frame closed with two TLPs of the closing beat in it, a row that completes with
-a close beyond it, the bank's write enable during reset, more than 1,023 MAC reset drops, and the
-frame FIFO's entry select.
+against each mutant. It passes: 30 of 30 mutants are caught and 19 of 20 control mutants, with three
+further mutants proved equivalent. ``port_cfg.sv:196``, bit 10 of ``mac_reset_drops`` stuck at 0,
+survives, because it needs more than 1,023 MAC reset drops (about 40,000 core cycles). The check
+runs the RTL without its assertions, so each caught mutant was also seen to fail the bench with
+assertions off.
 
 The same check on the top, with the top testbench, fails: 18 of 30 mutants over all modules are
 caught (60%, at least 85% required), and the control draw passes. Twelve survive in the first draw
@@ -250,21 +238,21 @@ Not yet run
 ===========
 
 * Gate-level simulation of the synthesized and routed netlists.
-* Code and functional coverage of either testbench.
-* Scan shift simulation of the top's chains (the partition's 16 chains of run P9 pass).
-* The divider-edge simulation of the top's netlist (the partition's RTL and routed netlist pass,
-  ``tests/xcheck/tfa_port_phase.sv``).
-* Flat timing of the top with the partitions' netlists and parasitics.
-* The clock arrival report across the hierarchy (the partition's own report on run P9 is made:
-  insertion 412.4 ps to core flops at SS, clk_core spread 60.1 ps against 60 ps).
+* Functional coverage of either testbench, and code coverage of the top testbench.
+* The scan shift and divider-edge simulations of the routed top. Both have run on the placed top
+  with the routed partition in each instance (``make scan-top``: 72 chains, 1,872 bits checked;
+  ``make phase-top``: 388 clk_cfg and 828 clk_mac edges after ten sync pulses), and each fails on
+  its broken copy.
+* Flat timing of the routed top. The script (``make flat-timing``) has run on the placed top only,
+  without a clock tree or parasitics of the top, so its figures are not results.
+* The clock arrival report across the hierarchy. The partition's own report passes on run P10
+  (insertion 404.8 ps to core flops at SS, clk_core spread 51.8 ps against 60 ps).
 
 Known weaknesses
 ================
 
-* ``port_tb +test=resets`` fails with seed 3 (the run list uses the default seed). A core reset
-  that starts while a frame is going out makes the MAC model forget the frame at once, while the
-  partition drives beats until the reset reaches its clk_mac logic, so the model reports a beat
-  outside a frame. The model must keep the frame until the partition's clk_mac logic is in reset.
+* The partition testbench does not reach the age counter's saturation at 0xFFFF (65,536 core
+  cycles with a TLP in progress) or more than 1,023 MAC reset drops.
 * In the four-state simulation of the top (``tests/xcheck``), the top's own checks in the
   admission unit and the tracker compare fields of empty slots that are never reset, and fail after
   reset. The no-unknown check therefore runs with the design's checks off; they need to look at
@@ -274,4 +262,4 @@ Known weaknesses
   allows, since they carry meaning only with mac_valid.
 * The reference model is still sized with ``LANES = 3``. Its cases check frames and counters,
   which do not depend on the lane count, but its rate figures do not describe the RTL.
-* The surviving mutants above.
+* The surviving mutants of the top above.

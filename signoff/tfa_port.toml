@@ -122,3 +122,8 @@ scheme = "synchroniser"
 from = ["rst_mac_n"]
 modes = ["func"]
 reason = "the MAC reset is asynchronous and synchronized to clk_mac inside"
+
+[[coverage.exclude]]
+module = "port_scheduler"
+text = ["point_order[b] = point_ahead[b] > 5'd3"]
+reason = "admission issues at most two charged closes a part and one held close can fall with the continuation, so a beat has at most three close points and none has more than two ahead of it"

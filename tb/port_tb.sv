@@ -108,6 +108,7 @@ module port_tb;
   // DUT AND BANK
   logic                core_reset;
   logic                cfg_reset;
+  logic                scan_mode;
   logic                rst_mac_n;
   logic [15:0]         scan_out;
   logic                in_valid;
@@ -163,7 +164,7 @@ module port_tb;
     .cfg_reset      (cfg_reset),
     .rst_mac_n      (rst_mac_n),
     .port_id        (PORT_ID),
-    .scan_mode      (1'b0),
+    .scan_mode      (scan_mode),
     .scan_en        (1'b0),
     .scan_in        (16'd0),
     .scan_out       (scan_out),
@@ -224,6 +225,7 @@ module port_tb;
   string       test;
   bit          debug;
   int unsigned rng;
+  int unsigned noise;             // own sequence, so that idle cycles leave the stimulus unchanged
   int          errors;
   longint      last_progress;
 
@@ -249,6 +251,9 @@ module port_tb;
   int          deadline_closes;
   int          parts_driven;
   int          deadline_met_close;
+  int          beats_in_core_reset;
+  int          held_close_count;
+  int          held_trunc_count;
 
   // register copies
   int          deadline_reg;
@@ -282,6 +287,7 @@ module port_tb;
   seg_t        part_segs [$];
   bit [7:0]    part_closes;
   bit [7:0]    close_requests;
+  bit [7:0]    held_closes;       // an in_close waits for the end of the queue's TLP in progress
   bit          carry_valid;
   seg_t        carry;
   int          carry_left;
@@ -296,7 +302,8 @@ module port_tb;
   int          mac_ready_percent;
   bit          mac_stall;
   bit          reset_pending;
-  bit          hold_eof;          // the MAC leaves an offered eof beat untaken
+  bit          hold_eof;          // the MAC lowers mac_ready ahead of a frame's eof beat
+  bit          frame_gap;         // mac_ready was high and no beat of the open frame came
   longint      stall_until;
   bit          mac_model_reset;
   bit          in_frame;
@@ -306,9 +313,6 @@ module port_tb;
   bit          frame_err;
   frame_t      current;
   bit [2:0]    current_queue;
-  bit          held;
-  logic [1023:0] held_data;
-  logic [9:0]  held_flags;
   bit          drop_window;
   bit          checks_on;
   longint      first_beat_cycle [QUEUES];
@@ -316,6 +320,7 @@ module port_tb;
   // resets as the partition sees them
   bit [3:0]    mac_reset_view;
   bit [5:0]    core_reset_view;
+  bit          mac_core_clear;    // the core reset cleared the clk_mac logic at the last clk_mac edge
   bit [3:0]    cfg_reset_view;
 
   // UTILITIES
@@ -324,6 +329,26 @@ module port_tb;
     rng ^= rng >> 17;
     rng ^= rng << 5;
     return rng;
+  endfunction
+
+  function automatic int unsigned noise32();
+    noise ^= noise << 13;
+    noise ^= noise >> 17;
+    noise ^= noise << 5;
+    return noise;
+  endfunction
+
+  // Idle cycles carry stray descriptors and close bits, which in_valid low must void.
+  function automatic void drive_idle();
+    in_valid = 1'b0;
+    in_seg_valid = S'(noise32());
+    in_close = 8'(noise32());
+    in_seg_end = S'(noise32());
+    in_seg_close = S'(noise32());
+    in_seg_fence = S'(noise32());
+    in_seg_trunc = S'(noise32());
+    in_seg_queue = (3*S)'(noise32());
+    in_seg_first = (5*S)'(noise32());
   endfunction
 
   function automatic int pick(int low, int high);
@@ -486,10 +511,10 @@ module port_tb;
     count_drops = 0;
     in_frame = 1'b0;
     expect_closing = 1'b0;
-    held = 1'b0;
     carry_valid = 1'b0;
     beat_segs.delete();
     close_requests = 8'd0;
+    held_closes = 8'd0;
     for (int s = 0; s < REQ_SLOTS; s++) fence_runs[s].delete();
   endfunction
 
@@ -532,9 +557,7 @@ module port_tb;
       mac_stall = 1'b0;
       stall_until = 0;
     end
-    in_valid = 1'b0;
-    in_seg_valid = '0;
-    in_close = 8'd0;
+    drive_idle();
     if (cycle - last_progress > WATCHDOG) begin
       fail($sformatf("watchdog: no progress for %0d cycles", WATCHDOG));
       $finish;
@@ -563,6 +586,7 @@ module port_tb;
   logic [63:0] bank_fixed [16];
   logic [15:0] bank_single;
   logic [15:0] bank_double;
+  bit          bank_quiet;        // the port has drained, so the bank must see no access
 
   for (genvar w = 0; w < 16; w++) begin : g_ecc
     tfa_ecc_dec u_dec (
@@ -581,6 +605,8 @@ module port_tb;
     if (debug && (adm_stage_free != 0 || adm_fifo_free != 0))
       $display("%0d free staging %0d fifo %04x credit %0d", cycle, adm_stage_free, adm_fifo_free, stage_credit);
     if (debug && ord_sent_valid) $display("%0d sent queue %0d tlps %0d", cycle, ord_sent_queue, ord_sent_tlps);
+    if (checks_on && core_reset_view[1] && (bank_ce || bank_we)) fail("bank_ce or bank_we high while core logic is in reset");
+    if (checks_on && bank_quiet && bank_ce) fail("bank access while the port is idle");
     if (checks_on && !core_reset && !core_reset_view[1] && bank_ce && bank_we) begin
       if (ecc_armed == 2'd0) begin
         if (bank_single != 16'd0 || bank_double != 16'd0)
@@ -598,23 +624,30 @@ module port_tb;
   // MAC MODEL
   always @(posedge mac_clk_in) mac_reset_view <= {mac_reset_view[2:0], !rst_mac_n};
 
+  // The clk_mac logic takes the core reset from the pin flop and holds it one core cycle longer
+  always @(posedge mac_clk_in) mac_core_clear <= core_reset_view[0] || core_reset_view[1];
+
   always @(negedge mac_clk_in) begin
     bit ready;
-    ready = checks_on && !mac_model_reset && !mac_stall && !hold_eof &&
+    ready = checks_on && !mac_model_reset && !mac_stall &&
             (mac_ready_percent >= 100 || chance(mac_ready_percent));
+    frame_gap = in_frame && mac_ready && !mac_valid;
 
     if (checks_on && !mac_model_reset && core_reset_view == 6'd0 && mac_reset_view == 4'd0 &&
         ($isunknown({mac_valid, mac_phase}) || (mac_valid && $isunknown({mac_sof, mac_eof, mac_err, mac_empty}))))
       fail("a MAC control output is unknown");
-    if (checks_on && (mac_reset_view[2] || core_reset_view[4]) && mac_valid)
+    if (checks_on && (mac_reset_view[2] || mac_core_clear) && mac_valid)
       fail("mac_valid while the MAC logic is in reset");
 
-    if (checks_on && mac_valid && !mac_ready && !mac_reset_view[1] && !core_reset_view[2])
+    if (checks_on && mac_valid && !mac_ready && !mac_reset_view[1] && !mac_core_clear)
       fail("mac_valid after a cycle without mac_ready");
 
-    if (checks_on && mac_valid && mac_sof && !in_frame && !mac_reset_view[2] && !core_reset_view[2]) fence_check();
+    if (checks_on && mac_valid && mac_sof && !in_frame && !mac_reset_view[2] && !mac_core_clear) fence_check();
 
-    if (checks_on && mac_valid && !mac_reset_view[2] && !core_reset_view[2]) take_beat();
+    if (checks_on && mac_valid && !mac_reset_view[2] && !mac_core_clear) begin
+      take_beat();
+      if (core_reset) beats_in_core_reset++;
+    end
     // The beat of the cycle in which the reset asserts was taken before it
     if (reset_pending) begin
       reset_pending = 1'b0;
@@ -627,9 +660,7 @@ module port_tb;
       end
     end
 
-    held = mac_valid && !ready;
-    held_data = mac_data;
-    held_flags = {mac_sof, mac_eof, mac_err, mac_empty};
+    if (hold_eof && in_frame && frame_beats + 1 >= (24 + 4 * current.dw + 127) / 128) ready = 1'b0;
     mac_ready = ready;
   end
 
@@ -772,11 +803,18 @@ module port_tb;
   int     sync_offset;
   bit     sync_offset_known;
   bit     sync_pending;
+  bit     shift_window;           // clk_mac edges of shift mode and the ones around it are logged, not checked
+  longint shift_edges [$];
+  bit     shift_flags [$];
 
   always @(posedge mac_clk_in) begin
     if (checks_on && mac_edges > 0 && cycle - mac_edge_cycle != 2 && !(sync_cycle > mac_edge_cycle) &&
-        core_reset_view == 6'd0)
+        core_reset_view == 6'd0 && !shift_window)
       fail($sformatf("clk_mac edges %0d core cycles apart", cycle - mac_edge_cycle));
+    if (shift_window) begin
+      shift_edges.push_back(cycle);
+      shift_flags.push_back(scan_mode);
+    end
     if (sync_pending && cycle > sync_cycle + 1) begin
       if (sync_offset_known && (cycle - sync_cycle) % 2 != sync_offset)
         fail("clk_mac phase after a sync pulse differs from the phase after the first one");
@@ -906,9 +944,7 @@ module port_tb;
   task automatic idle(int cycles = 1);
     repeat (cycles) begin
       @(core_tick);
-      in_valid = 1'b0;
-      in_seg_valid = '0;
-      in_close = 8'd0;
+      drive_idle();
     end
   endtask
 
@@ -985,13 +1021,22 @@ module port_tb;
         open_tlps[q].push_back(t);
         pending[q] = 0;
         if (s.trunc) begin
+          held_trunc_count += held_closes[q];
           bench_close(q, 1'b1);
           charged++;
+        end else if (held_closes[q] && open_tlps[q].size() > 0) begin
+          resolve(q, wr_pos[q], 1'b0, 1'b0);
         end
+        held_closes[q] = 1'b0;
       end
     end
     for (int c = 0; c < QUEUES; c++) begin
-      if (part_closes[c]) begin
+      if (part_closes[c] && pending[c] > 0) begin
+        fifo_used[c]++;
+        held_closes[c] = 1'b1;
+        held_close_count++;
+        charged++;
+      end else if (part_closes[c]) begin
         bench_close(c, 1'b0);
         charged++;
       end
@@ -1030,7 +1075,7 @@ module port_tb;
     for (int c = 0; c < QUEUES; c++) begin
       w[c] = wr_pos[c];
       p[c] = pending[c];
-      odw[c] = open_dw(c);
+      odw[c] = held_closes[c] ? 0 : open_dw(c);
       fifo[c] = fifo_used[c];
     end
     charged = 0;
@@ -1078,7 +1123,7 @@ module port_tb;
       if (close_requests[c]) begin
         if (odw[c] == 0) begin
           close_requests[c] = 1'b0;
-        end else if (p[c] == 0 && fifo[c] < 3 && charged < room && !(honour_guard && near_deadline(c))) begin
+        end else if (fifo[c] < 3 && charged < room && !(honour_guard && near_deadline(c))) begin
           part_closes[c] = 1'b1;
           close_requests[c] = 1'b0;
           fifo[c]++;
@@ -1222,6 +1267,14 @@ module port_tb;
     end
   endtask
 
+  // Sends one TLP of at least 3 DW that leaves the queue's write position at the given offset in its row.
+  task automatic pad_queue(int queue, int offset);
+    int length;
+    length = (offset - wr_pos[queue] % ROW_DW + ROW_DW) % ROW_DW;
+    if (length > 0 && length < 3) length += ROW_DW;
+    if (length > 0) send_tlp(queue, length);
+  endtask
+
   // QUIESCENCE
   function automatic bit quiet();
     if (sent_expect.size() > 0 || in_frame || carry_valid || beat_segs.size() > 0) return 1'b0;
@@ -1261,6 +1314,7 @@ module port_tb;
     longint start;
     bit     done;
     bit     act;
+    bit     drained;
     int     taken;
     @(drive_go);
     start = cycle;
@@ -1314,7 +1368,11 @@ module port_tb;
       else idle();
     end
     if (drive_mode == DRIVE_QUIET) begin
-      idle(8);
+      drained = quiet();
+      idle(3);
+      bank_quiet = drained;
+      idle(5);
+      bank_quiet = 1'b0;
       if (!quiet()) report_unquiet();
       deadline_low = deadline_reg;
     end
@@ -1371,14 +1429,22 @@ module port_tb;
     sync = 1'b0;
   endtask
 
+  // Beats driven before the reset reaches the clk_mac logic are transfers, so the reference and
+  // the frame in flight are kept until then and cleared together.
   task automatic core_reset_for(int cycles);
+    bit cleared;
     @(core_tick);
     core_reset = 1'b1;
-    in_valid = 1'b0;
-    in_seg_valid = '0;
-    in_close = 8'd0;
-    clear_reference();
-    repeat (cycles - 1) @(core_tick);
+    drive_idle();
+    cleared = 1'b0;
+    repeat (cycles - 1) begin
+      @(core_tick);
+      if (mac_core_clear && !cleared) begin
+        clear_reference();
+        cleared = 1'b1;
+      end
+    end
+    if (!cleared) fail("the core reset never reached the clk_mac logic");
     core_reset = 1'b0;
   endtask
 
@@ -1417,6 +1483,9 @@ module port_tb;
     in_seg_trunc = '0;
     in_close = 8'd0;
     ord_head = '0;
+    scan_mode = 1'b0;
+    shift_window = 1'b0;
+    bank_quiet = 1'b0;
     cfg_req = 1'b0;
     cfg_write = 1'b0;
     cfg_addr = 8'd0;
@@ -1446,6 +1515,9 @@ module port_tb;
     checks_on = 1'b0;
     deadline_closes = 0;
     deadline_met_close = 0;
+    beats_in_core_reset = 0;
+    held_close_count = 0;
+    held_trunc_count = 0;
     fence_percent = 0;
     trunc_percent = 0;
     close_percent = 0;
@@ -1460,6 +1532,7 @@ module port_tb;
     end
     mac_reset_view = '1;
     core_reset_view = '1;
+    mac_core_clear = 1'b1;
     cfg_reset_view = '1;
     mac_edges = 0;
     mac_edge_cycle = 0;
@@ -1470,7 +1543,6 @@ module port_tb;
     cfg_acks = 0;
     cfg_requests = 0;
     ack_last = 1'b0;
-    held = 1'b0;
     current = '0;
     current_queue = 3'd0;
     clear_reference();
@@ -1556,7 +1628,93 @@ module port_tb;
     send_beat();
     wait_quiet();
 
+    // a close request after two TLPs of its queue end in the same beat, alone and behind a
+    // close request of a lower queue
+    for (int k = 0; k < 2; k++) begin
+      pad_queue(5, 0);
+      if (k == 1) begin
+        new_beat();
+        add_tlp(3, 0, 5);
+        send_beat();
+      end
+      new_beat();
+      add_seg(5, 22, 31, 1'b1, 1'b0, 16);
+      send_beat();
+      idle(4);
+      new_beat();
+      add_seg(5, 0, 5, 1'b0, 1'b1);
+      add_tlp(5, 6, 9);
+      close_requests = k == 0 ? 8'b0010_0000 : 8'b0010_1000;
+      send_beat();
+      wait_quiet();
+    end
+
+    // a close point past the end of the row that its beat completes, on every queue
+    for (int c = 0; c < QUEUES; c++) begin
+      pad_queue(c, 20);
+      idle(4);
+      new_beat();
+      add_tlp(c, 4, 20);
+      close_requests = 8'(1 << c);
+      send_beat();
+      wait_quiet();
+    end
+
+    // close requests that meet a TLP in progress wait for its end, and on every queue one of
+    // them meets a truncated end
+    for (int k = 0; k <= QUEUES; k++) begin
+      int  c;
+      bit  trunc;
+      c = k % QUEUES;
+      trunc = k < QUEUES;
+      new_beat();
+      add_seg(c, 10, 31, 1'b1, 1'b0, 60);
+      close_requests = 8'(1 << c);
+      send_beat();
+      new_beat();
+      add_seg(c, 0, 31, 1'b0, 1'b0);
+      send_beat();
+      new_beat();
+      add_seg(c, 0, trunc ? 2 : 5, 1'b0, 1'b1, 0, 1'b0, 9'd0, trunc);
+      add_tlp(c, 8, 4);
+      send_beat();
+      wait_quiet();
+    end
+
+    // three close points in one beat: a held close, a size close and a close request
+    // Extra frames on queue 2 move its FIFO write pointer, so that over the four rounds the two
+    // frames of the beat land on every entry. Queues 1 and 2 start at a row boundary, so that
+    // no row completes in the beat.
+    limit = 8;
+    for (int k = 0; k < 4; k++) begin
+      for (int n = 0; n < 8 && (seq_next[2] + int'(wr_pos[2] % ROW_DW != 0)) % 4 != k; n++) begin
+        new_beat();
+        add_tlp(2, 0, 3);
+        close_requests = 8'b0000_0100;
+        send_beat();
+        wait_quiet();
+      end
+      pad_queue(1, 0);
+      pad_queue(2, 0);
+      new_beat();
+      add_tlp(2, 0, 6);
+      send_beat();
+      new_beat();
+      add_seg(1, 16, 31, 1'b1, 1'b0, 24);
+      close_requests = 8'b0000_0010;
+      send_beat();
+      idle(4);
+      new_beat();
+      add_seg(1, 0, 7, 1'b0, 1'b1);
+      add_tlp(2, 8, 6);
+      close_requests = 8'b0000_0100;
+      send_beat();
+      wait_quiet();
+    end
+    limit = 512;
+
     // a truncated TLP ends its frame, with TRUNC and without mac_err
+    q = count_trunc_frames;
     new_beat();
     add_tlp(3, 0, 10);
     add_seg(3, 20, 31, 1'b1, 1'b0, 40);
@@ -1571,7 +1729,7 @@ module port_tb;
     add_tlp(3, 4, 6);
     send_beat();
     wait_quiet();
-    if (count_trunc_frames != 1) fail($sformatf("%0d truncated frames sent, expected 1", count_trunc_frames));
+    if (count_trunc_frames - q != 1) fail($sformatf("%0d truncated frames sent, expected 1", count_trunc_frames - q));
 
     // a beat held after its continuation: the tail goes first, the start follows later
     new_beat();
@@ -1649,7 +1807,8 @@ module port_tb;
     random_traffic(300);
     wait_quiet();
     fence_auto = 1'b0;
-    $display("random: %0d frames, %0d TLPs, %0d deadline closes", count_frames, count_tlps, deadline_closes);
+    $display("random: %0d frames, %0d TLPs, %0d deadline closes, %0d held closes, %0d of them met a truncation", count_frames,
+             count_tlps, deadline_closes, held_close_count, held_trunc_count);
   endtask
 
   // Time from a single TLP's arrival to the first beat of its deadline frame, less the deadline.
@@ -1934,16 +2093,36 @@ module port_tb;
     end
     if (count_drops != 3) fail($sformatf("%0d frames cut by three MAC resets in mid-frame", count_drops));
 
-    // reset while the eof beat is offered and not taken
+    // reset while the eof beat waits for mac_ready
     hold_eof = 1'b1;
     send_tlp(3, 100);
     start = cycle;
-    while (!(held && mac_eof && in_frame) && cycle - start < 3000) idle();
+    while (!(in_frame && mac_eof) && cycle - start < 3000) idle();
+    if (!(in_frame && mac_eof)) fail("the eof beat of queue 3 never reached the MAC pins");
+    idle(4);
     mac_reset_for(4, 0.2);
     hold_eof = 1'b0;
     wait_quiet();
     drop_window = 1'b0;
-    if (count_drops != 4) fail("a frame with its eof beat offered was not dropped by the MAC reset");
+    if (count_drops != 4) fail("a frame with its eof beat waiting was not dropped by the MAC reset");
+
+    // reset in a gap between beats, while row writes keep the bank from reads
+    mac_ready_percent = 100;
+    send_tlp(0, 261);
+    close_requests = 8'h01;
+    send_closes();
+    start = cycle;
+    while (!(in_frame && current_queue == 0) && cycle - start < 3000) idle();
+    fork
+      for (int k = 0; k < 28; k++) send_tlp(1 + k % 7, 32);
+      begin
+        wait (frame_gap || !in_frame);
+        if (in_frame) mac_reset_for(4, 0.1);
+      end
+    join
+    wait_quiet();
+    drop_window = 1'b0;
+    if (count_drops != 5) fail("no MAC reset met a gap between the beats of a frame");
 
     // resets at random points of frames that the MAC takes slowly
     mac_ready_percent = 30;
@@ -1990,6 +2169,7 @@ module port_tb;
   endtask
 
   task automatic test_resets();
+    longint start;
     reg_write(8'h00, 64);
     mac_ready_percent = 50;
 
@@ -2005,6 +2185,21 @@ module port_tb;
       check_counters();
       reg_expect(8'h00, 64);
     end
+
+    // core reset while a frame goes out at full rate, in both phases of clk_mac
+    mac_ready_percent = 100;
+    for (int k = 0; k < 2; k++) begin
+      send_tlp(0, 261);
+      start = cycle;
+      while (!(in_frame && frame_beats >= 3) && cycle - start < 3000) idle();
+      idle(k);
+      core_reset_for(8);
+      wait_quiet();
+      check_counters();
+    end
+    if (beats_in_core_reset == 0) fail("no beat was taken after a core reset rose");
+    $display("resets: %0d beats taken after a core reset rose", beats_in_core_reset);
+    mac_ready_percent = 50;
 
     // cfg reset in mid traffic, with a request pending
     set_header(48'd0, 48'd0, 16'h88B5);
@@ -2047,14 +2242,15 @@ module port_tb;
     // every reset together, then traffic
     reg_write(8'h00, 64);
     random_traffic(60);
-    @(core_tick);
-    core_reset = 1'b1;
-    clear_reference();
-    cfg_reset = 1'b1;
-    rst_mac_n = 1'b0;
-    mac_model_reset = 1'b1;
-    repeat (20) @(core_tick);
-    core_reset = 1'b0;
+    fork
+      core_reset_for(21);
+      begin
+        @(core_tick);
+        cfg_reset = 1'b1;
+        rst_mac_n = 1'b0;
+        mac_model_reset = 1'b1;
+      end
+    join
     rst_mac_n = 1'b1;
     mac_model_reset = 1'b0;
 
@@ -2069,6 +2265,29 @@ module port_tb;
     check_counters();
     random_traffic(60);
     wait_quiet();
+  endtask
+
+  // Around a shift of odd length the gaps before and after the shift edges add up to 3 only if
+  // the divider held its phase.
+  task automatic shift_check(int length);
+    int first;
+    int last;
+    first = -1;
+    last = -1;
+    foreach (shift_flags[i]) begin
+      if (shift_flags[i] && first < 0) first = i;
+      if (shift_flags[i]) last = i;
+    end
+    if (first < 1 || last + 1 >= shift_edges.size()) begin
+      fail("no clk_mac edges logged around shift mode");
+      return;
+    end
+    if (last - first + 1 != length || shift_edges[last] - shift_edges[first] != length - 1)
+      fail($sformatf("%0d clk_mac edges over %0d core cycles in shift mode, expected one an edge for %0d", last - first + 1,
+                     shift_edges[last] - shift_edges[first] + 1, length));
+    if (shift_edges[first] - shift_edges[first - 1] + shift_edges[last + 1] - shift_edges[last] != 3)
+      fail($sformatf("clk_mac gaps of %0d and %0d core cycles around shift mode, the divider moved", shift_edges[first] - shift_edges[first - 1],
+                     shift_edges[last + 1] - shift_edges[last]));
   endtask
 
   task automatic test_regs();
@@ -2125,6 +2344,18 @@ module port_tb;
     idle(10);
     if (!sync_offset_known) fail("no clk_mac edge seen after a sync pulse");
 
+    // shift mode: clk_mac rises on every core edge and the divider keeps its phase
+    shift_edges.delete();
+    shift_flags.delete();
+    shift_window = 1'b1;
+    idle(6);
+    scan_mode = 1'b1;
+    idle(7);
+    scan_mode = 1'b0;
+    idle(6);
+    shift_window = 1'b0;
+    shift_check(7);
+
     // a frame with the new header fields
     reg_write(8'h00, 64);
     new_beat();
@@ -2158,6 +2389,8 @@ module port_tb;
     debug = $test$plusargs("debug");
     rng = 32'h2545_F491 ^ (seed * 32'h9E37_79B9);
     if (rng == 0) rng = 1;
+    noise = 32'h6C8E_9CF5 ^ rng;
+    if (noise == 0) noise = 1;
     start_up();
     $display("port_tb: test %s seed %0d period %0.6f ns", test, seed, period_ns);
     run_test(test, seed);
