@@ -96,11 +96,12 @@ KIT_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef $(wildcard $(ASAP7)/lef/asap7sc
 
 .PHONY: test model ci ci-bench ci-port ci-top ci-checks
 
-# Fast checks: the reference model, the project's own checks and the benches.
+# Fast checks: the reference model, the project's own checks, the benches,
+# their coverage and mutants.
 test:
 	python3 -m pytest -q model tests
-	signoff run signoff/tfa_port.toml --only lock,design,bench,mutants -j 4 --out $(SIGNOFF_CI)/port_bench
-	signoff run signoff/tfa_top.toml --only lock,design,bench,mutants -j 4 --out $(SIGNOFF_CI)/top_bench
+	signoff run signoff/tfa_port.toml --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_CI)/port_bench
+	signoff run signoff/tfa_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_CI)/top_bench
 
 # The ordering models run outside CI.
 model:
