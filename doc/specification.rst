@@ -759,8 +759,11 @@ on the west and five on the east, upright, in pairs with their pins facing a com
 A row of macros takes 84 um of its slice, and the rest (69 um in the plan) is a routing band. Slices
 1 and 3 are mirrored north to south (the partition placed MX), so that the bands of slices 1 and 2
 meet in a central band for the parser, tracker and admission, beside the fabric pins at the middle
-of the west edge. Each port's distribution registers sit in its own slice's band. Channels between
-partitions and macros are under 12 um.
+of the west edge. The ring's read register and each port's first distribution stage are in the
+central band, and the placer puts each port's second stage on the way to its partition's pins.
+Global placement is kept west of the partitions by soft blockages over the eastern bands and the
+gaps between partitions, which are removed before repair. Channels between partitions and macros
+are under 12 um.
 
 Across the die the widths add up as one partition (191.3 um in run P5), 150.5 um of macros (nine
 of 16.72 um) and the channels and edge strips (80 um in the plan).

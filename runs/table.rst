@@ -32,6 +32,15 @@ work tree between commits, as named.
    "R7", "tfa_top", "no rows in gaps and edge strips", "place, GR", "-2,590", "-8,303,247", "-2.0", "279,129", "--", "--", "top-placement.rst"
    "R8", "tfa_top", "scan swap before fences", "place, GR", "-3,053", "-11,301,254", "-2.9", "37,396", "--", "--", "top-placement.rst"
    "R9", "tfa_top", "R8 scripts on the RTL of dab7e53", "place, GR", "-1,925", "-11,406,181", "-3.2", "27,183", "--", "--", "top-placement.rst"
+   "R10", "tfa_top", "ring read register, stage, registered cfg request", "place, GR", "-1,752", "-2,067,320", "+1.3", "1 gcell edge", "--", "--", "top-timing.rst"
+   "R11", "tfa_top", "counter copies on clk_cfg, inclusive fences", "place, GR", "-2,426", "--", "--", "--", "--", "--", "top-timing.rst"
+   "R12", "tfa_top", "no fences, east strip 2 um, timing-driven placement", "place, GR", "-1,044", "--", "--", "none", "--", "--", "top-timing.rst"
+   "R13", "tfa_top", "pre-tree latency in the SDC", "place, GR", "-1,073", "--", "--", "none", "--", "--", "top-timing.rst"
+   "R14", "tfa_top", "ideal clock transition in the SDC", "place, GR", "-1,124", "-1,106,333", "-4.0", "5 gcell edges", "--", "--", "top-timing.rst"
+   "R15", "tfa_top", "50 ps slew at the macro clock pins in repair", "place, GR", "-554", "-211,291", "+3.1", "none", "--", "--", "top-timing.rst"
+   "R16", "tfa_top", "the same in global placement, don't-use cells in repair", "place, GR", "-569", "-515,157", "+1.1", "none", "--", "--", "top-timing.rst"
+   "R17", "tfa_top", "rows in the partition gaps, 30% of nets weighted", "place, GR", "-421", "-468,166", "+1.6", "23,145", "--", "--", "top-timing.rst"
+   "R18", "tfa_top", "R17 without rows in the gaps", "place, GR", "-989", "-533,012", "+1.6", "none", "--", "--", "top-timing.rst"
 
 Synthesis estimates of the top (flat, the flow's own synthesis script):
 

@@ -1,6 +1,11 @@
 include = "signoff/tfa_port.limits.toml"
 design = "designs/tfa_port.json"
 
+# clk_mac and clk_cfg come from dividers on the core network in the top and
+# keep a fixed phase to clk_core, so paths among the three are timed as
+# synchronous and are no crossings.
+related_clocks = [["clk_core", "clk_mac", "clk_cfg"]]
+
 [files]
 synth = "build/tfa_port/synth/tfa_port.v"
 def = "build/tfa_port/final.def"

@@ -1,7 +1,7 @@
 export PLATFORM    = asap7
 export DESIGN_NAME = tfa_top
 
-TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR  := $(abspath $(TOP_FLOW_DIR)/../..)
 
 # PARTITION AND MEMORY VIEWS
@@ -53,7 +53,9 @@ export PDN_TCL            = $(TOP_FLOW_DIR)/pdn.tcl
 # cell, repair buffers included, takes the tracks of the bank wires there.
 # They are cut across the 6.48 um gaps between partitions and between a
 # partition and the core's edge too, because no M6 or M7 strap reaches a cell
-# there and the rails alone dropped 100 mV in the estimate.
+# there and the rails alone dropped 100 mV in the estimate. Rows in the gaps'
+# middle (run R17) gave the bank control repeaters on its way to the eastern
+# macros but crowded the gaps' mouths (23,145 tracks over).
 export MACRO_ROWS_HALO_X = 5.4
 export MACRO_ROWS_HALO_Y = 3.24
 
@@ -63,9 +65,17 @@ export MACRO_ROWS_HALO_Y = 3.24
 # are in the RTL.
 export PLACE_DENSITY          = 0.65
 export GPL_ROUTABILITY_DRIVEN = 1
-export GPL_TIMING_DRIVEN      = 0
+# Timing-driven placement draws the two distribution stages of the outer
+# ports onto the way between the ring and the partition's pins.
+export GPL_TIMING_DRIVEN      = 1
+# Many units' paths miss by similar amounts (bank control, route lookup,
+# tracker, admission), so nets of the worst 30% of the late endpoints get
+# weights, not the default 10%.
+export GLOBAL_PLACEMENT_ARGS  = -timing_driven_nets_percentage 30
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL   = $(TOP_FLOW_DIR)/ideal_clock_pins.tcl
 export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW_DIR)/post_global_place.tcl
+export PRE_RESIZE_TCL         = $(TOP_FLOW_DIR)/ideal_clock_pins.tcl
 export POST_DETAIL_PLACE_TCL  = $(TOP_FLOW_DIR)/post_detail_place.tcl
 export SCAN_CHAINS            = 8
 export SCAN_GATE              = scan_en
@@ -89,4 +99,7 @@ export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
 
 # FINAL
+# The partition's GDS is merged into the top's. The bank macros have no
+# layout in the kit and stay empty cells (the platform's GDS_ALLOW_EMPTY).
 export SKIP_REPORT_METRICS = 1
+export ADDITIONAL_GDS      = $(abspath $(PORT_VIEWS)/../final.gds)

@@ -1,6 +1,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
 
+source $::env(TOP_FLOW_DIR)/ideal_clock_pins.tcl
+
 # CONGESTION
 set reports $::env(REPORTS_DIR)
 source $::env(FASTROUTE_TCL)

@@ -42,47 +42,6 @@ if {$sram_count != 36} {
   utl::error FLW 913 "found $sram_count bank macros, expected 36"
 }
 
-# DISTRIBUTION REGISTERS
-# The last distribution registers of ports 0 and 3 (in_* and ord_head, not the
-# stage before them, which belongs on the way) are fenced into the western part
-# of their outer bands, so that they stay beside the partition's beat pins at
-# the far end of the beat's climb from the central band. The fence is
-# inclusive: an exclusive one kept out the inverters and buffers between the
-# registers and the pins, and legalization moved them 200 um east of the
-# partition (run R10, -1.3 ns). A fence only as wide as the registers need made the whole beat enter
-# through its western edge and overflowed there. Those of ports 1 and 2 share the central band with the parser, tracker
-# and admission unit and are left to the placer, which puts them beside the
-# partitions' pins. Fences there made the whole beat enter through one edge
-# of the fence and overflowed.
-foreach slice {0 3} {
-  set pattern [format {^g_distribution\\?\[%d\\?\][./]u_distribution[./](in_|ord_head)} $slice]
-  set members {}
-  foreach inst [$block getInsts] {
-    if {[regexp $pattern [$inst getName]]} {
-      lappend members $inst
-    }
-  }
-  if {[llength $members] == 0} {
-    utl::warn FLW 914 "no distribution registers found for port $slice"
-    continue
-  }
-  lassign $band(west,$slice) y0 y1
-  set y0 [snap [expr {$y0 + 2.0}] $row_pitch $core_y0]
-  set y1 [snap [expr {$y1 - 2.0}] $row_pitch $core_y0]
-  set x0 [expr {$core_x0 + 2.16}]
-  set x1 [snap [expr {$port_x - $::env(MACRO_ROWS_HALO_X)}] $site_w $core_x0]
-  set region [odb::dbRegion_create $block "dist$slice"]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
-  set group [odb::dbGroup_create $region "dist$slice"]
-  foreach inst $members {
-    $group addInst $inst
-  }
-  utl::info FLW 915 [format "port %d distribution: %d cells in %.1f x %.1f um at x %.1f, y %.1f" \
-    $slice [llength $members] [expr {$x1 - $x0}] [expr {$y1 - $y0}] $x0 $y0]
-}
-
 # EASTERN BANDS AND PARTITION GAPS
 # The top's logic belongs west of the partitions. Every wire between the two
 # sides passes a 6.5 um gap between partitions, since only M7 crosses one, so
@@ -96,8 +55,10 @@ proc soft_blockage {x0 y0 x1 y1} {
     [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
   $blockage setSoft
 }
+# The east strip keeps 2 um for the MAC port buffers. The 6 um left before
+# drew u_cfg and the clk_cfg gate into it (run R11).
 set port_x1 [expr {$port_x + $port_w}]
-soft_blockage $port_x1 $core_y0 [expr {$core_x1 - 6.0}] $core_y1
+soft_blockage $port_x1 $core_y0 [expr {$core_x1 - 2.0}] $core_y1
 for {set slice 0} {$slice < 4} {incr slice} {
   set bottom [expr {$core_y1 - ($slice + 1) * $slice_h}]
   soft_blockage $port_x $bottom $port_x1 $port_y($slice)

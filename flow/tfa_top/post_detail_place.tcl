@@ -1,3 +1,9 @@
+source $::env(TOP_FLOW_DIR)/ideal_clock_pins.tcl
+
+# The detailed placement stage does not name the cells kept out of the
+# layout, so repair here would take them.
+set_dont_use $::env(DONT_USE_CELLS)
+
 # SETUP REPAIR
 # The top's paths are mostly wires between the central band and the far
 # slices, which the slew repair before this buffers as chains. Setup is

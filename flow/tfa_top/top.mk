@@ -42,11 +42,40 @@ early-top: $(TOP_BUILD)/place.def
 sizes-top: $(TOP_PORT_LEF) $(TOP_NETLIST)
 	python3 flow/tfa_top/floorplan.py --port-lef $< --sram-lef $(SRAM_LEF) --synthesis $(TOP_SYNTH)
 
+# CONTENT KEYS
+# As for the partition, each stage of the top runs again when the content of
+# its inputs changes (content_key in the Makefile). A stage's key holds its
+# scripts, its section of flow/tfa_top/config.mk and the stage before it.
+TOP_STAMPS = $(TOP_BUILD)/stamps
+top_config_section = sed -n '/^\# $(1)$$/,/^\# [A-Z]*$$/p' $(TOP_CONFIG)
+top_config_head = sed -n '1,/^\# PLACE$$/p' $(TOP_CONFIG)
+
+$(TOP_STAMPS)/synth.key: FORCE
+	$(call content_key,$(TOP_RTL) $(TOP_FUNC_SDC) tools/synth.tcl $(TOP_PORT_LEF) $(PORT_VIEWS)/tfa_port_slow.lib,echo '$(PORT_SYNTH_VERSION) $(PORT_SYNTH_LIBS) $(PORT_SYNTH_DONT_USE)')
+
+$(TOP_STAMPS)/floorplan.key: $(TOP_NETLIST) FORCE
+	$(call content_key,$(TOP_NETLIST) $(TOP_FUNC_SDC) $(TOP_LAYOUT_SCRIPTS) $(TOP_PORT_LEF),echo '$(PORT_ROUTER_VERSION) $(PORT_DONT_USE)'; $(top_config_head))
+
+$(TOP_STAMPS)/place.key: $(TOP_BUILD)/floorplan.def FORCE
+	$(call content_key,$(TOP_BUILD)/floorplan.def $(TOP_RESULTS)/2_floorplan.sdc flow/tfa_top/post_global_place.tcl flow/tfa_top/post_detail_place.tcl flow/tfa_top/ideal_clock_pins.tcl flow/scan_stitch.tcl,$(call top_config_section,PLACE))
+
+$(TOP_STAMPS)/judge.key: $(TOP_BUILD)/place.def FORCE
+	$(call content_key,$(TOP_BUILD)/place.def flow/tfa_top/judge.tcl flow/tfa_top/ideal_clock_pins.tcl,$(call top_config_section,ROUTE))
+
+$(TOP_STAMPS)/cts.key: $(TOP_BUILD)/place.def FORCE
+	$(call content_key,$(TOP_BUILD)/place.def $(TOP_RESULTS)/3_place.sdc flow/tfa_top/post_cts.tcl,$(call top_config_section,CTS))
+
+$(TOP_STAMPS)/route.key: $(TOP_BUILD)/cts.def FORCE
+	$(call content_key,$(TOP_BUILD)/cts.def $(TOP_RESULTS)/4_cts.sdc,$(call top_config_section,ROUTE))
+
+$(TOP_STAMPS)/final.key: $(TOP_BUILD)/route.def FORCE
+	$(call content_key,$(TOP_BUILD)/route.def $(TOP_RESULTS)/5_route.sdc $(PORT_VIEWS)/../final.gds,$(call top_config_section,FINAL))
+
 # SYNTHESIS
 # The partitions and the bank macros are black boxes, known by their Liberty
 # views, which come after the kit's since the first sets the time unit.
 
-$(TOP_NETLIST): $(TOP_RTL) $(TOP_FUNC_SDC) tools/synth.tcl $(TOP_PORT_LEF)
+$(TOP_NETLIST): $(TOP_STAMPS)/synth.key
 	mkdir -p $(TOP_SYNTH)
 	SYNTH_OUT=$(TOP_SYNTH) SYNTH_TOP=tfa_top SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=medium \
 	SYNTH_LIBS="$(PORT_SYNTH_LIBS) $(PORT_VIEWS)/tfa_port_slow.lib" SYNTH_LEFS="$(PORT_SYNTH_LEFS)" \
@@ -73,7 +102,7 @@ top_stage = $(TOP_FLOW_MAKE) $(foreach held,$(1),-o $(abspath $(TOP_RESULTS))/$(
 top_def = ODB_FILE=$(abspath $(TOP_RESULTS))/$(1).odb DEF_FILE=$(abspath $(2)) \
   $(ROUTER) -exit -no_init $(FLOW_HOME)/scripts/write_def.tcl > $(2).log 2>&1
 
-$(TOP_BUILD)/floorplan.def: $(TOP_NETLIST) $(TOP_FUNC_SDC) $(TOP_CONFIG) $(TOP_LAYOUT_SCRIPTS) $(TOP_PORT_LEF)
+$(TOP_BUILD)/floorplan.def: $(TOP_STAMPS)/floorplan.key
 	mkdir -p $(TOP_RESULTS)
 	rm -f $(TOP_RESULTS)/1_* $(TOP_RESULTS)/2_*
 	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
@@ -81,29 +110,29 @@ $(TOP_BUILD)/floorplan.def: $(TOP_NETLIST) $(TOP_FUNC_SDC) $(TOP_CONFIG) $(TOP_L
 	$(call top_stage,,floorplan,$(TOP_BUILD)/floorplan.log)
 	$(call top_def,2_floorplan,$@)
 
-$(TOP_BUILD)/place.def: $(TOP_BUILD)/floorplan.def flow/tfa_top/post_global_place.tcl flow/tfa_top/post_detail_place.tcl flow/scan_stitch.tcl
+$(TOP_BUILD)/place.def: $(TOP_STAMPS)/place.key
 	rm -f $(TOP_RESULTS)/3_*
 	$(call top_stage,2_floorplan,place,$(TOP_BUILD)/place.log)
 	$(call top_def,3_place,$@)
 
 # Global route of the placed design, to judge congestion and timing before
 # the tree is built.
-$(TOP_BUILD)/place_route.rpt: $(TOP_BUILD)/place.def flow/tfa_top/judge.tcl
+$(TOP_BUILD)/place_route.rpt: $(TOP_STAMPS)/judge.key
 	$(TOP_FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/tfa_top/judge.tcl) RUN_LOG_NAME_STEM=3_judge \
 	  > $(TOP_BUILD)/judge.log 2>&1 || { tail -40 $(TOP_BUILD)/judge.log; exit 1; }
 	cat $(TOP_BUILD)/reports/asap7/tfa_top/base/3_judge_timing.rpt > $@
 
-$(TOP_BUILD)/cts.def: $(TOP_BUILD)/place.def flow/tfa_top/post_cts.tcl
+$(TOP_BUILD)/cts.def: $(TOP_STAMPS)/cts.key
 	rm -f $(TOP_RESULTS)/4_*
 	$(call top_stage,3_place,cts,$(TOP_BUILD)/cts.log)
 	$(call top_def,4_cts,$@)
 
-$(TOP_BUILD)/route.def: $(TOP_BUILD)/cts.def
+$(TOP_BUILD)/route.def: $(TOP_STAMPS)/route.key
 	rm -f $(TOP_RESULTS)/5_*
 	$(call top_stage,4_cts,route,$(TOP_BUILD)/route.log)
 	$(call top_def,5_route,$@)
 
-$(TOP_BUILD)/final.def: $(TOP_BUILD)/route.def
+$(TOP_BUILD)/final.def: $(TOP_STAMPS)/final.key
 	rm -f $(TOP_RESULTS)/6_*
 	$(call top_stage,5_route,finish,$(TOP_BUILD)/final.log)
 	cp $(TOP_RESULTS)/6_final.def $@
