@@ -43,6 +43,9 @@ CHANNEL_MAX_UM = 12.0
 CHAIN_SPREAD = 0.005
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 PASS_MASTERS = re.compile(r"^(BUF|HB|INV|CKINV)")
+# A chain's ends may pass an AND gate that scan_en opens (the stitch script
+# makes them, repair may rebuild them under new names)
+SCAN_GATE_MASTERS = re.compile(r"^AND2")
 FILL_MASTERS = re.compile(r"^(FILLER|FILLERxp5|DECAP|TAPCELL)")
 
 
@@ -242,7 +245,27 @@ def master_of(design, inst):
     return design["components"].get(inst, ("",))[0]
 
 
-def scan_successors(design, readers, output_net, net):
+def scan_enable_gates(design, readers, output_net):
+    enable_nets = set()
+    frontier = [net for net, connections in design["nets"].items() if ("PIN", "scan_en") in connections]
+    while frontier:
+        net = frontier.pop()
+        if net in enable_nets:
+            continue
+        enable_nets.add(net)
+        for inst, pin in readers.get(net, []):
+            if pin == "A" and PASS_MASTERS.match(master_of(design, inst)) and not master_of(design, inst).startswith(("INV", "CKINV")) \
+                    and inst in output_net:
+                frontier.append(output_net[inst])
+    gates = set()
+    for net in enable_nets:
+        for inst, pin in readers.get(net, []):
+            if pin in ("A", "B") and SCAN_GATE_MASTERS.match(master_of(design, inst)):
+                gates.add(inst)
+    return gates
+
+
+def scan_successors(design, readers, output_net, net, scan_gates=frozenset()):
     found = []
     ends = []
     frontier = [net]
@@ -256,6 +279,8 @@ def scan_successors(design, readers, output_net, net):
                 elif pin == "SI" or (pin == "D" and master.startswith("DLL")):
                     found.append(inst)
                 elif pin == "A" and PASS_MASTERS.match(master) and inst in output_net:
+                    following.append(output_net[inst])
+                elif pin in ("A", "B") and inst in scan_gates and inst in output_net:
                     following.append(output_net[inst])
         frontier = following
     return found, ends
@@ -274,6 +299,7 @@ def check_chains(design, count, problems, figures):
                 scan_in_net[unescape(pin)] = net
             elif pin in ("QN", "Q", "Y"):
                 output_net[inst] = net
+    scan_gates = scan_enable_gates(design, readers, output_net)
     lengths = []
     for index in range(count):
         port = "scan_in[%d]" % index
@@ -285,7 +311,7 @@ def check_chains(design, count, problems, figures):
         last = None
         visited = set()
         while True:
-            nxt, ends = scan_successors(design, readers, output_net, net)
+            nxt, ends = scan_successors(design, readers, output_net, net, scan_gates)
             if ends and not nxt:
                 break
             if len(nxt) != 1 or nxt[0] in visited:
