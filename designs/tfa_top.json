@@ -100,7 +100,8 @@
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
       "+test=reset_sweep",
       "+test=review_a",
-      "+test=review_b"
+      "+test=review_b",
+      "+test=corners"
     ]
   },
   "spec": "doc/specification.rst",

@@ -167,6 +167,12 @@ taken at the edge given in the interface specification, section Resets.
      - one queue kept full under MAC back-pressure, each port's traffic on one queue, eight rows at
        31 DW completed in two beats, a held beat holding the tail it waits for
      - pass (0.962 on one queue)
+   * - ``+test=corners``
+     - headers cut at the next beat behind up to three starts, long TLPs ending in the next beat,
+       a truncated TLP past its deadline on each queue, every queue filled to 1,024 DW with the
+       MACs stalled, a requester with five runs, 40 requesters to any queue, divided clocks in
+       scan mode
+     - pass
    * - ``+test=review_b``
      - fifteen fenced requesters closing partial rows at one port, tracker closes with MAC 0
        stalled, 256 requesters with one destination each
@@ -185,60 +191,147 @@ survives, because it needs more than 1,023 MAC reset drops (about 40,000 core cy
 runs the RTL without its assertions, so each caught mutant was also seen to fail the bench with
 assertions off.
 
-The same check on the top, with the top testbench, fails: 18 of 30 mutants over all modules are
-caught (60%, at least 85% required), and the control draw passes. Twelve survive in the first draw
-and five in the control draw:
+The same check on the top, with the top testbench, passes in run ``build/h1/mut`` (report
+verdict FAIL only for the pending row described below): 26 of 30 mutants over all modules are
+caught (86.7%, at least 85% required) and 16 of 20 control mutants (80%, at least 70%). The proof
+of equivalence does not finish on a design of this size, so no mutant was set aside and the
+survivors are argued here. The earlier run on the same draw caught 18 of 30 and 15 of 20. The row
+``tfa_top:mutants:all`` of the pending list now fails the check because nothing fails under it,
+and has to be removed.
+
+We answered the earlier survivors with a twelfth run, ``+test=corners``, and a sharper check in
+``+test=resets``. The corners run takes about 15,000 core cycles and holds these cases:
+
+* a TLP start at DW 30 or 31 whose header is cut by a fab_eop or a fab_sop in DWs 0 to 2 of the
+  next beat, behind zero to three other starts, and three forms that end just after the header
+  and count as truncated
+* long TLPs whose fab_eop comes in the next beat, after the last start and after a continuation
+* one truncated TLP on each of the 32 queues, its beats 70 cycles apart, so that the frame passes
+  its deadline while the TLP is still arriving and the truncation closes it
+* every queue filled to exactly 1,024 DW through all four lanes while the MACs take nothing, with
+  fab_ready required to take every beat
+* mixed traffic with FRAME_LIMIT 96 while each MAC stops for long stretches
+* eight requesters in slots 0 to 7 with four runs each behind a stalled MAC 0, and a fifth run of
+  slot 4
+* posted writes of 40 requesters to any queue for 1,500 cycles, with each MAC at its own pace
+* scan mode for 20 scan_clk cycles, in which every divided clock must toggle once per scan_clk
+  edge, followed by all resets and a sync pulse
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 92
+   :widths: 8 52 40
 
    * - #
      - Mutant
+     - Caught by
    * - 2
      - ``tfa_parser.sv:465``, the malformed check on a lookahead end stuck at 0
+     - corners, header cuts: the cut TLP reaches a frame
    * - 3
      - ``tfa_order_tracker.sv:578``, bit 7 of a run's end count stuck at 0
+     - corners, 40 requesters: the run retires early and the drain hangs
    * - 4
      - ``tfa_admission.sv:868``, bit 4 of a taken length inverted
+     - corners, full queues: admission loses 16 DW a TLP and fab_ready stays low
    * - 5
      - ``port_scheduler.sv:726``, bit 3 of ``frame_rest_dw`` stuck at 1
+     - corners, paced truncations: a deadline close of an empty frame sends a frame with no TLP
    * - 9
-     - ``tfa_route_table.sv:32``, reset constant of ``entry_queue`` inverted
-   * - 10
-     - ``tfa_ecc_dec.sv:43``, ``data_hit`` of word 15 stuck at 0
-   * - 19
-     - ``port_segment_select.sv:97``, ``valid[0]`` stuck at 1 in the fence flag
-   * - 22
-     - ``tfa_sram_256x128.sv:11``, bank address bit 7 inverted at one macro
+     - ``tfa_route_table.sv:32``, the route table's write enable in reset
+     - resets: all 64 route words are read after a configuration reset during which the request
+       pins still carry a write of ROUTE_DEST_9
    * - 24
-     - ``tfa_clock_mux.sv:13``, a clock gate's test enable stuck at 0
-   * - 26
-     - ``tfa_parser.sv:125``, a term of the start count stuck at 0
+     - ``tfa_clock_mux.sv:13``, the root multiplexer's select stuck at 0 before its inverter
+     - corners, scan mode: clk_mac0 toggles 86 times in 20 scan_clk cycles
    * - 27
      - ``tfa_order_tracker.sv:606``, bit 2 of a slot's run count stuck at 0
+     - corners, 40 requesters: a posted write overtakes an earlier one of its requester
    * - 28
      - ``tfa_order_tracker.sv:578``, the slot requester update condition stuck at 1
-   * - 91
+     - corners, 40 requesters: the drain hangs
+   * - 91 (control)
      - ``tfa_order_tracker.sv:199``, ``retire[21]`` inverted in the pop condition
-   * - 95
-     - ``port_tail.sv:332``, the marker placement condition inverted
-   * - 96
-     - ``port_scheduler.sv:929``, ``!frame_valid`` stuck at 1
-   * - 104
-     - ``port_scheduler.sv:799``, a ``load_frame`` compare stuck at 0
-   * - 106
-     - ``port_scheduler.sv:562``, ``reset_q`` inverted in ``close_tag``
+     - corners, 40 requesters: a posted write overtakes an earlier one of its requester
 
-These need better tests: a run with many requesters so that run counts and end counts reach their
-high bits, a route table reset checked before it is written, a double ECC error in word 15, an
-access to the upper rows of every bank, and a scan-mode case that the bench never drives.
+Each new check was seen to fail on the mutant named beside it. Mutant 2 first crashed the
+scoreboard, which read the head of an empty queue when a frame came from a queue with no TLP
+admitted. The scoreboard now tests that case first and reports the frame.
+
+Four mutants of the first draw survive. We found no test at the pins that could see them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - #
+     - Mutant
+     - Why no test at the pins sees it
+   * - 10
+     - ``tfa_ecc_dec.sv:43``, ``data_hit`` of word 15 of port 1 stuck at 0
+     - ECC_INJECT flips data bits 0 and 1 of a row, both in word 0, so no input makes a
+       single-bit error in word 15. Only a fault in the macro would.
+   * - 20
+     - ``port_segment_select.sv:97``, ``valid[0]`` stuck at 1 in the fence flag of port 0
+     - Slot 0 carries continuations, which are never fenced. Admission drives the slot 0 fence bit
+       low on every port, so the partition's pin flop holds 0 from the first clock on.
+   * - 22
+     - ``tfa_sram_256x128.sv:11``, bank address bit 7 inverted at macro 3 of bank 3
+     - The inversion applies to writes and reads alike, so the macro keeps every row at another
+       address and returns it unchanged. Every row is written before it is read.
+   * - 26
+     - ``tfa_parser.sv:125``, the term ``low[1] & high[1]`` of the start count stuck at 0
+     - The term sets the count's fourth bit, which only a fifth fab_sop in one beat reads. A beat
+       holds at most four starts (interface specification, section Fabric port).
+
+Four control mutants survive. They need cases the bench does not build yet:
+
+* 95, ``port_tail.sv:332``, the marker placement condition of port 1 inverted.
+* 96, ``port_scheduler.sv:929``, ``!frame_valid`` stuck at 1 for ``frame_dw`` of port 0. It shows
+  only when the builder holds two frames, a third waits on offer and the head of another queue
+  has another length. With the mutant on all four ports the corners run fails, on port 0 alone
+  it passes.
+* 104, ``port_scheduler.sv:799``, one push select of FIFO entry 1 of queue 1 at port 3 stuck at
+  0. Only one of the frame pushes of a cycle uses that select, and the traffic reaches it by
+  chance. An intermediate version of the corners run caught it through a later frame of that
+  queue.
+* 106, ``port_scheduler.sv:562``, ``reset_q`` inverted for ``close_tag`` of port 3. The close tag
+  is used only for a fenced frame that opens and closes within one cycle's close points, which no
+  case produces yet.
+
+Coverage
+========
+
+Sign-off's coverage check on the top testbench passes in run ``build/h1/cov`` (report verdict
+PARTIAL, coverage passed and the later checks not run). It counts the top's RTL together with the
+partitions', each module once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Measure
+     - Before the corners run
+     - Run ``build/h1/cov``
+   * - lines (bar 90%)
+     - 99.7% (2,821 of 2,829)
+     - 100% (2,829 of 2,829)
+   * - branches (bar 90%)
+     - 99.1% (745 of 752)
+     - 99.9% (751 of 752)
+
+The corners run reached what the earlier runs left out: the second lookahead check of the
+parser (a four-DW header at DW 31 cut in DWs 1 or 2 of the next beat), a long TLP whose fab_eop
+comes in the next beat after the last start or after a continuation, and the divider counters
+holding in scan mode at both levels. The one branch not reached is the age counter held at
+0xFFFF, which needs an open frame whose deadline close is blocked for 65,536 core cycles. A user
+can reach it, so it is not excluded, but the run would take longer than the bench's time budget.
+No ``[[coverage.exclude]]`` entry was needed.
 
 Not yet run
 ===========
 
 * Gate-level simulation of the synthesized and routed netlists.
-* Functional coverage of either testbench, and code coverage of the top testbench.
+* Functional coverage of either testbench.
 * The scan shift and divider-edge simulations of the routed top. Both have run on the placed top
   with the routed partition in each instance (``make scan-top``: 72 chains, 1,872 bits checked;
   ``make phase-top``: 388 clk_cfg and 828 clk_mac edges after ten sync pulses), and each fails on
@@ -251,6 +344,10 @@ Not yet run
 Known weaknesses
 ================
 
+* With every flop of the RTL starting at one (``+verilator+rand+reset+1``, as the mutant runs use),
+  the assertion at ``port_gearbox.sv:396`` fires at 2 ns, before reset. No sign-off bench run uses
+  that start and the mutant check runs without assertions, so no result depends on it, but the
+  assertion should wait for reset as the others do.
 * The partition testbench does not reach the age counter's saturation at 0xFFFF (65,536 core
   cycles with a TLP in progress) or more than 1,023 MAC reset drops.
 * In the four-state simulation of the top (``tests/xcheck``), the top's own checks in the

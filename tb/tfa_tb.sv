@@ -47,6 +47,14 @@ module tfa_tb;
     end
   end
 
+  int scan_edges;
+
+  initial
+    scan_edges = 0;
+
+  always @(posedge scan_clk)
+    scan_edges++;
+
   // DUT PINS
   logic sync_pulse;
   logic rst_core_n;
@@ -1100,6 +1108,7 @@ module tfa_tb;
       "reset_sweep": run_reset_sweep();
       "review_a": run_review_a();
       "review_b": run_review_b();
+      "corners": run_corners();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -1543,10 +1552,16 @@ module tfa_tb;
     drain();
     check_counters("after core reset");
 
-    // cfg reset: every setting back to its reset value, traffic counters kept
+    // cfg reset: every setting back to its reset value, traffic counters kept. The request pins
+    // still carry a route write while the reset is in force.
+    reg_write(REG_ROUTE_DEST + 16'd9, 32'h0000_0115);
     cfg_pulse = CFG_RESET_MIN;
     wait_resets();
     tick(8);
+    for (int e = 0; e < 32; e++) begin
+      reg_expect(REG_ROUTE_KEY + 16'(e), 32'h0, "ROUTE_KEY after cfg reset");
+      reg_expect(REG_ROUTE_DEST + 16'(e), 32'h0, "ROUTE_DEST after cfg reset");
+    end
     check_counters("across an idle cfg reset");
     configure(200, 256, 0);
     cfg_reset_in_traffic(24, "after cfg reset");
@@ -1801,6 +1816,185 @@ module tfa_tb;
     stim.mode = GEN_MANYREQ;
     measure(400, 1500, "manyreq_beats_per_cycle");
     drain();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // CORNER CASES
+  // ---------------------------------------------------------------------------
+
+  task automatic run_corners();
+    start_up(0);
+    configure(64, 512, 0);
+    set_macs(MAC_READY);
+
+    header_cuts();
+    long_tails();
+    paced_truncations();
+    queue_capacity();
+    stop_and_go();
+    full_runs();
+    fenced_traffic();
+    scan_clocks();
+  endtask
+
+  // A header cut at the start of the next beat, behind zero to three other starts. The last
+  // three forms end just after the header, so their TLPs are truncated, not malformed.
+  task automatic header_cuts();
+    int forms[8][5];
+    Tlp t;
+    // four-DW header, first DW, DWs kept, fab_eop on the last, DWs before the next start
+    forms = '{'{0, 31, 2, 1, 2}, '{1, 30, 3, 0, 0}, '{1, 31, 3, 1, 2}, '{1, 31, 3, 0, 0},
+              '{1, 31, 2, 1, 2}, '{0, 30, 3, 1, 2}, '{0, 31, 3, 1, 1}, '{1, 31, 4, 1, 1}};
+    for (int leading = 0; leading < 4; leading++) begin
+      for (int f = 0; f < 8; f++) begin
+        stim.flush();
+        for (int k = 0; k < leading; k++)
+          stim.send(stim.make(16'h6100, 5, K_MRD, 1));
+        t = stim.make(16'h6101, 6, K_MWR, 20, 0, forms[f][0] == 1);
+        cut_tlp(t, forms[f][2]);
+        if (forms[f][3] == 0)
+          t.eop_at = -1;
+        stim.send(t, forms[f][1] - stim.position);
+        stim.gap(forms[f][4]);
+        stim.send(stim.write(16'h6102, 6, 4));
+      end
+      wait_fabric(400, "header cuts");
+    end
+    drain();
+  endtask
+
+  // Long TLPs whose fab_eop comes in the beat after their last DW: after the last start, and
+  // after a continuation but before the next start.
+  task automatic long_tails();
+    Tlp t;
+    t = stim.write(16'h6110, 7, 10);
+    stim.stretch(t, 30);
+    stim.send(t, 0, 1);
+    stim.flush();
+    stim.send(stim.write(16'h6111, 7, 3));
+    t = stim.write(16'h6112, 7, 20);
+    stim.stretch(t, 5);
+    stim.send(t, 20, 1);
+    stim.gap(2);
+    stim.send(stim.write(16'h6113, 7, 3));
+    wait_fabric(400, "long tails");
+    drain();
+  endtask
+
+  // One truncated TLP on each queue, its beats far enough apart that the frame passes its
+  // deadline while the TLP is still arriving. The truncation closes the frame. A beat is parsed
+  // only once the next one has come, so the frame's age runs from the second beat.
+  task automatic paced_truncations();
+    Tlp t;
+    for (int g = 0; g < GLOBAL_QUEUES; g++) begin
+      t = stim.write(16'h6120, g, 80);
+      cut_tlp(t, 70);
+      stim.send_paced(t, 70);
+    end
+    wait_fabric(6000, "paced truncations");
+    drain();
+  endtask
+
+  // Every queue filled to exactly 1,024 DW while the MACs take nothing. A queue's partial row
+  // stays in use until its next frame has read it, so the queues start at a row boundary.
+  task automatic queue_capacity();
+    for (int g = 0; g < GLOBAL_QUEUES; g++)
+      align_queue(g, 0);
+    drain();
+    set_deadlines(8000);
+    set_macs(MAC_STALL);
+    stim.turn = 0;
+    for (int b = 0; b < QUEUES * 128; b++)
+      stim.produce_capacity();
+    wait_fabric(QUEUES * 128 + 400, "every queue filled to 1024 DW");
+    tick(100);
+    set_macs(MAC_READY);
+    set_deadlines(64);
+    drain();
+  endtask
+
+  // Mixed traffic while every MAC stops for long stretches, so frames of many sizes wait
+  // for the builder on several queues at once.
+  task automatic stop_and_go();
+    for (int n = 0; n < PORTS; n++) begin
+      reg_write(REG_FRAME_LIMIT + 16'(n), 32'd96);
+      sb.mac_set_mode(n, MAC_BURST, 30 + 10 * n);
+    end
+    stim.max_port_starts = tfa_pkg::LANES;
+    stim.mode = GEN_WORKLOAD;
+    tick(800);
+    stim.mode = GEN_OFF;
+    stim.max_port_starts = 4;
+    set_macs(MAC_READY);
+    drain();
+    for (int n = 0; n < PORTS; n++)
+      reg_write(REG_FRAME_LIMIT + 16'(n), 32'd512);
+  endtask
+
+  // Eight requesters take slots 0 to 7 with a write behind the stalled MAC 0, then open three
+  // fenced runs each on the other ports. A fifth run of the requester in slot 4 has no run
+  // entry and must wait until MAC 0 sends.
+  task automatic full_runs();
+    sb.mac_set_mode(0, MAC_STALL);
+    for (int r = 0; r < 8; r++)
+      stim.send(stim.write(16'h6300 + 16'(r), 0, 2));
+    for (int port = 1; port < PORTS; port++)
+      for (int r = 0; r < 8; r++)
+        stim.send(stim.write(16'h6300 + 16'(r), port * QUEUES + r, 2));
+    stim.send(stim.write(16'h6304, 15, 2));
+    stim.flush();
+    tick(600);
+    sb.mac_set_mode(0, MAC_READY);
+    drain();
+  endtask
+
+  // Posted writes of 40 requesters to any queue, with each port's MAC at its own pace.
+  task automatic fenced_traffic();
+    reg_write(REG_FRAME_LIMIT + 16'd2, 32'd64);
+    sb.mac_set_mode(0, MAC_RANDOM, 30);
+    sb.mac_set_mode(1, MAC_RANDOM, 70);
+    sb.mac_set_mode(2, MAC_BURST, 8);
+    sb.mac_set_mode(3, MAC_READY);
+    stim.mode = GEN_FENCED;
+    tick(1500);
+    stim.mode = GEN_OFF;
+    set_macs(MAC_READY);
+    drain();
+    reg_write(REG_FRAME_LIMIT + 16'd2, 32'd512);
+  endtask
+
+  // In scan mode the core network runs on scan_clk and every clock gate is open, so each
+  // divided clock rises with every scan_clk edge. Every domain is then reset again.
+  task automatic scan_clocks();
+    int edges;
+    int seen[DIVIDED_CLOCKS];
+    judging = 0;
+    scan_mode = 1;
+    tick(20);
+    edges = scan_edges;
+    for (int k = 0; k < DIVIDED_CLOCKS; k++)
+      seen[k] = toggles[k];
+    tick(150);
+    edges = scan_edges - edges;
+    for (int k = 0; k < DIVIDED_CLOCKS; k++) begin
+      seen[k] = toggles[k] - seen[k];
+      if (seen[k] < edges - 1 || seen[k] > edges + 1)
+        fail($sformatf("scan mode: %s toggled %0d times in %0d scan_clk cycles", clock_name(k), seen[k], edges));
+    end
+    note($sformatf("scan mode: %0d scan_clk cycles, %0d clk_cfg edges", edges, seen[PORTS]));
+    scan_mode = 0;
+    sync_request = 1;
+    core_pulse = 24;
+    cfg_pulse = 48;
+    for (int n = 0; n < PORTS; n++)
+      mac_pulse[n] = 24;
+    tick(2);
+    wait_resets();
+    tick(40);
+    judging = 1;
+    configure(64, 512, 0);
+    stim.mode = GEN_WORKLOAD;
+    tick(200);
   endtask
 
   // ---------------------------------------------------------------------------

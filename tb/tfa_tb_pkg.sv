@@ -59,6 +59,7 @@ package tfa_tb_pkg;
   localparam int GEN_ALTERNATE = 4;
   localparam int GEN_MANYREQ = 5;
   localparam int GEN_FULLQUEUE = 6;
+  localparam int GEN_FENCED = 7;
 
   // MAC READY POLICIES
   localparam int MAC_READY = 0;

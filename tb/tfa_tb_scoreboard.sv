@@ -595,7 +595,10 @@ module tfa_tb_scoreboard;
     end
 
     if (usable) begin
-      head_differs = !err && expected[queue].size() > 0 && !tlp_matches(expected[queue][0], 6);
+      // The simulator evaluates both sides of &&, so the empty queue is tested apart.
+      head_differs = 0;
+      if (!err && expected[queue].size() > 0)
+        head_differs = !tlp_matches(expected[queue][0], 6);
       if (seq != seq_next[queue] || head_differs)
         resync(port, queue, seq);
       if (seq != seq_next[queue])

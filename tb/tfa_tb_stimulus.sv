@@ -17,6 +17,7 @@ module tfa_tb_stimulus;
   int port_starts[PORTS];
   int max_starts;
   int max_port_starts;
+  int fenced_requesters;
 
   function automatic void start(bit [31:0] seed);
     state = mix32(seed ^ 32'h9e37_79b9);
@@ -27,6 +28,7 @@ module tfa_tb_stimulus;
     turn = 0;
     max_starts = 4;
     max_port_starts = 4;
+    fenced_requesters = 40;
     done.delete();
     clear_beat();
   endfunction
@@ -121,6 +123,19 @@ module tfa_tb_stimulus;
       port_starts[t.port]++;
     for (int i = 0; i < t.dw.size(); i++)
       put(t.dw[i], i == 0, i == t.eop_at);
+  endfunction
+
+  // A TLP on beats of its own, with idle cycles between them, as from a fabric that pauses
+  // inside a TLP.
+  function automatic void send_paced(Tlp t, int pause);
+    flush();
+    starts++;
+    for (int i = 0; i < t.dw.size(); i++) begin
+      if (i > 0 && position == 0)
+        idle(pause);
+      put(t.dw[i], i == 0, i == t.eop_at);
+    end
+    flush();
   endfunction
 
   // TLPS
@@ -221,6 +236,36 @@ module tfa_tb_stimulus;
     turn++;
   endfunction
 
+  // Small posted writes of more requesters than there are slots, each to any queue, so that
+  // most writes open a fenced run and the slot table fills now and then.
+  function automatic void produce_fenced();
+    int index;
+    int queue;
+    Tlp t;
+    for (int k = 0; k < PORTS; k++) begin
+      index = range(0, fenced_requesters - 1);
+      queue = (turn + k) % PORTS * QUEUES + range(0, QUEUES - 1);
+      t = write(16'h5100 + 16'(index), queue, range(1, 5));
+      send(t);
+    end
+    turn++;
+  endfunction
+
+  // One beat of four 8-DW completions, one to each port and all to one queue index. Beat b
+  // serves queue index b % 8 and turns the lanes by one port every eight beats, so each queue
+  // takes its TLPs through every lane.
+  function automatic void produce_capacity();
+    int port;
+    Tlp t;
+    flush();
+    for (int k = 0; k < PORTS; k++) begin
+      port = (k + turn / QUEUES) % PORTS;
+      t = make(16'h0c10, port * QUEUES + turn % QUEUES, K_CPLD, 5);
+      send(t);
+    end
+    turn++;
+  endfunction
+
   function automatic void produce();
     Tlp t;
     int index;
@@ -249,6 +294,7 @@ module tfa_tb_stimulus;
         t = write(16'h0c0c, 0, random_payload());
         send(t);
       end
+      GEN_FENCED: produce_fenced();
       default: ;
     endcase
   endfunction
