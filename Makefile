@@ -39,7 +39,7 @@ $(STAMPS)/synth.key: FORCE
 	$(call content_key,$(PORT_RTL) $(PORT_FUNC_SDC) tools/synth.tcl,echo '$(PORT_SYNTH_VERSION) $(PORT_SYNTH_LIBS) $(PORT_SYNTH_DONT_USE)')
 
 $(STAMPS)/floorplan.key: $(PORT_NETLIST) FORCE
-	$(call content_key,$(PORT_NETLIST) $(PORT_FUNC_SDC) flow/tfa_port/floorplan.tcl flow/tfa_port/pins.tcl flow/tfa_port/pdn.tcl flow/tfa_port/wire_rc.tcl flow/scan_swap.tcl,echo '$(PORT_ROUTER_VERSION) $(PORT_DONT_USE)'; $(call config_section,SYNTHESIS); $(call config_section,FLOORPLAN))
+	$(call content_key,$(PORT_NETLIST) $(PORT_FUNC_SDC) flow/tfa_port/floorplan.tcl flow/tfa_port/pins.tcl flow/tfa_port/pdn.tcl flow/tfa_port/wire_rc.tcl flow/scan_swap.tcl flow/tracks.tcl,echo '$(PORT_ROUTER_VERSION) $(PORT_DONT_USE)'; $(call config_section,SYNTHESIS); $(call config_section,FLOORPLAN))
 
 $(STAMPS)/place.key: $(PORT_BUILD)/floorplan.def FORCE
 	$(call content_key,$(PORT_BUILD)/floorplan.def $(PORT_RESULTS)/2_floorplan.sdc flow/scan_stitch.tcl,$(call config_section,PLACE))

@@ -772,7 +772,10 @@ Pins and tracks
 ---------------
 
 The partition's pins are on its west and east edges, on the horizontal layers M4 and M6 (48 nm
-and 64 nm pitch).
+and 64 nm pitch). Both levels move the kit's M6 grid onto the phase of M4 (12 nm from the origin),
+because the top mirrors two of the partitions and a flipped pin stays on track only where the two
+grids share a phase. With the kit's grid the mirrored partitions' M6 pins missed the top's tracks by
+8 nm and could not be reached.
 
 .. list-table::
    :header-rows: 1

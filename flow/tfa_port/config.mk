@@ -36,6 +36,10 @@ export PORT_PLACE_GROWTH = 1.079
 export CORE_ASPECT_RATIO = 0.935
 export CORE_MARGIN = 1.08
 export FOOTPRINT_TCL = $(PORT_FLOW)/floorplan.tcl
+# M6 tracks share the phase of M4, so that pins stay on track when the top
+# places the partition mirrored. The platform sets MAKE_TRACKS after this
+# file is read, hence the override.
+override export MAKE_TRACKS = $(PORT_ROOT)/flow/tracks.tcl
 export POST_FLOORPLAN_TCL = $(PORT_ROOT)/flow/scan_swap.tcl
 export TIE_SEPARATION = 10
 export MIN_ROUTING_LAYER = M2

@@ -46,6 +46,8 @@ export CORE_ASPECT_RATIO  = $(or $(shell python3 $(TOP_FLOW_DIR)/floorplan.py --
   --port-lef $(PORT_LEF) --sram-lef $(SRAM_LEF) --synthesis $(TOP_SYNTH_DIR) 2>/dev/null),1.6)
 export CORE_MARGIN        = 2.16
 export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
+# The partition's track grids, so that its pins are on track in both orientations
+override export MAKE_TRACKS = $(PROJECT_DIR)/flow/tracks.tcl
 export SCAN_SWAP_TCL      = $(PROJECT_DIR)/flow/scan_swap.tcl
 export PDN_TCL            = $(TOP_FLOW_DIR)/pdn.tcl
 
@@ -88,7 +90,12 @@ export TOP_SDC                = $(SDC_FILE)
 export LAYER_PARASITICS_FILE  = $(PROJECT_DIR)/flow/tfa_port/wire_rc.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/post_cts.tcl
-export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+# The first tree (run R18) spread clk_core over 353 ps and reached 1,004 ps,
+# as the builder spent skew on data paths. Skew is bounded now, and the trunk
+# from the south edge to the northern partitions may take the largest
+# buffers.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 60 \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 10
 export TNS_END_PERCENT        = 100

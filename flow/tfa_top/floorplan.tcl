@@ -59,9 +59,10 @@ set high(east) [bank_pins_high $port_master east $port_w $port_h]
 # Port 0 takes the northern slice. Each partition is centred in its slice,
 # with the macro row of each side level with that side's bank pins and the
 # band on the other side of the row. A partition is placed so that its M4
-# and M6 pins fall on the kit's tracks, which repeat together every 192 nm.
-# In a mirrored slice only M4 can, and its M6 pins miss the M6 tracks by
-# 8 nm, since the kit's M4 and M6 grids change phase when flipped.
+# and M6 pins fall on the tracks, which repeat together every 192 nm. Both
+# levels move the M6 grid onto the phase of M4 (flow/tracks.tcl), so a
+# mirrored partition's pins are on track when its top edge is 24 nm past a
+# period.
 set slice_h [expr {$core_h / 4.0}]
 set band_h [expr {$slice_h - $sram_h}]
 set m4_pitch 0.048

@@ -1,7 +1,6 @@
 # PARTITIONS
-# The partitions are found by master, and their slice by instance name. They
-# are placed directly, since a mirrored one cannot have its M4 and M6 pins on
-# track at once, which the macro placer refuses.
+# The partitions are found by master, and their slice by instance name, and
+# placed directly at the positions that floorplan.tcl puts on track.
 set dbu [$block getDbUnitsPerMicron]
 
 foreach inst [$block getInsts] {

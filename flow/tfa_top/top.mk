@@ -7,7 +7,7 @@ TOP_FUNC_SDC = constraints/tfa_top.func.sdc
 TOP_SHIFT_SDC = constraints/tfa_top.shift.sdc
 TOP_CONFIG = flow/tfa_top/config.mk
 TOP_LAYOUT_SCRIPTS = flow/tfa_top/floorplan.tcl flow/tfa_top/macros.tcl flow/tfa_top/pins.tcl flow/tfa_top/pdn.tcl \
-  flow/tfa_top/floorplan.py flow/scan_swap.tcl
+  flow/tfa_top/floorplan.py flow/scan_swap.tcl flow/tracks.tcl
 SRAM_LEF = $(ASAP7)/lef/fakeram_256x128.lef
 TOP_SYNTH = $(TOP_BUILD)/synth
 TOP_NETLIST = $(TOP_SYNTH)/tfa_top.v
