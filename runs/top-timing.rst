@@ -1,4 +1,4 @@
-Top timing runs R10 to R18
+Top timing runs R10 to R19
 ==========================
 
 R9 placed the top 1.9 ns short of the clock. These runs changed the RTL and
@@ -113,6 +113,10 @@ R15  slew 50 ps at the 48 macro clock pins           -554      -211         u_pa
 R16  the same in global placement, don't-use set     -569      -515         bank macros' addr_in        none
 R17  rows in the gaps, 30% of nets weighted          -421      -468         u_tracker.t_view            23,145
 R18  R17 without rows in the gaps                    -989      -533         bank macros' addr_in        none
+R19  R18 on partition P11 (M6 tracks)                -603      -286         bank macros' addr_in        none
 ===  ==============================================  ========  ===========  ==========================  ========
 
-The clock tree, routing and GDS of the top start from R18.
+R18's clock tree reached 651 to 1,004 ps with 353 ps of skew, and its global
+route stopped on the mirrored partitions' M6 pins (partition run P11 records
+the track fix). The clock tree, routing and GDS of the top start from R19,
+with the skew of the tree bounded.
