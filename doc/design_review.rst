@@ -60,7 +60,9 @@ ordering models found are listed in the specification, section Posted-write orde
      - High
      - The gate output leaves on mac_clk_out, the tree starts at mac_clk_in, and the top defines
        clk_macN on mac_clk_out.
-     - Top sign-off constraint checks in func mode on the partition's views, flat timing
+     - Top sign-off constraint checks in func mode on the partition's views, flat timing. The
+       early top run passes sdc and constrained on the partition's views; flat timing has run on
+       the placed top only, so both stay open until the top is routed
    * - 7
      - A TLP whose fab_eop comes 109 DW before its header length cannot be dropped once its first
        rows have left, and keeping its length leaks queue space.
@@ -75,7 +77,9 @@ ordering models found are listed in the specification, section Posted-write orde
      - Each divider is a clock gate, the core branch passes the same cell with its enable on, and
        scan forces the gates on. Both trees are planned at about 620 ps.
      - Clock arrival script on the routed databases in both modes, ``tfa_tb +test=phase`` on RTL
-       and netlist
+       and netlist. The partition passes (P11: 398.9 ps to core flops, 386.7 ps to divided flops,
+       clk_core spread 51.7 ps) and the divider-edge simulations pass on both levels. The top's
+       first tree reaches 597 to 1,019 ps (R19), so the finding stays open
    * - 9
      - The MAC bus and the outer bank wires need 160 to 190% of the M6 tracks over the innermost
        east macro.
@@ -95,14 +99,16 @@ ordering models found are listed in the specification, section Posted-write orde
      - Medium
      - The bank clock leads the partition's pin flops by about 80 ps at SS, and the partition's
        SDC sets a minimum output delay for the rest, so hold is repaired inside the partition.
-     - Sign-off hold at the fast corner at the top, flat timing
+     - Sign-off hold at the fast corner at the top, flat timing. Not yet run: the top is not
+       routed
    * - 12
      - The banks draw twice the density of the kit's reference, and the top reads about 2.7%
        against a 2.0% share.
      - Medium
      - 2.4% in the top and 0.6% in each partition, bumps at a 40 um pitch and wider M8 and M9
        straps over the banks.
-     - Sign-off IR drop at both levels and their sum in the README
+     - Sign-off IR drop at both levels and their sum in the README. The partition reads 0.24%
+       (P9); the top has only an estimate with assumed powers (15.3%, R8)
    * - 13
      - A held beat holds the tail of the TLP that its waiting start needs to end, so the block
        hangs.
