@@ -82,7 +82,7 @@ set_load 4 [get_ports mac_clk_out]
 
 # The top's receivers want sharp edges, and the scan outputs in particular
 # start at flops far from their pins.
-set_max_transition 100 [get_ports {ord_sent_* adm_* bank_ce bank_we bank_addr* bank_wdata* cfg_ack cfg_rdata* mac_valid mac_sof mac_eof mac_err mac_phase mac_data* mac_empty* scan_out*}]
+set_max_transition 100 [get_ports {ord_sent_* adm_* bank_ce bank_we bank_addr* bank_east_* bank_wdata* cfg_ack cfg_rdata* mac_valid mac_sof mac_eof mac_err mac_phase mac_data* mac_empty* scan_out*}]
 
 source /opt/signoff/sdc.tcl
 
@@ -110,7 +110,7 @@ set_output_delay {*}$core_clock -min 0 $core_outputs
 # corner. The minimum output delay is the macro's hold (55 ps derated) less the
 # 40 ps lead at the fast corner, plus 5 ps for flat timing, so that hold into
 # the macros is repaired here.
-set bank_outputs [get_ports {bank_ce bank_we bank_addr* bank_wdata*}]
+set bank_outputs [get_ports {bank_ce bank_we bank_addr* bank_east_* bank_wdata*}]
 set_output_delay {*}$core_clock -max 255 $bank_outputs
 set_output_delay {*}$core_clock -min -20 $bank_outputs
 

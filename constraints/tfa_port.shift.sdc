@@ -56,7 +56,7 @@ set_load 4 [get_ports mac_clk_out]
 
 # The top's receivers want sharp edges, and the scan outputs in particular
 # start at flops far from their pins.
-set_max_transition 100 [get_ports {ord_sent_* adm_* bank_ce bank_we bank_addr* bank_wdata* cfg_ack cfg_rdata* mac_valid mac_sof mac_eof mac_err mac_phase mac_data* mac_empty* scan_out*}]
+set_max_transition 100 [get_ports {ord_sent_* adm_* bank_ce bank_we bank_addr* bank_east_* bank_wdata* cfg_ack cfg_rdata* mac_valid mac_sof mac_eof mac_err mac_phase mac_data* mac_empty* scan_out*}]
 
 source /opt/signoff/sdc.tcl
 
@@ -68,7 +68,7 @@ set scan_clock [at_mean_arrival scan_clk]
 set inputs [get_ports {in_* ord_head* sync core_reset port_id* mac_ready cfg_req cfg_write cfg_addr* cfg_wdata* cfg_reset scan_in* scan_mode scan_en}]
 set_input_delay {*}$scan_clock -max 2000 $inputs
 set_input_delay {*}$scan_clock -min 20 $inputs
-set outputs [get_ports {ord_sent_* adm_* bank_ce bank_we bank_addr* bank_wdata* cfg_ack cfg_rdata* mac_valid mac_sof mac_eof mac_err mac_phase mac_data* mac_empty* scan_out*}]
+set outputs [get_ports {ord_sent_* adm_* bank_ce bank_we bank_addr* bank_east_* bank_wdata* cfg_ack cfg_rdata* mac_valid mac_sof mac_eof mac_err mac_phase mac_data* mac_empty* scan_out*}]
 set_output_delay {*}$scan_clock -max 2000 $outputs
 set_output_delay {*}$scan_clock -min 0 $outputs
 

@@ -619,12 +619,17 @@ mac_valid, which is an AND of three clk_mac flops.
      - out
      - 1
      - clk_core
-     - to all nine macros of the bank
+     - to macros 0 to 3 of the bank, on the west edge
    * - bank_addr
      - out
      - 8
      - clk_core
-     - ``{queue[2:0], row[4:0]}``
+     - ``{queue[2:0], row[4:0]}``, to macros 0 to 3
+   * - bank_east_ce, bank_east_we, bank_east_addr
+     - out
+     - 1, 1, 8
+     - clk_core
+     - the same values from flops of their own on the east edge, to macros 4 to 8
    * - bank_wdata
      - out
      - 1152

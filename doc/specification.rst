@@ -580,9 +580,12 @@ Memories
 Each port has one bank of nine ``fakeram_256x128`` macros (16.72 x 84.0 um, 1404.5 um2, pins on
 one long edge on M4, obstructions on M1 to M4, no write mask). Words 0 to 7 of a row are in macros
 0 to 7 and their ECC bits in macro 8, so a row is 1152 bits. A bank holds 256 rows, eight queues of
-32 rows (4 KB) each, and the row address is ``{queue[2:0], row[4:0]}``. All nine macros share
+32 rows (4 KB) each, and the row address is ``{queue[2:0], row[4:0]}``. All nine macros get one
 address, chip enable and write enable, driven from flops at the partition's pins, and read data
-returns to flops at the partition's pins.
+returns to flops at the partition's pins. The control is registered twice, at the west edge for
+macros 0 to 3 and at the east edge for macros 4 to 8, because the eastern macros lie across the
+partition from the western pins and the only way round is a gap of 6.5 um between partitions
+(run R18: 200 um of wire with no room for buffers, -989 ps).
 
 ECC is SEC-DED (72,64) on each of the sixteen 64-bit words. Word ``w``'s eight check bits are
 ``bank_wdata[1024 + 8w +: 8]``. The ECC macro has no write mask, so rows are written whole. A
@@ -792,8 +795,8 @@ grids share a phase. With the kit's grid the mirrored partitions' M6 pins missed
      - 2,416
      - 37%
    * - east
-     - five macros' bank data (1280) and control (10), MAC (1037), mac_clk_out, mac_clk_in,
-       rst_mac_n (3)
+     - five macros' bank data (1280) and a copy of the control (10), MAC (1037), mac_clk_out,
+       mac_clk_in, rst_mac_n (3)
      - 2,330
      - 36%
 

@@ -58,7 +58,7 @@ output_ns = [0.0, 0.33]
 load_ff = 10
 
 [[timing.port]]
-name = ["bank_ce", "bank_we", "bank_addr*", "bank_wdata*"]
+name = ["bank_ce", "bank_we", "bank_addr*", "bank_east_*", "bank_wdata*"]
 modes = ["func"]
 output_ns = [-0.02, 0.255]
 load_ff = 10

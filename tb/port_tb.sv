@@ -137,6 +137,9 @@ module port_tb;
   logic                bank_ce;
   logic                bank_we;
   logic [7:0]          bank_addr;
+  logic                bank_east_ce;
+  logic                bank_east_we;
+  logic [7:0]          bank_east_addr;
   logic [BANK_W-1:0]   bank_wdata;
   logic [BANK_W-1:0]   bank_rdata;
   logic                cfg_req;
@@ -194,6 +197,9 @@ module port_tb;
     .bank_ce        (bank_ce),
     .bank_we        (bank_we),
     .bank_addr      (bank_addr),
+    .bank_east_ce   (bank_east_ce),
+    .bank_east_we   (bank_east_we),
+    .bank_east_addr (bank_east_addr),
     .bank_wdata     (bank_wdata),
     .bank_rdata     (bank_rdata),
     .cfg_req        (cfg_req),
@@ -217,6 +223,9 @@ module port_tb;
     .ce    (bank_ce),
     .we    (bank_we),
     .addr  (bank_addr),
+    .east_ce   (bank_east_ce),
+    .east_we   (bank_east_we),
+    .east_addr (bank_east_addr),
     .wdata (bank_wdata),
     .rdata (bank_rdata)
   );
@@ -526,7 +535,7 @@ module port_tb;
       if (core_reset_view[2] && (ord_sent_valid || adm_row_valid || adm_dl_valid || adm_stage_free != 4'd0 || adm_fifo_free != 16'd0))
         fail("admission or order report while core logic is in reset");
     end else if (checks_on) begin
-      if ($isunknown({ord_sent_valid, adm_row_valid, adm_stage_free, adm_fifo_free, adm_dl_valid, bank_ce, bank_we}))
+      if ($isunknown({ord_sent_valid, adm_row_valid, adm_stage_free, adm_fifo_free, adm_dl_valid, bank_ce, bank_we, bank_east_ce, bank_east_we}))
         fail("a core control output is unknown");
       if (adm_stage_free != 4'd0) begin
         stage_credit += adm_stage_free;
@@ -606,6 +615,8 @@ module port_tb;
       $display("%0d free staging %0d fifo %04x credit %0d", cycle, adm_stage_free, adm_fifo_free, stage_credit);
     if (debug && ord_sent_valid) $display("%0d sent queue %0d tlps %0d", cycle, ord_sent_queue, ord_sent_tlps);
     if (checks_on && core_reset_view[1] && (bank_ce || bank_we)) fail("bank_ce or bank_we high while core logic is in reset");
+    if (checks_on && {bank_east_ce, bank_east_we} !== {bank_ce, bank_we}) fail("eastern bank enables differ from the western ones");
+    if (checks_on && bank_ce && bank_east_addr !== bank_addr) fail("eastern bank address differs from the western one");
     if (checks_on && bank_quiet && bank_ce) fail("bank access while the port is idle");
     if (checks_on && !core_reset && !core_reset_view[1] && bank_ce && bank_we) begin
       if (ecc_armed == 2'd0) begin

@@ -3,9 +3,12 @@
 
 module port_tb_bank (
   input  logic          clk,
-  input  logic          ce,
+  input  logic          ce,          // macros 0 to 3
   input  logic          we,
   input  logic [7:0]    addr,
+  input  logic          east_ce,     // macros 4 to 8
+  input  logic          east_we,
+  input  logic [7:0]    east_addr,
   input  logic [1151:0] wdata,
   output logic [1151:0] rdata
 );
@@ -13,9 +16,9 @@ module port_tb_bank (
   for (genvar m = 0; m < 9; m++) begin : g_macro
     fakeram_256x128 u_macro (
       .clk     (clk),
-      .ce_in   (ce),
-      .we_in   (we),
-      .addr_in (addr),
+      .ce_in   (m < 4 ? ce : east_ce),
+      .we_in   (m < 4 ? we : east_we),
+      .addr_in (m < 4 ? addr : east_addr),
       .wd_in   (wdata[128*m +: 128]),
       .rd_out  (rdata[128*m +: 128])
     );

@@ -147,11 +147,15 @@ place_edge left {M4 M6} $west
 
 # EAST EDGE
 # South to north: the bank pins of macros 4 to 8 (8 holds the check bits),
-# then the MAC interface, whose bus leaves through the eastern band.
+# with the eastern copy of the bank control amid them, then the MAC interface,
+# whose bus leaves through the eastern band.
 set east {}
 for {set macro 4} {$macro < 9} {incr macro} {
   lappend east {*}[bus_slice bank_rdata [expr {128 * $macro}] 128]
   lappend east {*}[bus_slice bank_wdata [expr {128 * $macro}] 128]
+  if {$macro == 6} {
+    lappend east {*}[ports bank_east_addr bank_east_we bank_east_ce]
+  }
 }
 lappend east {*}[ports mac_ready mac_valid mac_sof mac_eof mac_err mac_phase mac_empty mac_data]
 place_edge right {M4 M6} $east

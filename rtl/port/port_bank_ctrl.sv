@@ -29,6 +29,9 @@ module port_bank_ctrl (
   output logic          bank_ce,
   output logic          bank_we,
   output logic [7:0]    bank_addr,
+  output logic          bank_east_ce,      // copies for the macros east of the partition
+  output logic          bank_east_we,
+  output logic [7:0]    bank_east_addr,
   output logic [1151:0] bank_wdata,
   input  logic [1151:0] bank_rdata
 );
@@ -94,18 +97,25 @@ module port_bank_ctrl (
   end
 
   // BANK PIN FLOPS
+  // The control is registered twice, once at each edge's bank pins, because
+  // the eastern macros lie across the partition from the western pins.
   always_ff @(posedge clk) begin
     if (reset) begin
       bank_ce <= 1'b0;
       bank_we <= 1'b0;
+      bank_east_ce <= 1'b0;
+      bank_east_we <= 1'b0;
     end else begin
       bank_ce <= write_q || read_grant;
       bank_we <= write_q;
+      bank_east_ce <= write_q || read_grant;
+      bank_east_we <= write_q;
     end
   end
 
   always_ff @(posedge clk) begin
     bank_addr <= write_q ? write_addr_q : read_addr;
+    bank_east_addr <= write_q ? write_addr_q : read_addr;
     bank_wdata <= {write_check, write_data};
   end
 

@@ -49,9 +49,12 @@ module tfa_port #(
   output logic [9:0]              adm_dl_dw,
 
   // BANK
-  output logic                    bank_ce,
+  output logic                    bank_ce,           // macros 0 to 3, west edge
   output logic                    bank_we,
   output logic [7:0]              bank_addr,
+  output logic                    bank_east_ce,      // macros 4 to 8, east edge
+  output logic                    bank_east_we,
+  output logic [7:0]              bank_east_addr,
   output logic [1151:0]           bank_wdata,
   input  logic [1151:0]           bank_rdata,
 
@@ -408,6 +411,9 @@ module tfa_port #(
     .bank_ce             (bank_ce),
     .bank_we             (bank_we),
     .bank_addr           (bank_addr),
+    .bank_east_ce        (bank_east_ce),
+    .bank_east_we        (bank_east_we),
+    .bank_east_addr      (bank_east_addr),
     .bank_wdata          (bank_wdata),
     .bank_rdata          (bank_rdata)
   );

@@ -524,6 +524,9 @@ module tfa_top
   logic [PORTS-1:0]            bank_ce;
   logic [PORTS-1:0]            bank_we;
   logic [PORTS-1:0][7:0]       bank_addr;
+  logic [PORTS-1:0]            bank_east_ce;
+  logic [PORTS-1:0]            bank_east_we;
+  logic [PORTS-1:0][7:0]       bank_east_addr;
   logic [PORTS-1:0][1151:0]    bank_wdata;
   logic [PORTS-1:0][1151:0]    bank_rdata;
 
@@ -568,6 +571,9 @@ module tfa_top
     .bank_ce        (bank_ce[0]),
     .bank_we        (bank_we[0]),
     .bank_addr      (bank_addr[0]),
+    .bank_east_ce   (bank_east_ce[0]),
+    .bank_east_we   (bank_east_we[0]),
+    .bank_east_addr (bank_east_addr[0]),
     .bank_wdata     (bank_wdata[0]),
     .bank_rdata     (bank_rdata[0]),
     .cfg_req        (port_cfg_req[0]),
@@ -591,6 +597,9 @@ module tfa_top
     .ce    (bank_ce[0]),
     .we    (bank_we[0]),
     .addr  (bank_addr[0]),
+    .east_ce   (bank_east_ce[0]),
+    .east_we   (bank_east_we[0]),
+    .east_addr (bank_east_addr[0]),
     .wdata (bank_wdata[0]),
     .rdata (bank_rdata[0])
   );
@@ -636,6 +645,9 @@ module tfa_top
     .bank_ce        (bank_ce[1]),
     .bank_we        (bank_we[1]),
     .bank_addr      (bank_addr[1]),
+    .bank_east_ce   (bank_east_ce[1]),
+    .bank_east_we   (bank_east_we[1]),
+    .bank_east_addr (bank_east_addr[1]),
     .bank_wdata     (bank_wdata[1]),
     .bank_rdata     (bank_rdata[1]),
     .cfg_req        (port_cfg_req[1]),
@@ -659,6 +671,9 @@ module tfa_top
     .ce    (bank_ce[1]),
     .we    (bank_we[1]),
     .addr  (bank_addr[1]),
+    .east_ce   (bank_east_ce[1]),
+    .east_we   (bank_east_we[1]),
+    .east_addr (bank_east_addr[1]),
     .wdata (bank_wdata[1]),
     .rdata (bank_rdata[1])
   );
@@ -704,6 +719,9 @@ module tfa_top
     .bank_ce        (bank_ce[2]),
     .bank_we        (bank_we[2]),
     .bank_addr      (bank_addr[2]),
+    .bank_east_ce   (bank_east_ce[2]),
+    .bank_east_we   (bank_east_we[2]),
+    .bank_east_addr (bank_east_addr[2]),
     .bank_wdata     (bank_wdata[2]),
     .bank_rdata     (bank_rdata[2]),
     .cfg_req        (port_cfg_req[2]),
@@ -727,6 +745,9 @@ module tfa_top
     .ce    (bank_ce[2]),
     .we    (bank_we[2]),
     .addr  (bank_addr[2]),
+    .east_ce   (bank_east_ce[2]),
+    .east_we   (bank_east_we[2]),
+    .east_addr (bank_east_addr[2]),
     .wdata (bank_wdata[2]),
     .rdata (bank_rdata[2])
   );
@@ -772,6 +793,9 @@ module tfa_top
     .bank_ce        (bank_ce[3]),
     .bank_we        (bank_we[3]),
     .bank_addr      (bank_addr[3]),
+    .bank_east_ce   (bank_east_ce[3]),
+    .bank_east_we   (bank_east_we[3]),
+    .bank_east_addr (bank_east_addr[3]),
     .bank_wdata     (bank_wdata[3]),
     .bank_rdata     (bank_rdata[3]),
     .cfg_req        (port_cfg_req[3]),
@@ -795,6 +819,9 @@ module tfa_top
     .ce    (bank_ce[3]),
     .we    (bank_we[3]),
     .addr  (bank_addr[3]),
+    .east_ce   (bank_east_ce[3]),
+    .east_we   (bank_east_we[3]),
+    .east_addr (bank_east_addr[3]),
     .wdata (bank_wdata[3]),
     .rdata (bank_rdata[3])
   );

@@ -69,6 +69,9 @@ module tfa_port_xcheck;
   logic                bank_ce;
   logic                bank_we;
   logic [7:0]          bank_addr;
+  logic                bank_east_ce;
+  logic                bank_east_we;
+  logic [7:0]          bank_east_addr;
   logic [BANK_W-1:0]   bank_wdata;
   logic [BANK_W-1:0]   bank_rdata;
   logic                cfg_req = 1'b0;
@@ -126,6 +129,9 @@ module tfa_port_xcheck;
     .bank_ce        (bank_ce),
     .bank_we        (bank_we),
     .bank_addr      (bank_addr),
+    .bank_east_ce   (bank_east_ce),
+    .bank_east_we   (bank_east_we),
+    .bank_east_addr (bank_east_addr),
     .bank_wdata     (bank_wdata),
     .bank_rdata     (bank_rdata),
     .cfg_req        (cfg_req),
@@ -149,6 +155,9 @@ module tfa_port_xcheck;
     .ce    (bank_ce),
     .we    (bank_we),
     .addr  (bank_addr),
+    .east_ce   (bank_east_ce),
+    .east_we   (bank_east_we),
+    .east_addr (bank_east_addr),
     .wdata (bank_wdata),
     .rdata (bank_rdata)
   );
@@ -178,7 +187,7 @@ module tfa_port_xcheck;
       checked++;
       if ($isunknown({ord_sent_valid, adm_row_valid, adm_dl_valid, adm_stage_free, adm_fifo_free}))
         flag("admission or ordering strobe unknown");
-      if ($isunknown({bank_ce, bank_we}))
+      if ($isunknown({bank_ce, bank_we, bank_east_ce, bank_east_we}))
         flag("bank_ce or bank_we unknown");
       if (bank_ce === 1'b1 && $isunknown(bank_addr))
         flag("bank_addr unknown with bank_ce");
