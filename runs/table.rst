@@ -23,8 +23,9 @@ work tree between commits, as named.
    "P8", "tfa_port", "e7842dd, P6 settings on 8 threads", "final", "+0.1", "0", "+0.5", "0", "0", "25,397", "port-p5-p9.rst"
    "P9", "tfa_port", "e7842dd, lockup nets renamed", "final", "+0.1", "0", "+0.5", "0", "0", "25,397", "port-p5-p9.rst"
    "CI1", "tfa_port", "7e364d5 (same netlist as P9), clean clone", "final, sign-off slack and routing", "+12.9 (sign-off SS)", "0", "+0.4 (sign-off FF)", "0", "0", "25,287", "ci-clean-clone.rst"
-   "P10", "tfa_port", "e7842dd, clock spread stage", "final", "+0.1", "0", "+0.5", "0", "0", "25,397", "port-p10-p11.rst"
-   "P11", "tfa_port", "e7842dd, M6 tracks on the phase of M4", "final", "+20.7", "0", "-4.6", "0", "0", "--", "port-p10-p11.rst"
+   "P10", "tfa_port", "e7842dd, clock spread stage", "final", "+0.1", "0", "+0.5", "0", "0", "25,397", "port-p10-p12.rst"
+   "P11", "tfa_port", "e7842dd, M6 tracks on the phase of M4", "final", "+20.7", "0", "-4.6", "0", "0", "--", "port-p10-p12.rst"
+   "P12", "tfa_port", "1a0d4a4, eastern bank control, divided-tree lag stage", "final", "+3.3", "0", "+1.6", "0", "0", "--", "port-p10-p12.rst"
    "CI1", "tfa_top", "7e364d5, clean clone", "place, early sign-off, equivalence", "--", "--", "--", "--", "--", "--", "ci-clean-clone.rst"
    "T1-T16", "tfa_top", "skeleton netlist", "place, GR", "--", "--", "--", "28,289 to 269", "--", "--", "top-floorplan.rst"
    "R1", "tfa_top", "first top RTL, plan partition", "place, GR", "-2,950", "-24,805,000", "-8", "231% peak", "--", "19,418", "top-floorplan.rst"

@@ -127,6 +127,76 @@ if {[llength $late]} {
 }
 utl::info FLW 53 "[dict size $swapped] clock buffers swapped"
 
+# DIVIDED CLOCK LAG
+# Paths between clk_core and the divided clocks are held to 60 ps of skew at
+# their ends, but the divided trees are built apart from the core tree, and
+# in run P12 the clk_mac registers came 46 ps after the core registers' mean
+# (68.7 ps at a path's ends). Where a divided clock's registers arrive later
+# than the core registers' mean by more than PORT_CLOCK_LAG, its tree's
+# buffers get their faster flavour, one level at a time from the root.
+proc tree_levels {port} {
+  set levels {}
+  set nets [list [get_nets -of_objects [get_ports $port]]]
+  while {[llength $nets]} {
+    set level {}
+    set next {}
+    foreach net $nets {
+      foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        if {![get_property [get_lib_cells -of_objects $cell] is_buffer]} {
+          continue
+        }
+        lappend level [get_full_name $cell]
+        lappend next [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      }
+    }
+    if {[llength $level]} {
+      lappend levels $level
+    }
+    set nets $next
+  }
+  return $levels
+}
+
+proc mean_of {arrivals} {
+  expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}
+}
+
+set lag_aim $::env(PORT_CLOCK_LAG)
+set core_mean [mean_of [register_arrivals [get_clocks clk_core] slow]]
+foreach {clock port} {clk_mac mac_clk_in clk_cfg clk_cfg} {
+  set levels [tree_levels $port]
+  set level 0
+  while {1} {
+    set lag [expr {[mean_of [register_arrivals [get_clocks $clock] slow]] - $core_mean}]
+    if {$lag <= $lag_aim} {
+      break
+    }
+    if {$level >= [llength $levels]} {
+      utl::error FLW 60 [format "%s registers still %.1f ps after the core registers' mean with every tree buffer swapped" $clock $lag]
+    }
+    foreach name [lindex $levels $level] {
+      set cell [get_cells $name]
+      set master [faster_master [get_property $cell ref_name]]
+      if {$master eq ""} {
+        continue
+      }
+      # The balance buffers at the root are kept from repair, not from this
+      set kept [[[ord::get_db_block] findInst $name] isDoNotTouch]
+      if {$kept} {
+        unset_dont_touch $cell
+      }
+      replace_cell $cell $master
+      if {$kept} {
+        set_dont_touch $cell
+      }
+      dict set swapped $name $master
+    }
+    incr level
+  }
+  utl::info FLW 61 [format "%s registers %.1f ps after the core registers' mean, %d tree levels swapped" $clock $lag $level]
+}
+
 # TIMING
 # No met check may become a miss.
 set slacks_after [worst_slacks]

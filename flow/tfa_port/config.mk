@@ -86,3 +86,7 @@ export SKIP_REPORT_METRICS = 1
 # report, 8 ps inside the 60 ps spread allowed in a partition.
 export PRE_FINAL_REPORT_TCL = $(PORT_FLOW)/clock_spread.tcl
 export PORT_CLOCK_SPREAD = 52
+# Divided-clock registers that come more than this (ps) after the core
+# registers' mean get a faster tree, so paths between the clocks keep their
+# ends within 60 ps.
+export PORT_CLOCK_LAG = 12

@@ -1,8 +1,8 @@
-Partition runs P10 and P11
-==========================
+Partition runs P10 to P12
+=========================
 
-Both runs start from the netlist of run P9 (RTL e7842dd, unchanged since) on
-8 threads.
+P10 and P11 start from the netlist of run P9 (RTL e7842dd), P12 from the RTL
+of commit 1a0d4a4, all on 8 threads.
 
 P10: clock spread stage
 -----------------------
@@ -71,3 +71,39 @@ the late one (114 ps), which the SDC gives the top's clk_cfg gate at the fast
 corner. Repair at global route had left it at its 10 ps margin, and detailed
 routing took 14.6 ps of it. It stands in signoff/pending until a hold repair
 after routing is added.
+
+P12: eastern copy of the bank control
+-------------------------------------
+
+The top's bank control to the five eastern macros crossed an unbuffered gap
+between partitions (run R18). The partition now registers the control twice,
+at its west pins for macros 0 to 3 and at its east pins for macros 4 to 8
+(RTL of commit 1a0d4a4). P12 is that RTL through the whole flow.
+
+The new placement left the clk_mac tree later than before: its registers came
+46 ps after the core registers' mean, and the arrival check failed on the
+paths between the clocks (68.7 ps from reset_q to u_gearbox.mac_data[5], over
+60). The clock spread stage now also swaps the divided trees' buffers for
+their faster flavour, a level at a time from the root, until their registers
+come at most PORT_CLOCK_LAG after the core mean. At 25 ps one level went and
+the worst pair read 60.0 ps, still over; at 12 ps two levels went (the
+balance buffers at mac_clk_in and the tree's first buffer) and the check
+passes.
+
+=====================================  ==========  ==========
+Figure                                 P11         P12
+=====================================  ==========  ==========
+worst setup, SS (ps)                   +20.7       +3.3
+worst hold, FF (ps)                    -4.6        +1.6
+clk_core spread, SS (ps)               51.7        51.1
+clk_core insertion, SS (ps)            398.9       403.9
+clk_mac registers, SS (ps)             350 - 355   367 - 379
+worst skew between clocks, SS (ps)     40.7        under 60
+clock arrival check                    passes      passes
+equivalence with the RTL               proved      proved (38 s)
+=====================================  ==========  ==========
+
+The whole sign-off run on P11 (-j 2) passed lock, size, design, structure,
+placement, grid, lvs, crossings (with the clocks declared related), equiv,
+corners, slack (30 of 30), rtl and power; its other checks were still
+running when P12 replaced the layout. No whole run has been made on P12.
