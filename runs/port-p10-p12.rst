@@ -98,7 +98,7 @@ worst hold, FF (ps)                    -4.6        +1.6
 clk_core spread, SS (ps)               51.7        51.1
 clk_core insertion, SS (ps)            398.9       403.9
 clk_mac registers, SS (ps)             350 - 355   367 - 379
-worst skew between clocks, SS (ps)     40.7        under 60
+worst skew between clocks, SS (ps)     40.7        50.1
 clock arrival check                    passes      passes
 equivalence with the RTL               proved      proved (38 s)
 =====================================  ==========  ==========
