@@ -45,6 +45,8 @@ work tree between commits, as named.
    "R17", "tfa_top", "rows in the partition gaps, 30% of nets weighted", "place, GR", "-421", "-468,166", "+1.6", "23,145", "--", "--", "top-timing.rst"
    "R18", "tfa_top", "R17 without rows in the gaps", "place, GR", "-989", "-533,012", "+1.6", "none", "--", "--", "top-timing.rst"
    "R19", "tfa_top", "R18 on partition P11 (M6 tracks), 105,323 cells", "place, GR", "-603", "-285,633", "+2.1", "none", "--", "--", "top-timing.rst"
+   "R19", "tfa_top", "", "CTS, GR", "-630 (after CTS repair)", "-140,985", "+0.8", "51,899", "--", "--", "top-timing.rst"
+   "R20", "tfa_top", "on partition P12 (eastern bank control)", "place, GR", "-509", "-261,767", "+1.4", "none", "--", "--", "top-timing.rst"
 
 Synthesis estimates of the top (flat, the flow's own synthesis script):
 

@@ -1,4 +1,4 @@
-Top timing runs R10 to R19
+Top timing runs R10 to R20
 ==========================
 
 R9 placed the top 1.9 ns short of the clock. These runs changed the RTL and
@@ -114,9 +114,30 @@ R16  the same in global placement, don't-use set     -569      -515         bank
 R17  rows in the gaps, 30% of nets weighted          -421      -468         u_tracker.t_view            23,145
 R18  R17 without rows in the gaps                    -989      -533         bank macros' addr_in        none
 R19  R18 on partition P11 (M6 tracks)                -603      -286         bank macros' addr_in        none
+R20  on partition P12 (eastern bank control)         -509      -262         u_port3/in_data             none
 ===  ==============================================  ========  ===========  ==========================  ========
 
 R18's clock tree reached 651 to 1,004 ps with 353 ps of skew, and its global
 route stopped on the mirrored partitions' M6 pins (partition run P11 records
-the track fix). The clock tree, routing and GDS of the top start from R19,
-with the skew of the tree bounded.
+the track fix).
+
+R19 took the tree with its skew bounded (-max_skew 60) and larger trunk
+buffers. The register skew came to 82.5 ps, but latency still ran from 597
+to 1,019 ps, and the clk_cfg divider gate sits 586 ps ahead of the registers
+that drive its enable:
+
+::
+
+    [WARNING CTS-0927] clk_core reaches a clock gate or divider 586.3 ps before its last register.
+    repair after the tree: -1718.6 -> -629.7 ps at u_clocking.u_cfg_gate.u_icg/ENA; hold +0.8 ps
+
+Global routing after the tree then overflowed (51,899 tracks over on 44,733
+gcell edges after 30 rounds, GRT-0232), mostly vertical, at x 100 to 150 um
+where the beat climbs past the western macro rows to ports 0 and 3, and at
+the south edge under port 3. The placement alone had shown no overflow. So
+the top is not routed. The tree needs a trunk from the south-edge clock pin
+to the partitions that arrives within about 240 ps (the partitions add 300 to
+400 ps), and the divider gate's enable registers on the gate's own branch.
+
+R20 is the placement on partition P12, whose eastern bank control took the
+bank macros off the list of worst paths.
