@@ -85,8 +85,9 @@ The test command, which CI runs through `.ci/run`:
 
 `make test` runs the fast part alone (reference model, the project's own checks, and the
 sign-off command's lock, design, bench, coverage and mutant checks of both levels). `make port` takes
-the partition from synthesis to its final layout, GDS and abstract; `make place-top` and
-`make top` take the top as far as its floorplan allows. `make model` runs the ordering models
+the partition from synthesis to its final layout, GDS and abstract; `make place-top` places the
+top and judges it on a global route, and `make top` goes on with the clock tree, routing and the
+final stage (at this commit global routing after the tree overflows and stops it). `make model` runs the ordering models
 (outside CI). `make signoff` builds both levels and runs the whole sign-off of each. Build outputs go to `build/`, which a developer
 links to a folder of their own (for example `ln -s /var/cache/azha-build build`).
 
