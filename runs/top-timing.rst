@@ -140,4 +140,9 @@ to the partitions that arrives within about 240 ps (the partitions add 300 to
 400 ps), and the divider gate's enable registers on the gate's own branch.
 
 R20 is the placement on partition P12, whose eastern bank control took the
-bank macros off the list of worst paths.
+bank macros off the list of worst paths. Its tree came out later still (810
+to 1,212 ps), and global routing after it stopped with 21,063 tracks over on
+19,633 gcell edges with the tree's nets on the default rule (about 24,500
+with the non-default rule of R19). The largest overflow was along the die's
+south edge below port 3 (x 150 to 200 um), where the register port's pins
+sat, then at port 3's west edge and in the west channel.
