@@ -48,6 +48,8 @@ work tree between commits, as named.
    "R19", "tfa_top", "", "CTS, GR", "-630 (after CTS repair)", "-140,985", "+0.8", "51,899", "--", "--", "top-timing.rst"
    "R20", "tfa_top", "on partition P12 (eastern bank control)", "place, GR", "-509", "-261,767", "+1.4", "none", "--", "--", "top-timing.rst"
    "R20", "tfa_top", "tree nets on the default rule", "CTS, GR", "-693 (after CTS repair)", "-305,887", "+0.8", "21,063", "--", "--", "top-timing.rst"
+   "R21", "tfa_top", "register port pins west of the partitions", "place (repair estimate)", "-349", "-213,473", "--", "--", "--", "--", "top-timing.rst"
+   "R21", "tfa_top", "", "CTS, GR", "-523 (after CTS repair)", "-149,817", "+0.8", "12,283", "--", "--", "top-timing.rst"
 
 Synthesis estimates of the top (flat, the flow's own synthesis script):
 

@@ -1,4 +1,4 @@
-Top timing runs R10 to R20
+Top timing runs R10 to R21
 ==========================
 
 R9 placed the top 1.9 ns short of the clock. These runs changed the RTL and
@@ -115,6 +115,7 @@ R17  rows in the gaps, 30% of nets weighted          -421      -468         u_tr
 R18  R17 without rows in the gaps                    -989      -533         bank macros' addr_in        none
 R19  R18 on partition P11 (M6 tracks)                -603      -286         bank macros' addr_in        none
 R20  on partition P12 (eastern bank control)         -509      -262         u_port3/in_data             none
+R21  register port pins west of the partitions       -349      -213         u_parser.early_seg_queue    --
 ===  ==============================================  ========  ===========  ==========================  ========
 
 R18's clock tree reached 651 to 1,004 ps with 353 ps of skew, and its global
@@ -146,3 +147,25 @@ to 1,212 ps), and global routing after it stopped with 21,063 tracks over on
 with the non-default rule of R19). The largest overflow was along the die's
 south edge below port 3 (x 150 to 200 um), where the register port's pins
 sat, then at port 3's west edge and in the west channel.
+
+R21 moves the register port's pins west of the partitions, beside the logic
+they serve, and leaves the rest as in R20. Placement repair ended at -349 ps
+(u_parser.early_seg_queue), the tree reached 537 to 987 ps, and global
+routing after the tree stopped again, now at 12,283 tracks over on 11,746
+gcell edges (1,786 short of tracks). The south-edge overflow is gone. What is
+left is vertical, at x 100 to 150 um where the beat climbs past the western
+macro rows to the pins of ports 0 (y 650 to 700 um) and 2 (y 250 to 300 um):
+
+===================  ==============  =================
+Region (um)          Tracks over     Of them vertical
+===================  ==============  =================
+x 100-150, y 650     3,295           3,011
+x 100-150, y 250     2,596           2,464
+x 50-100, y 250      1,393           1,272
+x 100-150, y 100     1,097           954
+===================  ==============  =================
+
+The beat's climb to the outer partitions was the plan's main physical risk.
+The plan's fallbacks (ECC coding beside the macros, pins on M2) and a second
+distribution stage spread along the climb are the next choices to judge at
+global route after the tree.

@@ -104,11 +104,15 @@ for {set slice 0} {$slice < 4} {incr slice} {
 
 # REGISTER PORT, CLOCK AND TEST, SOUTH EDGE
 # The clock pin sits at the middle of the south edge, below the root of the
-# clock tree. The register port lies west of it and the test pins east.
+# clock tree, and the test pins east of it, below the partition's scan pins.
+# The register port lies west of the partition, beside the logic it serves:
+# below the partition its 116 wires crowded the 5 um strip along the die's
+# edge after the clock tree (run R20).
 set middle [expr {($core_x0 + $core_x1) / 2.0}]
 set cfg_pins [concat {cfg_req cfg_write} [bus_bits cfg_addr 16] [bus_bits cfg_wdata 32] \
   {cfg_ack} [bus_bits cfg_rdata 32] {cfg_phase rst_cfg_n}]
-place_edge_pins $cfg_pins south [expr {$middle - 40.0}] [expr {$middle - 2.0}] {M5 2}
+set cfg_east [expr {$port_x - 12.0}]
+place_edge_pins $cfg_pins south [expr {$cfg_east - 40.0}] $cfg_east {M5 2}
 place_edge_pins {clk_core} south [expr {$middle - 0.5}] [expr {$middle + 0.5}] {M5 1}
 set test_pins [concat {sync_pulse rst_core_n scan_clk scan_mode scan_en} \
   [bus_bits scan_in 72] [bus_bits scan_out 72]]
