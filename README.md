@@ -10,34 +10,36 @@ registers are in [doc/interface.rst](doc/interface.rst).
 
 ![Routed port partition, run P12](doc/tfa_port_layout.png)
 
-**Not signed off.** The whole sign-off has not passed at either level. The partition is routed
-and meets setup and hold in the flow's own timing; the top misses setup by about 0.5 ns at
-placement and is not routed. The open items are listed below and in
+**Not signed off.** The whole sign-off has not passed at either level. The partition is routed,
+meets setup and hold in the flow's own timing, and its first whole sign-off run (on run P11)
+failed only on 13 slew pins; the top misses setup by 0.35 to 0.5 ns at placement and its global
+route after the clock tree overflows, so it is not routed. The open items are listed below and in
 [signoff/pending](signoff/pending).
 
 ## Targets and results
 
 Figures name their run (records in [runs/](runs/table.rst)) and the commit they come from. The
 partition figures are from run P12 (commit 1a0d4a4 with the clock stage of the commit after it),
-the top's from run R20 on P12, and the bench, coverage and mutant figures from commit 37dd244.
+the top's from runs R20 and R21 on P12 (commit a5740cd), and the bench, coverage and mutant
+figures from commit 1a0d4a4.
 
 | Target (specification) | Limit | Partition `tfa_port` | Top `tfa_top` |
 |---|---|---|---|
-| Clock period, SS | 677.966 ps | final +3.3 ps setup (P12); sign-off slack 30 of 30 on P11 | -509 ps at placement on global-route wires (R20): **open** |
+| Clock period, SS | 677.966 ps | final +3.3 ps setup (P12); sign-off slack 30 of 30 on P11 | -509 ps at placement on global-route wires (R20), -349 ps by placement repair's estimate (R21): **open** |
 | Hold, FF | met | +1.6 ps (P12) | after the clock tree |
 | Cells | 70,000 a partition, 38,000 the top (estimate) | 108,166 synthesized, about 150,500 placed: **over** | 105,323 synthesized: **over** |
 | Utilization, placed | 64% / 62% | 63.2% (P9 outline) | 62.3% (R18) |
 | Outline | about 1.6 times as tall as wide | 198.6 x 186.0 um | core 464.0 x 770.0 um (1.66) |
 | Routing layers | M1 to M6 / M1 to M7 | M6 | M7 |
 | Router DRC | 0 | 0 (P12) | not routed: **open** |
-| Global-route overflow | none | 0 | none at placement (R20); 51,899 tracks after the tree (R19): **open** |
+| Global-route overflow | none | 0 | none at placement (R20); 12,283 tracks after the tree (R21): **open** |
 | Static IR drop | 0.6% / 2.4% | 0.24% on the bench's frames run at TT (P9, sign-off ir) | 15.3% worst, estimate with assumed powers (R8): **open** |
 | SLVT share | under 28% | 18.2% (P9) | not measured |
-| Clock insertion, core / divided flops | 645 / 765 ps | 403.9 / 406.5 ps at SS from the clk_core port (P12, partition alone) | tree of R19 597 to 1,019 ps: **open** |
+| Clock insertion, core / divided flops | 645 / 765 ps | 403.9 / 406.5 ps at SS from the clk_core port (P12, partition alone) | tree of R21 537 to 987 ps: **open** |
 | Clock skew within a domain and between clocks, partition | 60 ps | clk_core 51.1 ps, 50.1 ps between clocks at SS (P12) | |
 | Expired deadline to the first MAC beat | 16 core cycles | 14 from the TLP's arrival (port_tb) | 13 (tfa_tb deadline) |
 | Ingress beats a cycle, workload | at least 1.0 | | 0.948 (tfa_tb workload): **open** |
-| Equivalence of the last netlist | proved | routed netlist proved in 38 s (P12) | placed netlist: rule in CI |
+| Equivalence of the last netlist | proved | routed netlist proved in 38 s (P12) | netlist after the tree proved in 43 s (R21) |
 | Testbench | passes | 11 of 11 runs | 12 of 12 runs, reset_min from a random start |
 | Coverage (sign-off) | 90% of lines and branches | 100% lines, 99.7% branches | 100% lines, 99.9% branches |
 | Mutants (sign-off) | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | 26 of 30, 16 of 20 |
@@ -65,11 +67,15 @@ Open, each in [signoff/pending](signoff/pending) or below:
   admission spread along the west channel, and the route table placed away from the parser that
   looks it up.
 - The top's clock tree, routing and GDS, and a whole sign-off run of the top. The first trees
-  reach the top's registers 600 to 1,000 ps after the clk_core pin (cap 645), the clk_cfg divider
-  gate is reached 586 ps ahead of the registers that drive its enable, and global routing after
-  the tree overflowed (R19).
-- A whole sign-off run of the partition has not finished. The run on P11 passed every check it
-  reached, slack (30 of 30) and crossings among them, before P12 replaced the layout.
+  reach the top's registers 540 to 1,200 ps after the clk_core pin (cap 645), the clk_cfg divider
+  gate is reached about 600 ps ahead of the registers that drive its enable, and global routing
+  after the tree overflows (R19 51,899 tracks, R21 12,283), where the beat climbs past the western
+  macro rows to ports 0 and 2.
+- The partition's whole sign-off run on P11 (-j 2) passed lock, size, design, structure,
+  placement, grid, lvs, crossings, equiv, parasitics, corners, slack (30 of 30), rtl, power,
+  bench, coverage, routing, ir and gatesim, and failed electrical on 13 repair buffers over the
+  320 ps slew limit (worst 339.7 ps). Its drc was still running at this stop, and no whole run has
+  been made on P12, which replaced the layout.
 - The workload reaches 0.948 ingress beats a cycle against 1.0; the 4 KB queues are too small for
   its skew at line rate ([runs/workload-throughput.rst](runs/workload-throughput.rst)). 256
   requesters reach 0.226 (the 32 requester slots that the architecture fixes).
