@@ -330,7 +330,8 @@ No ``[[coverage.exclude]]`` entry was needed.
 Not yet run
 ===========
 
-* Gate-level simulation of the synthesized and routed netlists.
+* Gate-level simulation of the top's netlists. Sign-off's gatesim passed on the partition's
+  synthesized and routed netlists of run P11 (22 of 22 runs).
 * Functional coverage of either testbench.
 * The scan shift and divider-edge simulations of the routed top. Both have run on the placed top
   with the routed partition in each instance (``make scan-top``: 72 chains, 1,872 bits checked;
@@ -338,8 +339,8 @@ Not yet run
   its broken copy.
 * Flat timing of the routed top. The script (``make flat-timing``) has run on the placed top only,
   without a clock tree or parasitics of the top, so its figures are not results.
-* The clock arrival report across the hierarchy. The partition's own report passes on run P10
-  (insertion 404.8 ps to core flops at SS, clk_core spread 51.8 ps against 60 ps).
+* The clock arrival report across the hierarchy. The partition's own report passes on run P12
+  (insertion 403.9 ps to core flops at SS, clk_core spread 51.1 ps, 50.1 ps between clocks).
 
 Known weaknesses
 ================
