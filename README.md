@@ -12,7 +12,7 @@ registers are in [doc/interface.rst](doc/interface.rst).
 
 **Not signed off.** The whole sign-off has not passed at either level. The partition is routed,
 meets setup and hold in the flow's own timing, and its first whole sign-off run (on run P11)
-failed only on 13 slew pins; the top misses setup by 0.35 to 0.5 ns at placement and its global
+failed only electrical, on 13 slew pins; the top misses setup by 0.35 to 0.5 ns at placement and its global
 route after the clock tree overflows, so it is not routed. The open items are listed below and in
 [signoff/pending](signoff/pending).
 
@@ -74,8 +74,9 @@ Open, each in [signoff/pending](signoff/pending) or below:
 - The partition's whole sign-off run on P11 (-j 2) passed lock, size, design, structure,
   placement, grid, lvs, crossings, equiv, parasitics, corners, slack (30 of 30), rtl, power,
   bench, coverage, routing, ir and gatesim, and failed electrical on 13 repair buffers over the
-  320 ps slew limit (worst 339.7 ps). Its drc was still running at this stop, and no whole run has
-  been made on P12, which replaced the layout.
+  320 ps slew limit (worst 339.7 ps); drc and mutants passed too
+  ([runs/signoff-runs.rst](runs/signoff-runs.rst)). No whole run has been made on P12, which
+  replaced the layout; its layout checks (placement, grid, slack 30 of 30) pass.
 - The workload reaches 0.948 ingress beats a cycle against 1.0; the 4 KB queues are too small for
   its skew at line rate ([runs/workload-throughput.rst](runs/workload-throughput.rst)). 256
   requesters reach 0.226 (the 32 requester slots that the architecture fixes).
