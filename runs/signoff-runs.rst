@@ -46,6 +46,8 @@ clock stage of the commit after it):
     PASS  placement    4 of 4 items passed, 150 s
     PASS  grid         7 of 7 items passed, 599 s
     PASS  slack        30 of 30 items passed, 3209 s
+    PASS  routing      5 of 5 items passed, 4181 s
+    SIGNOFF PARTIAL tfa_port (not signed off): 4 passed; not applicable: macros
 
 Early run on the top
 --------------------

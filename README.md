@@ -31,7 +31,7 @@ figures from commit 1a0d4a4.
 | Utilization, placed | 64% / 62% | 63.2% (P9 outline) | 62.3% (R18) |
 | Outline | about 1.6 times as tall as wide | 198.6 x 186.0 um | core 464.0 x 770.0 um (1.66) |
 | Routing layers | M1 to M6 / M1 to M7 | M6 | M7 |
-| Router DRC | 0 | 0 (P12) | not routed: **open** |
+| Router DRC | 0 | 0 (P12); sign-off routing 5 of 5 (P12), drc 3 of 3 (P11) | not routed: **open** |
 | Global-route overflow | none | 0 | none at placement (R20); 12,283 tracks after the tree (R21): **open** |
 | Static IR drop | 0.6% / 2.4% | 0.24% on the bench's frames run at TT (P9, sign-off ir) | 15.3% worst, estimate with assumed powers (R8): **open** |
 | SLVT share | under 28% | 18.2% (P9) | not measured |
@@ -76,7 +76,7 @@ Open, each in [signoff/pending](signoff/pending) or below:
   bench, coverage, routing, ir and gatesim, and failed electrical on 13 repair buffers over the
   320 ps slew limit (worst 339.7 ps); drc and mutants passed too
   ([runs/signoff-runs.rst](runs/signoff-runs.rst)). No whole run has been made on P12, which
-  replaced the layout; its layout checks (placement, grid, slack 30 of 30) pass.
+  replaced the layout; its layout checks (placement, grid, routing 5 of 5, slack 30 of 30) pass.
 - The workload reaches 0.948 ingress beats a cycle against 1.0; the 4 KB queues are too small for
   its skew at line rate ([runs/workload-throughput.rst](runs/workload-throughput.rst)). 256
   requesters reach 0.226 (the 32 requester slots that the architecture fixes).
