@@ -31,8 +31,11 @@ parasitics, corners, power, bench and coverage. The static drop was 1.74 mV
 0.6%. drc (3 of 3, 6,604 s) and mutants (2 of 2) passed as well. The slew
 misses sit on 13 repair buffers of the flow's timing repair, at most 20 ps
 over; the flow's own slew margin (SLEW_MARGIN 10) was set against pin limits,
-not this check's 320 ps. P12 replaced the layout, so no whole run stands on
-the final partition.
+not this check's 320 ps. The checks clocks, sdc, constrained, exceptions,
+levels, goals, faults and record had not reported after 2 h 50 min (a timing
+audit of shift mode at SS had run for over 50 minutes) and the run was
+stopped there, so it gave no verdict. P12 replaced the layout, so no whole
+run stands on the final partition.
 
 Layout checks on partition P12
 ------------------------------

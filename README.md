@@ -74,7 +74,8 @@ Open, each in [signoff/pending](signoff/pending) or below:
 - The partition's whole sign-off run on P11 (-j 2) passed lock, size, design, structure,
   placement, grid, lvs, crossings, equiv, parasitics, corners, slack (30 of 30), rtl, power,
   bench, coverage, routing, ir and gatesim, and failed electrical on 13 repair buffers over the
-  320 ps slew limit (worst 339.7 ps); drc and mutants passed too
+  320 ps slew limit (worst 339.7 ps); drc and mutants passed too, and clocks, sdc, constrained,
+  exceptions, levels, goals, faults and record had not reported when the run was stopped
   ([runs/signoff-runs.rst](runs/signoff-runs.rst)). No whole run has been made on P12, which
   replaced the layout; its layout checks (placement, grid, routing 5 of 5, slack 30 of 30) pass.
 - The workload reaches 0.948 ingress beats a cycle against 1.0; the 4 KB queues are too small for
