@@ -12,7 +12,7 @@ registers are in [doc/interface.rst](doc/interface.rst).
 
 **Not signed off.** The whole sign-off has not passed at either level. The partition is routed,
 meets setup and hold in the flow's own timing, and its first whole sign-off run (on run P11)
-failed only electrical, on 13 slew pins; the top misses setup by 0.35 to 0.5 ns at placement and its global
+failed electrical, on 13 slew pins, among the checks that reported; the top misses setup by 0.35 to 0.5 ns at placement and its global
 route after the clock tree overflows, so it is not routed. The open items are listed below and in
 [signoff/pending](signoff/pending).
 
@@ -28,8 +28,8 @@ figures from commit 1a0d4a4.
 | Clock period, SS | 677.966 ps | final +3.3 ps setup (P12); sign-off slack 30 of 30 on P11 | -509 ps at placement on global-route wires (R20), -349 ps by placement repair's estimate (R21): **open** |
 | Hold, FF | met | +1.6 ps (P12) | after the clock tree |
 | Cells | 70,000 a partition, 38,000 the top (estimate) | 108,166 synthesized, about 150,500 placed: **over** | 105,323 synthesized: **over** |
-| Utilization, placed | 64% / 62% | 63.2% (P9 outline) | 62.3% (R18) |
-| Outline | about 1.6 times as tall as wide | 198.6 x 186.0 um | core 464.0 x 770.0 um (1.66) |
+| Utilization, placed | 64% / 62% | 63.4% (P12) | 62.3% (R21) |
+| Outline | about 1.6 times as tall as wide | 198.4 x 185.8 um (P12) | die 468.3 x 773.3 um (1.65) |
 | Routing layers | M1 to M6 / M1 to M7 | M6 | M7 |
 | Router DRC | 0 | 0 (P12); sign-off routing 5 of 5 (P12), drc 3 of 3 (P11) | not routed: **open** |
 | Global-route overflow | none | 0 | none at placement (R20); 12,283 tracks after the tree (R21): **open** |
@@ -55,13 +55,13 @@ clock spread stage and its track grid for mirrored placement; the floorplan chec
 equivalence rules and CI; the project's own checks that `make signoff` runs before the sign-off
 command, each seen to fail on a bad input: scan shift through every chain of the routed partition
 and of the top's latest netlist (72 chains with the partition's netlist in each instance), the
-requirement 9 clock arrival report (passes on P11), the four-state no-unknown simulation of both
+requirement 9 clock arrival report (passes on P12), the four-state no-unknown simulation of both
 levels, the divider-edge simulation of both levels' RTL and netlists, and flat timing across the
 hierarchy.
 
 Open, each in [signoff/pending](signoff/pending) or below:
 
-- The top misses setup at placement by about 0.6 ns ([runs/top-timing.rst](runs/top-timing.rst)).
+- The top misses setup at placement by 0.35 to 0.5 ns ([runs/top-timing.rst](runs/top-timing.rst)).
   The partition now copies its bank control to its east edge, which removed the worst paths
   (R18 to R20). What is left: the beat into port 3's second distribution stage, the tracker and
   admission spread along the west channel, and the route table placed away from the parser that
