@@ -1,6 +1,10 @@
 include = "signoff/tfa_port.limits.toml"
 design = "designs/tfa_port.json"
 
+# The timing audit of the whole run took over an hour on about 150,000 placed
+# cells with other work on the machine, so every time-out is tripled.
+patience = 3
+
 # clk_mac and clk_cfg come from dividers on the core network in the top and
 # keep a fixed phase to clk_core, so paths among the three are timed as
 # synchronous and are no crossings.
