@@ -31,11 +31,23 @@ parasitics, corners, power, bench and coverage. The static drop was 1.74 mV
 0.6%. drc (3 of 3, 6,604 s) and mutants (2 of 2) passed as well. The slew
 misses sit on 13 repair buffers of the flow's timing repair, at most 20 ps
 over; the flow's own slew margin (SLEW_MARGIN 10) was set against pin limits,
-not this check's 320 ps. The checks clocks, sdc, constrained, exceptions,
-levels, goals, faults and record had not reported after 2 h 50 min (a timing
-audit of shift mode at SS had run for over 50 minutes) and the run was
-stopped there, so it gave no verdict. P12 replaced the layout, so no whole
-run stands on the final partition.
+not this check's 320 ps. The run ended after 2 h 46 min:
+
+::
+
+    ERROR sdc          0 of 1 items passed, 9967 s
+            error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out); see .../timing/func/SS/audit.log
+    ERROR exceptions, clocks, constrained: the same time-out
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for tfa_port: run once with --record, and commit it
+    SIGNOFF FAIL tfa_port (not signed off): 21 passed; failed: clocks, electrical, sdc, constrained, exceptions, record
+
+The timing audit behind sdc, exceptions, clocks and constrained ran out of
+its hour with the top's flows and two other sign-off runs on the machine, so
+those four checks gave no answer; the partition's configuration now sets
+patience = 3, as the top's did. The next whole run must use --record and
+commit runs/signoff.csv. P12 replaced the layout, so no whole run stands on
+the final partition.
 
 Layout checks on partition P12
 ------------------------------

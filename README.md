@@ -12,7 +12,7 @@ registers are in [doc/interface.rst](doc/interface.rst).
 
 **Not signed off.** The whole sign-off has not passed at either level. The partition is routed,
 meets setup and hold in the flow's own timing, and its first whole sign-off run (on run P11)
-failed electrical, on 13 slew pins, among the checks that reported; the top misses setup by 0.35 to 0.5 ns at placement and its global
+failed electrical on 13 slew pins and could not finish its timing audit in time; the top misses setup by 0.35 to 0.5 ns at placement and its global
 route after the clock tree overflows, so it is not routed. The open items are listed below and in
 [signoff/pending](signoff/pending).
 
@@ -74,9 +74,9 @@ Open, each in [signoff/pending](signoff/pending) or below:
 - The partition's whole sign-off run on P11 (-j 2) passed lock, size, design, structure,
   placement, grid, lvs, crossings, equiv, parasitics, corners, slack (30 of 30), rtl, power,
   bench, coverage, routing, ir and gatesim, and failed electrical on 13 repair buffers over the
-  320 ps slew limit (worst 339.7 ps); drc and mutants passed too, and clocks, sdc, constrained,
-  exceptions, levels, goals, faults and record had not reported when the run was stopped
-  ([runs/signoff-runs.rst](runs/signoff-runs.rst)). No whole run has been made on P12, which
+  320 ps slew limit (worst 339.7 ps); drc and mutants passed too. Its timing audit ran out of
+  time, so sdc, exceptions, clocks and constrained gave no answer (patience is now 3), and record
+  failed for want of --record ([runs/signoff-runs.rst](runs/signoff-runs.rst)). No whole run has been made on P12, which
   replaced the layout; its layout checks (placement, grid, routing 5 of 5, slack 30 of 30) pass.
 - The workload reaches 0.948 ingress beats a cycle against 1.0; the 4 KB queues are too small for
   its skew at line rate ([runs/workload-throughput.rst](runs/workload-throughput.rst)). 256
