@@ -89,8 +89,8 @@ for {set port 0} {$port < 4} {incr port} {
 
   # The MAC reset is asynchronous and synchronized inside the partition on
   # clk_mac. The bound keeps its wire within a core period, and hold has no
-  # meaning for it.
-  set_input_delay {*}$mac_clock 0 [get_ports rst_mac${port}_n]
+  # meaning for it. Its delay is on the bare clock, as for rst_core_n.
+  set_input_delay -clock clk_mac$port 0 [get_ports rst_mac${port}_n]
   set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_mac${port}_n]
   set_false_path -hold -from [get_ports rst_mac${port}_n]
 }
@@ -107,9 +107,11 @@ set_output_delay {*}$cfg_clock -min 0 $cfg_outputs
 # RESETS
 # rst_core_n and rst_cfg_n are asynchronous and meet a two-stage synchronizer
 # first. The bound keeps their wire within a core period, and hold has no
-# meaning for them.
-set_input_delay {*}$core_clock 0 [get_ports rst_core_n]
-set_input_delay {*}$cfg_clock 0 [get_ports rst_cfg_n]
+# meaning for them. Their delay is given on the bare clock, because the
+# bound leaves clock latency out while a reference pin's latency would still
+# count at the input (-393 ps at the synchronizer after the tree of run R22).
+set_input_delay -clock clk_core 0 [get_ports rst_core_n]
+set_input_delay -clock clk_cfg 0 [get_ports rst_cfg_n]
 set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_core_n rst_cfg_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]
 

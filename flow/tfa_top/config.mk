@@ -94,7 +94,8 @@ export POST_CTS_TCL           = $(TOP_FLOW_DIR)/post_cts.tcl
 # as the builder spent skew on data paths. Skew is bounded now, and the trunk
 # from the south edge to the northern partitions may take the largest
 # buffers. Global routing after the tree overflowed where placement had not
-# (R19, R20), so the tree's nets keep the default rule.
+# (R19, R20), so the tree's nets keep the default rule. The root multiplexer
+# and the divider gates are placed and held by clock_root.tcl (run R22).
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 60 -apply_ndr none \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 export HOLD_SLACK_MARGIN      = 10

@@ -139,3 +139,4 @@ if {$slice_h - $port_h < 4.32 || $band_h < 40.0} {
 source $::env(SCAN_SWAP_TCL)
 source [file join $flow_dir macros.tcl]
 source [file join $flow_dir pins.tcl]
+source [file join $flow_dir clock_root.tcl]

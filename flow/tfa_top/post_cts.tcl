@@ -2,6 +2,28 @@
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
+
+# DIVIDER ENABLE
+# The tree builder balances the registers behind the clk_cfg gate against the
+# rest, so the gate's clock pin is reached several hundred ps before the
+# core registers, and the divider registers that make its enable launch that
+# much later (R19 to R21: -523 to -693 ps at the gate's ENA after repair,
+# CTS-0927). They are taken off the core branch and clocked from the gate's
+# own clock net, next to which they are placed; clk_top is clk_net behind a
+# gate that is always enabled, so the function is the same. Their inputs from
+# later registers then get hold repair below.
+set cfg_gate_clock [get_nets -of_objects [get_pins u_clocking.u_cfg_gate.u_icg/CLK]]
+set cfg_gate_net [[ord::get_db_block] findNet [get_full_name $cfg_gate_clock]]
+foreach pattern {u_clocking.divide_count* u_clocking.divide_hold* u_clocking.sync_divider*} {
+  foreach cell [get_cells $pattern] {
+    set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+    set iterm [$inst findITerm CLK]
+    set old [[$iterm getNet] getName]
+    $iterm disconnect
+    $iterm connect $cfg_gate_net
+    utl::info FLW 952 "divider register [get_full_name $cell]: clock from $old to [$cfg_gate_net getName]"
+  }
+}
 estimate_parasitics -placement
 
 # CLOCK ARRIVAL

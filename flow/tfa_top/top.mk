@@ -7,7 +7,7 @@ TOP_FUNC_SDC = constraints/tfa_top.func.sdc
 TOP_SHIFT_SDC = constraints/tfa_top.shift.sdc
 TOP_CONFIG = flow/tfa_top/config.mk
 TOP_LAYOUT_SCRIPTS = flow/tfa_top/floorplan.tcl flow/tfa_top/macros.tcl flow/tfa_top/pins.tcl flow/tfa_top/pdn.tcl \
-  flow/tfa_top/floorplan.py flow/scan_swap.tcl flow/tracks.tcl
+  flow/tfa_top/floorplan.py flow/tfa_top/clock_root.tcl flow/scan_swap.tcl flow/tracks.tcl $(TOP_ROUTER_SCRIPTS)
 SRAM_LEF = $(ASAP7)/lef/fakeram_256x128.lef
 TOP_SYNTH = $(TOP_BUILD)/synth
 TOP_NETLIST = $(TOP_SYNTH)/tfa_top.v
@@ -91,7 +91,7 @@ TOP_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(abspath $(TOP_BUILD)) \
   OPENROAD_EXE=$(shell command -v $(ROUTER)) NUM_CORES=$(THREADS) \
   DONT_USE_CELLS="$(PORT_DONT_USE)" SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) \
-  PORT_VIEWS=$(abspath $(PORT_VIEWS)) TOP_SYNTH_DIR=$(abspath $(TOP_SYNTH)) \
+  PORT_VIEWS=$(abspath $(PORT_VIEWS)) TOP_SYNTH_DIR=$(abspath $(TOP_SYNTH)) $(TOP_ROUTER_HOOKS) \
   -o $(abspath $(TOP_RESULTS))/1_2_yosys.v -o $(abspath $(TOP_RESULTS))/1_2_yosys.sdc
 
 # $(call top_stage,HELD STAGES,TARGET,LOG): stages of the flow
