@@ -237,7 +237,7 @@ We answered the earlier survivors with a twelfth run, ``+test=corners``, and a s
      - ``port_scheduler.sv:726``, bit 3 of ``frame_rest_dw`` stuck at 1
      - corners, paced truncations: a deadline close of an empty frame sends a frame with no TLP
    * - 9
-     - ``tfa_route_table.sv:32``, the route table's write enable in reset
+     - ``tfa_route_table.sv:34``, the route table's write enable in reset
      - resets: all 64 route words are read after a configuration reset during which the request
        pins still carry a write of ROUTE_DEST_9
    * - 24

@@ -15,9 +15,9 @@ module tfa_parser
   input  logic [2:0]          beat_index,
 
   // ROUTE LOOKUPS
-  output logic [3:0][15:0]    route_key,
-  input  logic [3:0]          route_hit,
-  input  logic [3:0][4:0]     route_queue,
+  output logic [5:0][15:0]    route_key,     // the starts' keys, then lookahead DW 0 and 1
+  input  logic [5:0]          route_hit,
+  input  logic [5:0][4:0]     route_queue,
 
   // BEAT ENTERING THE OUTPUT REGISTER
   output logic                next_load,
@@ -323,6 +323,7 @@ module tfa_parser
   // compare stay off the route keys.
   logic [2:0] b_count_next;
   logic       la_ring;       // the successor is in the ring, not the input register
+  logic       la_key_ring;   // copy of la_ring for the lookahead keys
 
   assign b_count_next = b_count + {2'd0, beat_valid} - {2'd0, b_advance};
 
@@ -331,9 +332,11 @@ module tfa_parser
       b_index <= '0;
       b_count <= '0;
       la_ring <= 1'b0;
+      la_key_ring <= 1'b0;
     end else begin
       b_count <= b_count_next;
       la_ring <= b_count_next >= 3'd2;
+      la_key_ring <= b_count_next >= 3'd2;
       if (b_advance) begin
         b_index <= b_next_index;
       end
@@ -354,7 +357,6 @@ module tfa_parser
   logic        la_eop0;
   logic        la_eop1;
   logic [15:0] la_field0;
-  logic [15:0] la_field1;
 
   assign b_valid = b_count != 3'd0;
   assign la_present = la_ring || beat_valid;
@@ -368,7 +370,6 @@ module tfa_parser
       la_eop0 = head_following.eop[0];
       la_eop1 = head_following.eop[1];
       la_field0 = head_following.field0;
-      la_field1 = head_following.field1;
     end else begin
       la_sop0 = beat_valid && beat_sop[0];
       la_sop1 = beat_valid && beat_sop[1];
@@ -376,7 +377,6 @@ module tfa_parser
       la_eop0 = beat_valid && beat_eop[0];
       la_eop1 = beat_valid && beat_eop[1];
       la_field0 = beat_dw[0][31:16];
-      la_field1 = beat_dw[1][31:16];
     end
   end
 
@@ -552,14 +552,31 @@ module tfa_parser
   end
 
   // ROUTING
+  // The keys inside the beat are looked up straight from the stage register
+  // and both lookahead keys beside them, so a start picks its result after
+  // the lookups and the lookahead source never reaches a compare.
+  logic [3:0]      start_hit;
+  logic [3:0][4:0] start_queue;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      route_key[k] = b.key[k];
+    end
+    route_key[4] = la_key_ring ? head_following.field0 : beat_dw[0][31:16];
+    route_key[5] = la_key_ring ? head_following.field1 : beat_dw[1][31:16];
+  end
+
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       if (b.pos[k] <= 5'd29) begin
-        route_key[k] = b.key[k];
+        start_hit[k] = route_hit[k];
+        start_queue[k] = route_queue[k];
       end else if (b.pos[k] == 5'd30) begin
-        route_key[k] = la_field0;
+        start_hit[k] = route_hit[4];
+        start_queue[k] = route_queue[4];
       end else begin
-        route_key[k] = la_field1;
+        start_hit[k] = route_hit[5];
+        start_queue[k] = route_queue[5];
       end
     end
   end
@@ -569,7 +586,7 @@ module tfa_parser
   always_comb begin
     kept[0] = n_valid[0] && !cs_unrouted;
     for (int k = 0; k < 4; k++) begin
-      kept[k+1] = n_valid[k+1] && route_hit[k];
+      kept[k+1] = n_valid[k+1] && start_hit[k];
     end
   end
 
@@ -599,19 +616,37 @@ module tfa_parser
       cs_drop <= 1'b0;
       cs_tail <= 1'b0;
       cs_last <= '0;
-      cs_tail_unrouted <= 1'b0;
     end else if (b_advance) begin
       cs_active <= cs_active_next;
       cs_drop <= cs_drop_next;
       cs_tail <= cs_tail_next;
       cs_last <= cs_last_next;
-      for (int s = 0; s < 5; s++) begin
-        if (n_tail_open[s]) begin
-          cs_tail_unrouted <= !kept[s];
-        end
-      end
     end
   end
+
+  // The route of a tail left open is picked a cycle later as well, from the
+  // beat's registered routes.
+  logic [4:0] tail_open;          // the segment that left a tail open, one-hot
+  logic [4:0] tail_kept;
+  logic       tail_miss_held;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tail_open <= '0;
+      tail_miss_held <= 1'b0;
+    end else if (b_advance) begin
+      tail_open <= n_tail_open;
+      tail_miss_held <= cs_tail_unrouted;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (b_advance) begin
+      tail_kept <= kept;
+    end
+  end
+
+  assign cs_tail_unrouted = (tail_open != 5'd0) ? ((tail_open & ~tail_kept) != 5'd0) : tail_miss_held;
 
   // The route of a start left open is kept with the beat's other routes and
   // picked a cycle later, which keeps the pick off the route lookup.
@@ -645,8 +680,8 @@ module tfa_parser
 
   always_ff @(posedge clk) begin
     if (b_advance) begin
-      open_route_queue <= route_queue;
-      open_route_miss <= ~route_hit;
+      open_route_queue <= start_queue;
+      open_route_miss <= ~start_hit;
     end
   end
 
@@ -693,7 +728,7 @@ module tfa_parser
       early_cont_return <= n_return;
       early_seg_queue[0] <= cs_queue;
       for (int k = 0; k < 4; k++) begin
-        early_seg_queue[k+1] <= route_queue[k];
+        early_seg_queue[k+1] <= start_queue[k];
       end
       early_seg_length <= n_length;
       early_seg_posted <= b.posted;
@@ -778,7 +813,7 @@ module tfa_parser
     end
     count_malformed <= n_malformed;
     count_valid <= n_valid;
-    count_hit <= route_hit;
+    count_hit <= start_hit;
     count_kept <= kept;
     count_long <= n_long;
     count_tail <= n_long_tail && !cs_tail_unrouted;
@@ -833,7 +868,7 @@ module tfa_parser
     if (!reset && checks_on) begin
       assert (b_count <= 3'(ENTRIES))
         else $error("parser descriptor ring overflow");
-      assert (la_ring == (b_count >= 3'd2))
+      assert (la_ring == (b_count >= 3'd2) && la_key_ring == la_ring)
         else $error("lookahead source flag differs from the ring count");
     end
   end

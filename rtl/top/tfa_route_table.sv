@@ -1,7 +1,9 @@
 // Destination route table: 32 entries on clk_cfg, four lookups a beat on clk_core.
 module tfa_route_table
   import tfa_pkg::*;
-(
+#(
+  parameter int LOOKUPS = 4
+) (
   input  logic              clk_cfg,
   input  logic              cfg_reset,
 
@@ -15,9 +17,9 @@ module tfa_route_table
   output logic [31:0]       read_dest,
 
   // LOOKUPS (clk_core, combinational)
-  input  logic [3:0][15:0]  lookup_key,
-  output logic [3:0]        lookup_hit,
-  output logic [3:0][4:0]   lookup_queue
+  input  logic [LOOKUPS-1:0][15:0]  lookup_key,
+  output logic [LOOKUPS-1:0]        lookup_hit,
+  output logic [LOOKUPS-1:0][4:0]   lookup_queue
 );
 
   localparam int ENTRIES = 32;
@@ -53,32 +55,38 @@ module tfa_route_table
 
   // LOOKUPS
   // The lowest matching entry wins.
-  logic [ENTRIES-1:0] match [4];
+  logic [ENTRIES-1:0] match [LOOKUPS];
 
   always_comb begin
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < LOOKUPS; k++) begin
       for (int e = 0; e < ENTRIES; e++) begin
         match[k][e] = entry_valid[e] && (((lookup_key[k] ^ entry_key[e]) & entry_mask[e]) == 16'd0);
       end
     end
   end
 
-  // The first match is found by a prefix OR and its queue by an AND-OR, which
-  // keeps the pick shallow.
+  // The first match is picked by a balanced tree of pairs, the lower half
+  // winning at each node, so the queue passes five selects and no priority
+  // chain. A queue counts only where its entry matches, which leaves 0 for a
+  // miss.
   always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      logic [ENTRIES-1:0] reached;
-      logic [ENTRIES-1:0] first;
-      reached = match[k];
-      for (int level = 1; level < ENTRIES; level = level * 2) begin
-        reached = reached | (reached << level);
-      end
-      first = match[k] & ~(reached << 1);
-      lookup_hit[k] = |match[k];
-      lookup_queue[k] = '0;
+    for (int k = 0; k < LOOKUPS; k++) begin
+      logic [ENTRIES-1:0]      hit;
+      logic [ENTRIES-1:0][4:0] queue;
+      hit = match[k];
       for (int e = 0; e < ENTRIES; e++) begin
-        lookup_queue[k] = lookup_queue[k] | (entry_queue[e] & {5{first[e]}});
+        queue[e] = entry_queue[e] & {5{match[k][e]}};
       end
+      for (int width = 1; width < ENTRIES; width = width * 2) begin
+        for (int e = 0; e < ENTRIES; e = e + 2 * width) begin
+          if (!hit[e]) begin
+            queue[e] = queue[e + width];
+          end
+          hit[e] = hit[e] | hit[e + width];
+        end
+      end
+      lookup_hit[k] = hit[0];
+      lookup_queue[k] = queue[0];
     end
   end
 

@@ -161,9 +161,9 @@ module tfa_top
     .read_data    (part_data)
   );
 
-  logic [3:0][15:0] route_key;
-  logic [3:0]       route_hit;
-  logic [3:0][4:0]  route_queue;
+  logic [5:0][15:0] route_key;
+  logic [5:0]       route_hit;
+  logic [5:0][4:0]  route_queue;
 
   logic             next_load;
   logic [3:0][15:0] next_requester;
@@ -269,7 +269,9 @@ module tfa_top
   logic [PORTS-1:0]        port_cfg_ack;
   logic [PORTS-1:0][31:0]  port_cfg_rdata;
 
-  tfa_route_table u_route_table (
+  tfa_route_table #(
+    .LOOKUPS (6)
+  ) u_route_table (
     .clk_cfg      (clk_cfg),
     .cfg_reset    (cfg_reset),
     .write_key    (route_write_key),
