@@ -228,10 +228,10 @@ We answered the earlier survivors with a twelfth run, ``+test=corners``, and a s
      - ``tfa_parser.sv:465``, the malformed check on a lookahead end stuck at 0
      - corners, header cuts: the cut TLP reaches a frame
    * - 3
-     - ``tfa_order_tracker.sv:578``, bit 7 of a run's end count stuck at 0
+     - ``tfa_order_tracker.sv:592``, bit 7 of a run's end count stuck at 0
      - corners, 40 requesters: the run retires early and the drain hangs
    * - 4
-     - ``tfa_admission.sv:868``, bit 4 of a taken length inverted
+     - ``tfa_admission.sv:872``, bit 4 of a taken length inverted
      - corners, full queues: admission loses 16 DW a TLP and fab_ready stays low
    * - 5
      - ``port_scheduler.sv:726``, bit 3 of ``frame_rest_dw`` stuck at 1
@@ -244,13 +244,13 @@ We answered the earlier survivors with a twelfth run, ``+test=corners``, and a s
      - ``tfa_clock_mux.sv:13``, the root multiplexer's select stuck at 0 before its inverter
      - corners, scan mode: clk_mac0 toggles 86 times in 20 scan_clk cycles
    * - 27
-     - ``tfa_order_tracker.sv:606``, bit 2 of a slot's run count stuck at 0
+     - ``tfa_order_tracker.sv:620``, bit 2 of a slot's run count stuck at 0
      - corners, 40 requesters: a posted write overtakes an earlier one of its requester
    * - 28
-     - ``tfa_order_tracker.sv:578``, the slot requester update condition stuck at 1
+     - ``tfa_order_tracker.sv:592``, the slot requester update condition stuck at 1
      - corners, 40 requesters: the drain hangs
    * - 91 (control)
-     - ``tfa_order_tracker.sv:199``, ``retire[21]`` inverted in the pop condition
+     - ``tfa_order_tracker.sv:200``, ``retire[21]`` inverted in the pop condition
      - corners, 40 requesters: a posted write overtakes an earlier one of its requester
 
 Each new check was seen to fail on the mutant named beside it. Mutant 2 first crashed the

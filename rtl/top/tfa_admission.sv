@@ -513,6 +513,7 @@ module tfa_admission
       logic        fit_plain;
       logic        fit_fenced;
       logic        close_plain;
+      logic [9:0]  open_plain;
 
       p = t_queue[k+1][4:3];
       port_room = room_at(stage_room, t_port[k+1]);
@@ -553,10 +554,13 @@ module tfa_admission
       fit_plain = (!close_plain || (fifo_in != 2'd3)) && stage_ok[extra_plain];
       fit_fenced = (!nonempty || (fifo_in != 2'd3)) && stage_ok[extra_fenced];
 
+      // A fenced start always opens a frame of its own length, so the fence
+      // selects between finished sums.
       s_close[k] = target_fence[k] ? nonempty : close_plain;
       s_adm_fit[k] = space_fit && row_fit && (target_fence[k] ? fit_fenced : fit_plain);
       s_fit[k] = s_adm_fit[k] && target_ok[k];
-      s_open[k] = (s_close[k] ? 10'd0 : open_in) + {1'b0, t_length[k]};
+      open_plain = (close_plain ? 10'd0 : open_in) + {1'b0, t_length[k]};
+      s_open[k] = target_fence[k] ? {1'b0, t_length[k]} : open_plain;
       s_top[k] = top_in + {1'b0, t_length[k]};
       s_fill[k] = fill_sum;
       s_space[k] = {1'b0, t_length[k]};

@@ -59,6 +59,7 @@ module tfa_order_tracker
   logic [2:0]        slot_count     [NS];   // runs held, 0 to 4
   logic [1:0]        slot_oldest    [NS];   // run FIFO read pointer
   logic [RUN_W-1:0]  slot_run       [NS];   // tag of the next run
+  logic [RUN_W-1:0]  slot_run_next  [NS];   // the tag after it
   logic [4:0]        run_queue      [NS][RUNS];
   logic [CNT_W-1:0]  run_end        [NS][RUNS];
   logic [CNT_W-1:0]  admitted_count [GQ];
@@ -355,6 +356,7 @@ module tfa_order_tracker
   logic [3:0][NS-1:0]    free_slot;
   logic [3:0]            free_present;
   logic [3:0][RUN_W-1:0] free_run;
+  logic [3:0][RUN_W-1:0] free_run_next;
 
   function automatic logic [3:0] count_join(input logic [3:0] low, input logic [3:0] high);
     logic [3:0] sum;
@@ -364,6 +366,12 @@ module tfa_order_tracker
     sum[3] = low[3] | high[3] | (low[2] & high[0]) | (low[1] & high[1]) | (low[0] & high[2]);
     return sum;
   endfunction
+
+  always_comb begin
+    for (int i = 0; i < NS; i++) begin
+      slot_run_next[i] = slot_run[i] + RUN_W'(1);
+    end
+  end
 
   always_comb begin
     logic [NS-1:0][3:0] prefix;
@@ -392,8 +400,10 @@ module tfa_order_tracker
     free_present = prefix[NS-1];
     for (int n = 0; n < 4; n++) begin
       free_run[n] = '0;
+      free_run_next[n] = '0;
       for (int i = 0; i < NS; i++) begin
         free_run[n] = free_run[n] | (slot_run[i] & {RUN_W{free_slot[n][i]}});
+        free_run_next[n] = free_run_next[n] | (slot_run_next[i] & {RUN_W{free_slot[n][i]}});
       end
     end
   end
@@ -425,6 +435,7 @@ module tfa_order_tracker
   logic [3:0][2:0]        start_count;
   logic [3:0][4:0]        start_newest;
   logic [3:0][RUN_W-1:0]  start_run;
+  logic [3:0][RUN_W-1:0]  start_run_next;  // the run after it, chosen beside it
   logic [3:0]             no_slot;
 
   always_comb begin
@@ -445,12 +456,14 @@ module tfa_order_tracker
       start_count[k] = t_view[k].count;
       start_newest[k] = t_view[k].newest;
       start_run[k] = t_view[k].run;
+      start_run_next[k] = t_view[k].run + RUN_W'(1);
       for (int j = 0; j < 4; j++) begin
         if (merge[k][j]) begin
           start_slot[k] = h_slot[j];
           start_count[k] = t_view[k].count + {2'd0, h_opens[j]};
           start_newest[k] = d_queue[j];
           start_run[k] = h_run[j];
+          start_run_next[k] = h_run[j] + RUN_W'(1);
         end
       end
       if (!found[k]) begin
@@ -458,6 +471,7 @@ module tfa_order_tracker
         start_count[k] = '0;
         start_newest[k] = '0;
         start_run[k] = free_run[rank[k]];
+        start_run_next[k] = free_run_next[rank[k]];
       end
       no_slot[k] = start_new[k] && !free_present[rank[k]];
     end
@@ -502,7 +516,7 @@ module tfa_order_tracker
     held_fence <= target_fence;
     held_request <= target_fence;
     for (int k = 0; k < 4; k++) begin
-      h_run[k] <= start_run[k] + RUN_W'(opens[k]);
+      h_run[k] <= opens[k] ? start_run_next[k] : start_run[k];
       held_tag[k] <= {start_index[k], start_run[k]};
       held_request_queue[k] <= start_newest[k];
     end
