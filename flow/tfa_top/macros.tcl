@@ -63,3 +63,21 @@ for {set slice 0} {$slice < 4} {incr slice} {
   soft_blockage $port_x $bottom $port_x1 $port_y($slice)
   soft_blockage $port_x [expr {$port_y($slice) + $port_h}] $port_x1 [expr {$bottom + $slice_h}]
 }
+
+# BEAT CORNERS
+# The beat of each outer port climbs past the western macro row and turns
+# into the partition's pins at the band's corner beside the partition. There
+# the detailed router of run R22 was left with about 700 violations (x 100 to
+# 140 um, y 660 to 680 um). Partial blockages hold global placement to 40%
+# over these corners, and go with the soft blockages after it.
+proc partial_blockage {x0 y0 x1 y1 density} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+  $blockage setMaxDensity $density
+}
+set corner_x0 [expr {$port_x - 50.0}]
+set north_row_top [expr {$row_y(west,0) + $sram_h}]
+partial_blockage $corner_x0 $north_row_top $port_x [expr {$north_row_top + 25.0}] 40
+partial_blockage $corner_x0 [expr {$row_y(west,3) - 25.0}] $port_x $row_y(west,3) 40
