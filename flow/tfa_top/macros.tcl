@@ -66,18 +66,44 @@ for {set slice 0} {$slice < 4} {incr slice} {
 
 # BEAT CORNERS
 # The beat of each outer port climbs past the western macro row and turns
-# into the partition's pins at the band's corner beside the partition. There
-# the detailed router of run R22 was left with about 700 violations (x 100 to
-# 140 um, y 660 to 680 um). Partial blockages hold global placement to 40%
-# over these corners, and go with the soft blockages after it.
-proc partial_blockage {x0 y0 x1 y1 density} {
+# into the partition's lowest in_data pins at the band's corner beside the
+# partition, where those pins meet the bank pins of the row. The detailed
+# router was left with 650 to 1,100 violations in the first rows there (runs
+# R22 and R23, x 110 to 140 um, y 670 to 678 um), with cells placed at a
+# density of 40% or more. The rows are cut there, so the wires have them.
+proc cut_rows_over {x0 y0 x1 y1} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
-  $blockage setMaxDensity $density
+  set box [list [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+  lassign $box bx0 by0 bx1 by1
+  set cut 0
+  foreach row [$block getRows] {
+    set rbox [$row getBBox]
+    if {[$rbox yMax] <= $by0 || [$rbox yMin] >= $by1 || [$rbox xMax] <= $bx0 || [$rbox xMin] >= $bx1} {
+      continue
+    }
+    set site [$row getSite]
+    set site_w [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set rx0 [$rbox xMin]
+    set rx1 [$rbox xMax]
+    set ry [$rbox yMin]
+    odb::dbRow_destroy $row
+    set left [expr {($bx0 - $rx0) / $site_w}]
+    if {$left > 0} {
+      odb::dbRow_create $block ${name}_west $site $rx0 $ry $orient HORIZONTAL $left $site_w
+    }
+    set start [expr {$rx0 + (($bx1 - $rx0 + $site_w - 1) / $site_w) * $site_w}]
+    set right [expr {($rx1 - $start) / $site_w}]
+    if {$right > 0} {
+      odb::dbRow_create $block ${name}_east $site $start $ry $orient HORIZONTAL $right $site_w
+    }
+    incr cut
+  }
+  utl::info FLW 955 [format "cut %d rows over (%.1f %.1f) (%.1f %.1f)" $cut $x0 $y0 $x1 $y1]
 }
-set corner_x0 [expr {$port_x - 50.0}]
+set corner_x0 [expr {$port_x - 40.0}]
 set north_row_top [expr {$row_y(west,0) + $sram_h}]
-partial_blockage $corner_x0 $north_row_top $port_x [expr {$north_row_top + 25.0}] 40
-partial_blockage $corner_x0 [expr {$row_y(west,3) - 25.0}] $port_x $row_y(west,3) 40
+cut_rows_over $corner_x0 $north_row_top $port_x [expr {$north_row_top + 16.0}]
+cut_rows_over $corner_x0 [expr {$row_y(west,3) - 16.0}] $port_x $row_y(west,3)
