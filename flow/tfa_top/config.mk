@@ -112,3 +112,4 @@ export MIN_CLK_ROUTING_LAYER = M4
 # layout in the kit and stay empty cells (the platform's GDS_ALLOW_EMPTY).
 export SKIP_REPORT_METRICS = 1
 export ADDITIONAL_GDS      = $(abspath $(PORT_VIEWS)/../final.gds)
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/pre_final_report.tcl

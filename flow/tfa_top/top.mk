@@ -69,7 +69,7 @@ $(TOP_STAMPS)/route.key: $(TOP_BUILD)/cts.def FORCE
 	$(call content_key,$(TOP_BUILD)/cts.def $(TOP_RESULTS)/4_cts.sdc,$(call top_config_section,ROUTE))
 
 $(TOP_STAMPS)/final.key: $(TOP_BUILD)/route.def FORCE
-	$(call content_key,$(TOP_BUILD)/route.def $(TOP_RESULTS)/5_route.sdc $(PORT_VIEWS)/../final.gds,$(call top_config_section,FINAL))
+	$(call content_key,$(TOP_BUILD)/route.def $(TOP_RESULTS)/5_route.sdc $(PORT_VIEWS)/../final.gds flow/tfa_top/pre_final_report.tcl,$(call top_config_section,FINAL))
 
 # SYNTHESIS
 # The partitions and the bank macros are black boxes, known by their Liberty
