@@ -14,4 +14,8 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
-save_image -width 1200 $::env(PICTURE_PNG)
+set width 1200
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width $::env(PICTURE_PNG)

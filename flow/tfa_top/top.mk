@@ -144,6 +144,11 @@ $(TOP_BUILD)/%.png: $(TOP_BUILD)/%.def flow/tfa_top/picture.tcl
 	PLATFORM_DIR=$(ASAP7) PORT_LEF=$(PORT_VIEWS)/tfa_port.lef PICTURE_DEF=$< PICTURE_PNG=$@ \
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/tfa_top/picture.tcl > $@.log 2>&1
 
+# The README's small picture of the routed top, drawn from its DEF.
+doc/tfa_top_layout.png: $(TOP_BUILD)/final.def flow/tfa_top/picture.tcl
+	PLATFORM_DIR=$(ASAP7) PORT_LEF=$(PORT_VIEWS)/tfa_port.lef PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=300 \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/tfa_top/picture.tcl > $(TOP_BUILD)/readme_picture.log 2>&1
+
 clean-top:
 	rm -rf $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/reports $(TOP_BUILD)/objects \
 	  $(TOP_BUILD)/synth $(TOP_BUILD)/*.def $(TOP_BUILD)/*.png $(TOP_BUILD)/*.log
