@@ -8,10 +8,9 @@ set_propagated_clock [all_clocks]
 # rest, so the gate's clock pin is reached several hundred ps before the
 # core registers, and the divider registers that make its enable launch that
 # much later (R19 to R21: -523 to -693 ps at the gate's ENA after repair,
-# CTS-0927). They are taken off the core branch and clocked from the gate's
-# own clock net, next to which they are placed; clk_top is clk_net behind a
-# gate that is always enabled, so the function is the same. Their inputs from
-# later registers then get hold repair below.
+# CTS-0927). Those registers run on clk_net in the RTL, and they now take
+# their clock from the gate's own leaf net, next to which they are placed.
+# Their inputs from later registers then get hold repair below.
 set cfg_gate_clock [get_nets -of_objects [get_pins u_clocking.u_cfg_gate.u_icg/CLK]]
 set cfg_gate_net [[ord::get_db_block] findNet [get_full_name $cfg_gate_clock]]
 foreach pattern {u_clocking.divide_count* u_clocking.divide_hold* u_clocking.sync_divider*} {

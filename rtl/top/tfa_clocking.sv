@@ -47,6 +47,11 @@ module tfa_clocking
   always_ff @(posedge clk_top) begin
     sync_input <= sync_pulse;
     sync_stage <= sync_input;
+  end
+
+  // The divider's registers run on clk_net, ahead of the core gate, so that
+  // the layout can clock them beside the clk_cfg gate they enable.
+  always_ff @(posedge clk_net) begin
     sync_divider <= sync_stage;
   end
 
@@ -67,7 +72,7 @@ module tfa_clocking
   logic       divide_enable;
   logic       divide_hold;    // sync_divider one cycle later
 
-  always_ff @(posedge clk_top) begin
+  always_ff @(posedge clk_net) begin
     if (sync_divider) begin
       divide_count <= 2'd0;
     end else if (!scan_mode) begin
@@ -75,7 +80,7 @@ module tfa_clocking
     end
   end
 
-  always_ff @(posedge clk_top) begin
+  always_ff @(posedge clk_net) begin
     divide_hold <= sync_divider;
   end
 
