@@ -66,9 +66,12 @@ PORT_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 PORT_ROUTER_VERSION = $(shell $(ROUTER) -version 2>&1 | tail -1)
 
 # The top's own router settings (tools/router_top.tcl), sourced ahead of its
-# floorplan stage and part of that stage's content key.
+# floorplan stage and part of that stage's content key, and its repair on
+# the routed wires (tools/router_route_top.tcl), part of the route's key.
 TOP_ROUTER_SCRIPTS = tools/router_top.tcl
-TOP_ROUTER_HOOKS = PRE_FLOORPLAN_TCL=$(abspath tools/router_top.tcl)
+TOP_ROUTE_SCRIPTS = tools/router_route_top.tcl
+TOP_ROUTER_HOOKS = PRE_FLOORPLAN_TCL=$(abspath tools/router_top.tcl) \
+  POST_DETAIL_ROUTE_TCL=$(abspath tools/router_route_top.tcl)
 
 # $(call port_stage,HELD STAGE,TARGET,LOG): one stage of the flow
 port_stage = $(PORT_FLOW_MAKE) $(foreach held,$(1),-o $(abspath $(PORT_RESULTS))/$(held).odb \
