@@ -20,7 +20,7 @@ PORT_VIEWS = $(PORT_BUILD)/abstract
 TOP_PORT_LEF = $(if $(wildcard $(PORT_VIEWS)/tfa_port.lef),$(abspath $(PORT_VIEWS)/tfa_port.lef),$(PORT_VIEWS)/tfa_port.lef)
 
 # TOP TARGETS
-.PHONY: synth-top floorplan-top place-top cts-top route-top top early-top sizes-top clean-top
+.PHONY: synth-top floorplan-top place-top cts-top route-top top final-top early-top sizes-top clean-top
 
 synth-top: $(TOP_NETLIST)
 
@@ -33,6 +33,8 @@ cts-top: $(TOP_BUILD)/cts.def
 route-top: $(TOP_BUILD)/route.def
 
 top: $(TOP_BUILD)/final.def
+
+final-top: top
 
 early-top: $(TOP_BUILD)/place.def
 	signoff run signoff/tfa_top.toml --early $<
@@ -66,7 +68,7 @@ $(TOP_STAMPS)/cts.key: $(TOP_BUILD)/place.def FORCE
 	$(call content_key,$(TOP_BUILD)/place.def $(TOP_RESULTS)/3_place.sdc flow/tfa_top/post_cts.tcl,$(call top_config_section,CTS))
 
 $(TOP_STAMPS)/route.key: $(TOP_BUILD)/cts.def FORCE
-	$(call content_key,$(TOP_BUILD)/cts.def $(TOP_RESULTS)/4_cts.sdc,$(call top_config_section,ROUTE))
+	$(call content_key,$(TOP_BUILD)/cts.def $(TOP_RESULTS)/4_cts.sdc $(TOP_ROUTE_SCRIPTS),$(call top_config_section,ROUTE))
 
 $(TOP_STAMPS)/final.key: $(TOP_BUILD)/route.def FORCE
 	$(call content_key,$(TOP_BUILD)/route.def $(TOP_RESULTS)/5_route.sdc $(PORT_VIEWS)/../final.gds flow/tfa_top/pre_final_report.tcl,$(call top_config_section,FINAL))
