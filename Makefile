@@ -88,9 +88,9 @@ doc/tfa_port_layout.png: $(PORT_BUILD)/final.def flow/tfa_port/picture.tcl
 -include flow/tfa_top/top.mk
 
 # TESTS AND CI
-# The top routes only once its floorplan holds the current partition, so CI
-# takes it as far as TOP_CI_STAGE; the partition goes to its final layout.
-TOP_CI_STAGE ?= place
+# CI takes both levels to their final layout and GDS. TOP_CI_STAGE can stop
+# the top earlier (place, cts, route) while a change is tried.
+TOP_CI_STAGE ?= final
 SIGNOFF_CI = $(BUILD)/signoff_ci
 KIT_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef $(wildcard $(ASAP7)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(SRAM_LEF)
 
