@@ -42,8 +42,11 @@ set_output_delay {*}$scan_clock -max 2000 [all_outputs]
 set_output_delay {*}$scan_clock -min 0 [all_outputs]
 
 # RESETS
-# The resets stay asynchronous in shift mode, with the bound of functional mode.
+# The resets stay asynchronous in shift mode, with the bound of functional
+# mode. Their delay is on the bare clock, because the bound leaves clock
+# latency out while a reference pin's latency would still count at the input
+# (-694 ps at the core reset synchronizer on the routed top, run R26).
 set resets [get_ports {rst_core_n rst_cfg_n rst_mac*_n}]
-set_input_delay {*}$scan_clock 0 $resets
+set_input_delay -clock scan_clk 0 $resets
 set_max_delay -ignore_clock_latency $core_period -from $resets
 set_false_path -hold -from $resets
