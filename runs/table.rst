@@ -50,6 +50,10 @@ work tree between commits, as named.
    "R20", "tfa_top", "tree nets on the default rule", "CTS, GR", "-693 (after CTS repair)", "-305,887", "+0.8", "21,063", "--", "--", "top-timing.rst"
    "R21", "tfa_top", "register port pins west of the partitions", "place (repair estimate)", "-349", "-213,473", "--", "--", "--", "--", "top-timing.rst"
    "R21", "tfa_top", "", "CTS, GR", "-523 (after CTS repair)", "-149,817", "+0.8", "12,283", "--", "--", "top-timing.rst"
+   "R22", "tfa_top", "clock root held, crosstalk cures off (55992d4)", "route", "-522 (after GR repair)", "--", "--", "24,031 over adjusted capacity, all with free tracks", "757 left", "--", "top-clock.rst"
+   "R23", "tfa_top", "reset delays, 40% corners", "route (stopped)", "-539 (after GR repair)", "--", "--", "19,952 over adjusted capacity", "about 1,100", "--", "top-clock.rst"
+   "R24", "tfa_top", "ca50ac7, rows cut at the beat corners", "final", "-336.3 (extracted, top alone)", "-49,003", "-58.4", "none left", "0", "--", "top-clock.rst"
+   "R26", "tfa_top", "95cb478, divider on clk_net, repair on routed wires", "final", "-167.8 (extracted, top alone)", "-87,926", "+11.3 SS, -0.2 FF", "none left", "0", "--", "top-clock.rst"
 
 Synthesis estimates of the top (flat, the flow's own synthesis script):
 
