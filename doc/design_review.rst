@@ -61,8 +61,9 @@ ordering models found are listed in the specification, section Posted-write orde
      - The gate output leaves on mac_clk_out, the tree starts at mac_clk_in, and the top defines
        clk_macN on mac_clk_out.
      - Top sign-off constraint checks in func mode on the partition's views, flat timing. The
-       early top run passes sdc and constrained on the partition's views; flat timing has run on
-       the placed top only, so both stay open until the top is routed
+       early top run passes sdc and constrained on the partition's views, and flat timing on the
+       routed top (R26) reads every partition's SPEF and finds no unconstrained MAC register;
+       its MAC output budgets miss by 13 ps
    * - 7
      - A TLP whose fab_eop comes 109 DW before its header length cannot be dropped once its first
        rows have left, and keeping its length leaks queue space.
@@ -99,16 +100,17 @@ ordering models found are listed in the specification, section Posted-write orde
      - Medium
      - The bank clock leads the partition's pin flops by about 80 ps at SS, and the partition's
        SDC sets a minimum output delay for the rest, so hold is repaired inside the partition.
-     - Sign-off hold at the fast corner at the top, flat timing. Not yet run: the top is not
-       routed
+     - Sign-off hold at the fast corner at the top, flat timing. On the routed top (R26) hold
+       into every bank macro is met in flat timing (39 to 61 ps), although the tree clocks the
+       banks with the top's registers rather than 80 ps ahead of the partitions' pin flops
    * - 12
      - The banks draw twice the density of the kit's reference, and the top reads about 2.7%
        against a 2.0% share.
      - Medium
      - 2.4% in the top and 0.6% in each partition, bumps at a 40 um pitch and wider M8 and M9
        straps over the banks.
-     - Sign-off IR drop at both levels and their sum in the README. The partition reads 0.24%
-       (P9); the top has only an estimate with assumed powers (15.3%, R8)
+     - Sign-off IR drop at both levels and their sum in the README. The partition passes
+       sign-off ir (P12); the top's sign-off ir on R26 is in the sign-off record
    * - 13
      - A held beat holds the tail of the TLP that its waiting start needs to end, so the block
        hangs.
@@ -152,7 +154,8 @@ with 256 requesters.
 Row 8: the phase run passes on the RTL, the partition's routed netlist passes the divider-edge
 simulation, and the partition's clock arrival report (run P9) gives 412.4 ps of insertion to core
 flops and 391.8 ps to divided flops, with the clk_core registers spread by 60.1 ps against 60 ps.
-The top has no clock tree yet. Row 9: the partition routes with no overflow at its edges; the top's
-global route still overflows (run R9). Row 10: the top places at 62.1% with its logic in the central
-band, but misses timing by 1.9 ns. Rows 6, 11 and 12 wait for the routed top, its flat timing and
-its IR drop (the partition reads 0.24% against its 0.6% share).
+The top's divider-edge simulation passes on its routed netlist (R26). Row 9: the partition routes
+with no overflow at its edges, and the top routes with no violation once the rows at the outer beat
+corners are cut (R24 to R26). Row 10: the top places at 61.8% with its logic in the central band,
+and misses setup by 168 ps after routing (R26). Rows 6 and 11 have their flat timing on the routed
+top; row 12 has the top's sign-off ir in the sign-off record.

@@ -80,3 +80,86 @@ R21 with the views of partition P12 (commit a5740cd):
 The scan pins are constant in functional mode now (gates that scan_en opens),
 and the constraints match every object. No whole run of the top was made:
 it is not routed.
+
+Whole run on partition P12
+--------------------------
+
+``signoff run signoff/tfa_port.toml -j 4 --record`` on the layout of run P12
+(commit 1a0d4a4 with the clock stage of the commit after it), started alone
+on the machine:
+
+::
+
+    PASS  size         2 of 2 items passed, 30 s
+    PASS  placement    4 of 4 items passed, 60 s
+    PASS  design       14 of 14 items passed, 75 s
+    PASS  structure    7 of 7 items passed, 76 s
+    PASS  grid         7 of 7 items passed, 135 s
+    PASS  crossings    3 of 3 items passed, 212 s
+    PASS  equiv        5 of 5 items passed, 466 s
+    PASS  lvs          7 of 7 items passed, 541 s
+    PASS  bench        16 of 16 items passed, 750 s
+    PASS  coverage     4 of 4 items passed, 876 s
+    PASS  rtl          6 of 6 items passed, 1086 s
+    PASS  parasitics   3 of 3 items passed, 1681 s
+    OPEN  electrical   11 of 13 items passed, 1681 s
+            fail slew/func/SS: 34 pins over; worst u_tail.g_row[4].g_dw[12].u_gate.u_icg/SE 0.3564 ns (at most 0.32)
+    PASS  slack        30 of 30 items passed, 1685 s
+    PASS  corners      11 of 11 items passed, 1685 s
+    PASS  routing      5 of 5 items passed, 1893 s
+    PASS  power        5 of 5 items passed, 2040 s
+    PASS  gatesim      22 of 22 items passed, 2241 s
+    PASS  ir           2 of 2 items passed, 2376 s
+    PASS  drc          3 of 3 items passed, 3120 s
+    PASS  mutants      2 of 2 items passed, 3308 s
+
+Electrical is open as listed: on P12 the slew misses are at the SE pins of
+the tail unit's clock gates (34 pins in both modes, worst 356.4 ps), where
+P11's were on repair buffers. SE is the gates' test enable; that net's
+buffering was not examined further in this pass.
+
+The run did not finish. Its own process was killed by the kernel for
+memory about two hours in (other jobs were running beside it), after every
+check above had reported. The timing audit behind sdc, exceptions, clocks
+and constrained, one thread for each mode, went on without it for three
+hours more (its table at 873 of about 4,740 ports in its second pass) and
+was then stopped. So these four checks, the record and the verdict line are
+missing from this run; the early run on the placed partition passes sdc,
+constrained and exceptions.
+
+Checks on the routed top R26
+----------------------------
+
+No whole run of the top was made. A first run of a subset beside the
+partition's audits was killed by the kernel for memory (the top's sign-off
+process alone held 23 GB). Run alone, ``signoff run signoff/tfa_top.toml
+--only macros,grid,routing,lvs,crossings,rtl,slack,electrical,ir,corners,parasitics,power,goals -j 3``
+on run R26 (commit 95cb478 with the views of P12) gave:
+
+::
+
+    PASS  grid         7 of 7 items passed, 378 s
+    PASS  macros       11 of 11 items passed, 1088 s
+    PASS  crossings    4 of 4 items passed, 1104 s
+    PASS  rtl          7 of 7 items passed, 1406 s
+    PASS  power        4 of 4 items passed, 1857 s
+    FAIL  ir           0 of 2 items passed, 2250 s
+            fail drop/VDD: 4.5301 % (at most 2.4), 31.7 mV at u_bank1.g_macro[8].u_sram.u_macro (362.114, 431.664)
+            error drop/VSS: power.sources: ['M9', 22.36, 768.16] lies on no wire of VSS
+    FAIL  electrical   7 of 13 items passed, 2763 s
+            fail slew/func/SS: 242 pins over; worst rebuffer28687/A 0.5001 ns (at most 0.32)
+    PASS  parasitics   3 of 3 items passed, 2766 s
+    FAIL  slack        30 of 36 items passed, 2772 s
+            fail setup/func/SS: -0.1647 ns (at least 0), rst_mac3_n to u_port3/rst_mac_n; 2822 of 65577 endpoints miss
+            fail output_setup/func/SS: -0.034707 ns (at least 0), u_port1/mac_data[51] to mac1_data[51]; 12 of 4179 endpoints miss
+            fail hold/func/FF: -0.004368 ns (at least 0), fab_data[850] to u_ingress.beat_data[850]$_DFF_P_/D; 43 of 65571 endpoints miss
+    PASS  corners      11 of 11 items passed, 2773 s
+
+Behind the reset bound (fixed in the SDC after this run), the worst setup
+paths at SS are u_port2's bank write into macro 3 of bank 2 (-164.4 ps) and
+the admission unit's h_go, h_all and h_block (-137 to -145 ps). The VSS feed
+point that missed its wire came from a table made on an older layout; the
+table is regenerated from R26. The early run on R26's placement passes
+exceptions (3 of 3), constrained (19 of 19) and sdc (21 of 21). The
+equivalence, structure, design, size and placement checks of the first,
+killed run had passed before it stopped (equiv 6 of 6, placement 4 of 4).
