@@ -63,7 +63,7 @@ ordering models found are listed in the specification, section Posted-write orde
      - Top sign-off constraint checks in func mode on the partition's views, flat timing. The
        early top run passes sdc and constrained on the partition's views, and flat timing on the
        routed top (R26) reads every partition's SPEF and finds no unconstrained MAC register;
-       its MAC output budgets miss by 13 ps
+       sign-off finds its MAC output budgets missed by up to 35 ps
    * - 7
      - A TLP whose fab_eop comes 109 DW before its header length cannot be dropped once its first
        rows have left, and keeping its length leaks queue space.
