@@ -54,6 +54,7 @@ work tree between commits, as named.
    "R23", "tfa_top", "reset delays, 40% corners", "route (stopped)", "-539 (after GR repair)", "--", "--", "19,952 over adjusted capacity", "about 1,100", "--", "top-clock.rst"
    "R24", "tfa_top", "ca50ac7, rows cut at the beat corners", "final", "-336.3 (extracted, top alone)", "-49,003", "-58.4", "none left", "0", "--", "top-clock.rst"
    "R26", "tfa_top", "95cb478, divider on clk_net, repair on routed wires", "final", "-167.8 (extracted, top alone)", "-87,926", "+11.3 SS, -0.2 FF", "none left", "0", "--", "top-clock.rst"
+   "R27", "tfa_top", "25bbcfe, MAC reset delays in the SDC", "final", "as R26", "--", "as R26", "none left", "0", "--", "top-clock.rst"
 
 Synthesis estimates of the top (flat, the flow's own synthesis script):
 

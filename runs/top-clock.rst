@@ -175,7 +175,7 @@ worst slack from -359 to -230 ps, left its layout estimate within its noise
 (-47 ps, against -45 to -115 ps over seeds for the same RTL), added 5,200
 cells and let a mutant of the new logic survive. It was not taken.
 
-R27 repeats R25 and R26 from synthesis on commit 2f82695 (the MAC reset
+R27 repeats R25 and R26 from synthesis on commit 25bbcfe (the MAC reset
 inputs' delay now includes the generated clock's source latency, which
 changes only those bounds): the flow's figures after every repair round are
 those of R26 to the last digit, detailed routing ends with no violation, and
