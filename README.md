@@ -21,7 +21,8 @@ slew limit on 242 pins, its IR share and the clock insertion cap by about 330 ps
 
 Figures name their run (records in [runs/](runs/table.rst)) and the commit they come from. The
 partition figures are from run P12 (commit 1a0d4a4 with the clock stage of the commit after it),
-the top's from run R26 (commit 95cb478, on P12's views), and the bench, coverage and mutant
+the top's from run R26 (commit 95cb478, on P12's views; R27 on commit 25bbcfe, which changes only
+the reset bounds in the SDC, repeats its layout), and the bench, coverage and mutant
 figures of the top from commit b8fb708 (bench) and 34398ae (coverage and mutants).
 
 | Target (specification) | Limit | Partition `tfa_port` | Top `tfa_top` |
