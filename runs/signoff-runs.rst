@@ -154,6 +154,7 @@ on run R26 (commit 95cb478 with the views of P12) gave:
             fail output_setup/func/SS: -0.034707 ns (at least 0), u_port1/mac_data[51] to mac1_data[51]; 12 of 4179 endpoints miss
             fail hold/func/FF: -0.004368 ns (at least 0), fab_data[850] to u_ingress.beat_data[850]$_DFF_P_/D; 43 of 65571 endpoints miss
     PASS  corners      11 of 11 items passed, 2773 s
+    PASS  lvs          7 of 7 items passed, 3767 s
 
 Behind the reset bound (fixed in the SDC after this run), the worst setup
 paths at SS are u_port2's bank write into macro 3 of bank 2 (-164.4 ps) and
