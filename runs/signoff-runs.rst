@@ -156,6 +156,9 @@ on run R26 (commit 95cb478 with the views of P12) gave:
     PASS  corners      11 of 11 items passed, 2773 s
     PASS  lvs          7 of 7 items passed, 3767 s
 
+Routing and goals had not reported 105 minutes into the run, and it was
+stopped there, so this subset has no verdict line either.
+
 Behind the reset bound (fixed in the SDC after this run), the worst setup
 paths at SS are u_port2's bank write into macro 3 of bank 2 (-164.4 ps) and
 the admission unit's h_go, h_all and h_block (-137 to -145 ps). The VSS feed
