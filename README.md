@@ -82,7 +82,8 @@ Open, each in [signoff/pending](signoff/pending) or below:
   so the run has no verdict or record ([runs/signoff-runs.rst](runs/signoff-runs.rst)).
 - No whole sign-off run of the top. On R26, grid, macros, crossings, rtl, power, parasitics,
   corners and lvs pass, and slack, electrical (242 pins over the slew limit) and ir (4.53% on VDD) fail;
-  drc, gatesim and mutants of the top were not run ([runs/signoff-runs.rst](runs/signoff-runs.rst)).
+  routing and goals had not reported when the run was stopped, and drc and gatesim of the top were
+  not run; its bench, coverage and mutants run in CI ([runs/signoff-runs.rst](runs/signoff-runs.rst)).
 - The workload reaches 0.948 ingress beats a cycle against 1.0; the 4 KB queues are too small for
   its skew at line rate ([runs/workload-throughput.rst](runs/workload-throughput.rst)). 256
   requesters reach 0.226 (the 32 requester slots that the architecture fixes).
