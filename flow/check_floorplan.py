@@ -44,8 +44,10 @@ CHAIN_SPREAD = 0.005
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 PASS_MASTERS = re.compile(r"^(BUF|HB|INV|CKINV)")
 # A chain's ends may pass an AND gate that scan_en opens (the stitch script
-# makes them, repair may rebuild them under new names)
-SCAN_GATE_MASTERS = re.compile(r"^AND2")
+# makes them, repair may rebuild them under new names, or as a NOR2 of the
+# inverted enable and data). The polarity is that of scan_en at the gate's
+# input at which the gate passes the other input.
+SCAN_GATE_MASTERS = [(re.compile(r"^N?AND2"), 0), (re.compile(r"^N?OR2"), 1)]
 FILL_MASTERS = re.compile(r"^(FILLER|FILLERxp5|DECAP|TAPCELL)")
 
 
@@ -246,22 +248,33 @@ def master_of(design, inst):
 
 
 def scan_enable_gates(design, readers, output_net):
-    enable_nets = set()
-    frontier = [net for net, connections in design["nets"].items() if ("PIN", "scan_en") in connections]
+    # scan_en may reach the gates through buffers and through pairs of
+    # inverters that repair inserts; a gate opens with scan_en only where the
+    # net carries scan_en at its own polarity (an even number of inversions)
+    polarity = {}
+    frontier = [(net, 0) for net, connections in design["nets"].items() if ("PIN", "scan_en") in connections]
     while frontier:
-        net = frontier.pop()
-        if net in enable_nets:
+        net, inverted = frontier.pop()
+        if net in polarity:
+            if polarity[net] != inverted:
+                polarity[net] = None
             continue
-        enable_nets.add(net)
+        polarity[net] = inverted
         for inst, pin in readers.get(net, []):
-            if pin == "A" and PASS_MASTERS.match(master_of(design, inst)) and not master_of(design, inst).startswith(("INV", "CKINV")) \
-                    and inst in output_net:
-                frontier.append(output_net[inst])
+            master = master_of(design, inst)
+            if pin == "A" and PASS_MASTERS.match(master) and inst in output_net:
+                flips = 1 if master.startswith(("INV", "CKINV")) else 0
+                frontier.append((output_net[inst], inverted ^ flips))
     gates = set()
-    for net in enable_nets:
+    for net, inverted in polarity.items():
+        if inverted is None:
+            continue
         for inst, pin in readers.get(net, []):
-            if pin in ("A", "B") and SCAN_GATE_MASTERS.match(master_of(design, inst)):
-                gates.add(inst)
+            if pin not in ("A", "B"):
+                continue
+            for pattern, opens in SCAN_GATE_MASTERS:
+                if pattern.match(master_of(design, inst)) and inverted == opens:
+                    gates.add(inst)
     return gates
 
 

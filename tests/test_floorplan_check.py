@@ -41,3 +41,50 @@ def test_listed_miss_is_reported_not_failed(tmp_path):
     assert result.returncode == 0
     assert "PENDING tfa_port-utilization" in result.stdout
     assert "FAIL" not in result.stdout
+
+
+def load_check():
+    import importlib.util
+    spec = importlib.util.spec_from_file_location("check_floorplan", os.path.join(ROOT, "flow/check_floorplan.py"))
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return module
+
+
+def polarity_design(variant):
+    components = {"u_gate": (variant["gate"], 0, 0, "N"), "u_flop": ("SDFHx1_ASAP7_75t_R", 0, 0, "N")}
+    nets = {}
+    net = "scan_en"
+    nets[net] = [("PIN", "scan_en")]
+    for index, master in enumerate(variant["enable"]):
+        name = "u_en%d" % index
+        components[name] = (master, 0, 0, "N")
+        nets[net].append((name, "A"))
+        net = "en%d" % index
+        nets[net] = [(name, "Y")]
+    nets[net].append(("u_gate", "B"))
+    net = "scan_in[0]"
+    nets[net] = [("PIN", "scan_in[0]")]
+    for index, master in enumerate(variant["data"]):
+        name = "u_data%d" % index
+        components[name] = (master, 0, 0, "N")
+        nets[net].append((name, "A"))
+        net = "data%d" % index
+        nets[net] = [(name, "Y")]
+    nets[net].append(("u_gate", "A"))
+    nets["gated"] = [("u_gate", "Y"), ("u_flop", "SI")]
+    nets["scan_out[0]"] = [("u_flop", "QN"), ("PIN", "scan_out[0]")]
+    return {"components": components, "nets": nets}
+
+
+def test_scan_enable_polarity_through_inverters():
+    import json
+    check = load_check()
+    with open(os.path.join(ROOT, "tests/cases/scan_enable_polarity.json")) as handle:
+        variants = json.load(handle)["variants"]
+    for variant in variants:
+        problems = []
+        figures = {}
+        check.check_chains(polarity_design(variant), 1, problems, figures)
+        assert (figures["chains"] == 1) == variant["traced"], variant["name"]
+        assert (not problems) == variant["traced"], (variant["name"], problems)
