@@ -42,16 +42,16 @@ $(STAMPS)/floorplan.key: $(PORT_NETLIST) FORCE
 	$(call content_key,$(PORT_NETLIST) $(PORT_FUNC_SDC) flow/tfa_port/floorplan.tcl flow/tfa_port/pins.tcl flow/tfa_port/pdn.tcl flow/tfa_port/wire_rc.tcl flow/scan_swap.tcl flow/tracks.tcl,echo '$(PORT_ROUTER_VERSION) $(PORT_DONT_USE)'; $(call config_section,SYNTHESIS); $(call config_section,FLOORPLAN))
 
 $(STAMPS)/place.key: $(PORT_BUILD)/floorplan.def FORCE
-	$(call content_key,$(PORT_BUILD)/floorplan.def $(PORT_RESULTS)/2_floorplan.sdc flow/scan_stitch.tcl,$(call config_section,PLACE))
+	$(call content_key,$(PORT_BUILD)/floorplan.def $(PORT_RESULTS)/2_floorplan.sdc flow/scan_stitch.tcl $(PLACE_SCRIPTS),$(call config_section,PLACE))
 
 $(STAMPS)/cts.key: $(PORT_BUILD)/place.def FORCE
 	$(call content_key,$(PORT_BUILD)/place.def $(PORT_RESULTS)/3_place.sdc flow/tfa_port/post_cts.tcl,$(call config_section,CTS))
 
 $(STAMPS)/route.key: $(PORT_BUILD)/cts.def FORCE
-	$(call content_key,$(PORT_BUILD)/cts.def $(PORT_RESULTS)/4_cts.sdc,$(call config_section,ROUTE))
+	$(call content_key,$(PORT_BUILD)/cts.def $(PORT_RESULTS)/4_cts.sdc $(PORT_ROUTE_SCRIPTS),$(call config_section,ROUTE))
 
 $(STAMPS)/final.key: $(PORT_BUILD)/route.def FORCE
-	$(call content_key,$(PORT_BUILD)/route.def $(PORT_RESULTS)/5_route.sdc flow/tfa_port/clock_spread.tcl,$(call config_section,FINAL))
+	$(call content_key,$(PORT_BUILD)/route.def $(PORT_RESULTS)/5_route.sdc flow/tfa_port/clock_spread.tcl flow/cut_resistance.tcl,$(call config_section,FINAL))
 
 # PARTITION TARGETS
 .PHONY: synth-port units-port floorplan-port place-port cts-port route-port port early-port

@@ -5,6 +5,7 @@
 # partition. Their leaf buffers are swapped for a faster flavour of the same
 # footprint and pins, so no wire changes.
 set_propagated_clock [all_clocks]
+source [file join [file dirname [file normalize [info script]]] .. cut_resistance.tcl]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spread_spef $::env(RESULTS_DIR)/6_spread.spef
