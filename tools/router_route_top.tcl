@@ -6,5 +6,8 @@
 # met on the global-route estimate that the last repair had used. laypnr's
 # repair_routed_timing extracts the routed wires, repairs limits, hold and
 # setup on them, routes the changes and keeps a round only if it gains.
-repair_routed_timing -rounds 3 -hold_margin 5 \
+# With 5 ps of hold in hand, R26 still missed hold by 4.4 ps at the fast
+# corner in sign-off on 43 fabric inputs, so 10 ps are kept.
+source [file join [file dirname [file normalize [info script]]] .. flow cut_resistance.tcl]
+repair_routed_timing -rounds 3 -hold_margin 10 \
   -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
