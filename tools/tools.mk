@@ -61,24 +61,21 @@ PORT_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(PORT_CONFIG)) WORK_HOME=$(abspath $(PORT_BUILD)) \
   OPENROAD_EXE=$(shell command -v $(ROUTER)) NUM_CORES=$(THREADS) \
   DONT_USE_CELLS="$(PORT_DONT_USE)" SYNTH_NETLIST_FILES=$(abspath $(PORT_NETLIST)) \
-  POST_DETAIL_ROUTE_TCL=$(abspath tools/router_route_port.tcl) POST_RESIZE_TCL=$(abspath tools/router_place.tcl) \
+  POST_DETAIL_ROUTE_TCL=$(abspath tools/router_route_port.tcl) \
   -o $(abspath $(PORT_RESULTS))/1_2_yosys.v -o $(abspath $(PORT_RESULTS))/1_2_yosys.sdc
 
 PORT_ROUTER_VERSION = $(shell $(ROUTER) -version 2>&1 | tail -1)
 
 # The partition's repair on its routed wires (tools/router_route_port.tcl),
-# part of the route's key, and the repair of case-analysis ports after
-# placement's own (tools/router_place.tcl) at both levels, part of the
-# placement's key.
+# part of the route's key.
 PORT_ROUTE_SCRIPTS = tools/router_route_port.tcl flow/cut_resistance.tcl
-PLACE_SCRIPTS = tools/router_place.tcl
 
 # The top's own router settings (tools/router_top.tcl), sourced ahead of its
 # floorplan stage and part of that stage's content key, and its repair on
 # the routed wires (tools/router_route_top.tcl), part of the route's key.
 TOP_ROUTER_SCRIPTS = tools/router_top.tcl
 TOP_ROUTE_SCRIPTS = tools/router_route_top.tcl flow/cut_resistance.tcl
-TOP_ROUTER_HOOKS = PRE_FLOORPLAN_TCL=$(abspath tools/router_top.tcl) POST_RESIZE_TCL=$(abspath tools/router_place.tcl) \
+TOP_ROUTER_HOOKS = PRE_FLOORPLAN_TCL=$(abspath tools/router_top.tcl) \
   POST_DETAIL_ROUTE_TCL=$(abspath tools/router_route_top.tcl)
 
 # $(call port_stage,HELD STAGE,TARGET,LOG): one stage of the flow
