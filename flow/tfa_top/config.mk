@@ -60,6 +60,8 @@ export PDN_TCL            = $(TOP_FLOW_DIR)/pdn.tcl
 # macros but crowded the gaps' mouths (23,145 tracks over).
 export MACRO_ROWS_HALO_X = 5.4
 export MACRO_ROWS_HALO_Y = 3.24
+# The gaps between two bank rows get rows back in their middle (gap_rows.tcl).
+export POST_TAPCELL_TCL = $(TOP_FLOW_DIR)/gap_rows.tcl
 
 # PLACE
 # The top's own flops form 8 chains, stitched by location after a first

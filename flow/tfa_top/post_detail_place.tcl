@@ -17,3 +17,6 @@ utl::info FLW 931 "Placement violations [check_placement -verbose]."
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_tns -digits 1
+
+# The ideal latency of the clock gates ends with placement.
+unset_clock_latency $clock_gate_pins

@@ -7,7 +7,7 @@ TOP_FUNC_SDC = constraints/tfa_top.func.sdc
 TOP_SHIFT_SDC = constraints/tfa_top.shift.sdc
 TOP_CONFIG = flow/tfa_top/config.mk
 TOP_LAYOUT_SCRIPTS = flow/tfa_top/floorplan.tcl flow/tfa_top/macros.tcl flow/tfa_top/pins.tcl flow/tfa_top/pdn.tcl \
-  flow/tfa_top/floorplan.py flow/tfa_top/clock_root.tcl flow/scan_swap.tcl flow/tracks.tcl $(TOP_ROUTER_SCRIPTS)
+  flow/tfa_top/floorplan.py flow/tfa_top/clock_root.tcl flow/tfa_top/gap_rows.tcl flow/scan_swap.tcl flow/tracks.tcl $(TOP_ROUTER_SCRIPTS)
 SRAM_LEF = $(ASAP7)/lef/fakeram_256x128.lef
 TOP_SYNTH = $(TOP_BUILD)/synth
 TOP_NETLIST = $(TOP_SYNTH)/tfa_top.v
@@ -71,7 +71,7 @@ $(TOP_STAMPS)/route.key: $(TOP_BUILD)/cts.def FORCE
 	$(call content_key,$(TOP_BUILD)/cts.def $(TOP_RESULTS)/4_cts.sdc $(TOP_ROUTE_SCRIPTS),$(call top_config_section,ROUTE))
 
 $(TOP_STAMPS)/final.key: $(TOP_BUILD)/route.def FORCE
-	$(call content_key,$(TOP_BUILD)/route.def $(TOP_RESULTS)/5_route.sdc $(PORT_VIEWS)/../final.gds flow/tfa_top/pre_final_report.tcl,$(call top_config_section,FINAL))
+	$(call content_key,$(TOP_BUILD)/route.def $(TOP_RESULTS)/5_route.sdc $(PORT_VIEWS)/../final.gds flow/tfa_top/pre_final_report.tcl flow/cut_resistance.tcl,$(call top_config_section,FINAL))
 
 # SYNTHESIS
 # The partitions and the bank macros are black boxes, known by their Liberty
