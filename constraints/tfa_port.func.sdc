@@ -62,15 +62,18 @@ set_timing_derate -late -net_delay 1.05
 
 # SCAN CONTROL
 # Functional mode: every divider gate and scan flop works as in the design.
-set_case_analysis 0 [get_ports scan_mode]
 if {![info exists ::env(SCAN_EN_FREE)]} {
+  set_case_analysis 0 [get_ports scan_mode]
   # Scan enable is off in functional mode.
   set_case_analysis 0 [get_ports scan_en]
 } else {
-  # The layout flow leaves scan enable free, so that the shift paths get hold
-  # repair with the functional ones. It never switches at speed (it is held in
-  # both modes), so its own tree is built for slew alone.
-  set_false_path -from [get_ports scan_en]
+  # The layout flow leaves scan enable and scan mode free, so that the shift
+  # paths get hold repair with the functional ones and the test enables of
+  # the clock gates get a buffer tree, which repair does not build on a
+  # constant net (P14: 59 of those pins over the slew limit in sign-off).
+  # Neither switches at speed (each is held in both modes), so their trees
+  # are built for slew alone.
+  set_false_path -from [get_ports {scan_en scan_mode}]
 }
 
 # DRIVERS AND LOADS

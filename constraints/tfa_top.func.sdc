@@ -32,15 +32,18 @@ for {set port 0} {$port < 4} {incr port} {
 # MODE
 # Functional mode: the root multiplexer selects clk_core and every divider
 # gate follows its enable.
-set_case_analysis 0 [get_ports scan_mode]
 if {![info exists ::env(SCAN_EN_FREE)]} {
+  set_case_analysis 0 [get_ports scan_mode]
   # Scan enable is off in functional mode.
   set_case_analysis 0 [get_ports scan_en]
 } else {
-  # The layout flow leaves scan enable free, so that the shift paths get hold
-  # repair with the functional ones. It is held in both modes and never
-  # switches at speed.
-  set_false_path -from [get_ports scan_en]
+  # The layout flow leaves scan enable and scan mode free, so that the shift
+  # paths get hold repair with the functional ones and the test enables of
+  # the clock gates and partitions get a buffer tree, which repair does not
+  # build on a constant net. The root multiplexer is held at its select pins
+  # instead. Neither port switches at speed (each is held in both modes).
+  set_case_analysis 0 [get_pins {u_clocking.u_root_mux.u_inv/A u_clocking.u_root_mux.u_ao/B2}]
+  set_false_path -from [get_ports {scan_en scan_mode}]
 }
 
 # DERATES
