@@ -31,11 +31,15 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # BANK MACROS
 # The macros' supply pins run across them on M4. M5 straps over each macro
-# reach them, and two pairs of M6 straps of the macro's own take them to M7,
-# so that the rest of M6 over the macro row is left to the bank wires.
+# reach them, and three pairs of M6 straps of the macro's own take them to M7,
+# so that the rest of M6 over the macro row is left to the bank wires. On
+# R26 the worst drop of each macro (up to 31.7 mV, against 3 to 4 mV at the
+# cells around it) lay at its centre, where the drop analysis takes the
+# macro's current, 1.3 um along the thin M4 pins from the nearest strap. A
+# pair of M5 straps and a pair of M6 straps now cross every macro's centre.
 define_pdn_grid -macro -cells fakeram_256x128 -name sram -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.0
-add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 40.0 -offset 20.0
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 3.6 -offset 1.06
+add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 40.0 -offset 2.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078

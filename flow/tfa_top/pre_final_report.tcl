@@ -4,3 +4,6 @@
 # kit's extraction rules.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+# CUT RESISTANCE
+source [file join [file dirname [file normalize [info script]]] .. cut_resistance.tcl]
