@@ -9,3 +9,4 @@
 # (GRT-0232). With these cures off, the same database took 1,425 buffers and
 # global routing finished with every gcell edge within its free tracks.
 set_signoff_parts -noise_cures 0
+

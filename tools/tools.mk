@@ -71,11 +71,16 @@ PORT_ROUTER_VERSION = $(shell $(ROUTER) -version 2>&1 | tail -1)
 PORT_ROUTE_SCRIPTS = tools/router_route_port.tcl flow/cut_resistance.tcl
 
 # The top's own router settings (tools/router_top.tcl), sourced ahead of its
-# floorplan stage and part of that stage's content key, and its repair on
-# the routed wires (tools/router_route_top.tcl), part of the route's key.
+# floorplan stage, and the settings of its setup repair
+# (tools/router_repair_top.tcl), sourced ahead of each stage that repairs
+# and part of their keys, and its repair on the routed wires
+# (tools/router_route_top.tcl), part of the route's key.
 TOP_ROUTER_SCRIPTS = tools/router_top.tcl
-TOP_ROUTE_SCRIPTS = tools/router_route_top.tcl flow/cut_resistance.tcl
+TOP_REPAIR_SCRIPTS = tools/router_repair_top.tcl
+TOP_ROUTE_SCRIPTS = tools/router_route_top.tcl tools/router_repair_top.tcl flow/cut_resistance.tcl
+TOP_REPAIR_SETTINGS = $(abspath tools/router_repair_top.tcl)
 TOP_ROUTER_HOOKS = PRE_FLOORPLAN_TCL=$(abspath tools/router_top.tcl) \
+  PRE_DETAIL_PLACE_TCL=$(TOP_REPAIR_SETTINGS) PRE_CTS_TCL=$(TOP_REPAIR_SETTINGS) PRE_GLOBAL_ROUTE_TCL=$(TOP_REPAIR_SETTINGS) \
   POST_DETAIL_ROUTE_TCL=$(abspath tools/router_route_top.tcl)
 
 # $(call port_stage,HELD STAGE,TARGET,LOG): one stage of the flow
