@@ -154,7 +154,6 @@ module tfa_admission
   assign target_held = bubble;
   assign target_held_next = bubble_next;
   assign overlay_next = evaluate_next;
-  assign overlay = evaluate;
 
   // ==========================================================================
   // DECISION FOR THE TARGET BEAT
@@ -389,6 +388,16 @@ module tfa_admission
   logic [4:0][4:0] target_queue_next;
   logic [4:0][4:0] overlay_hit;
 
+  // The overlay flag is a copy of evaluate from its own flop, so the held
+  // beat's valid and bubble flops do not drive the decision.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      overlay <= 1'b0;
+    end else begin
+      overlay <= evaluate_next;
+    end
+  end
+
   always_comb begin
     evaluate_next = hold_load || (d_valid && bubble);
     held_queue_next = hold_load ? q_seg_queue : d_queue;
@@ -582,46 +591,30 @@ module tfa_admission
     end
   end
 
-  // The part itself is decided here as well: every remaining segment up to the
-  // first that does not fit. Only a deadline report can still stop it.
-  logic [4:0] t_go;
-  logic       t_all;
-  logic       t_block;
+  // Each segment's fit is registered on its own, and the part (every
+  // remaining segment up to the first that does not fit) is formed from those
+  // bits after the edge, which keeps the first-stop chain out of the decision.
+  // A segment outside the part's range does not fit.
+  logic [4:0] t_ok;               // not remaining, or in range and fits
+  logic [4:0] t_block;            // in range and held for a slot or run entry
 
   always_comb begin
-    logic       stop;
     logic [4:0] fit;
-    logic [4:0] block;
     fit = {s_fit, c_fit};
-    block = {target_block, 1'b0};
-    stop = 1'b0;
-    t_go = '0;
-    t_block = 1'b0;
     for (int s = 0; s < 5; s++) begin
-      if (t_remain[s]) begin
-        if (t_range[s] && fit[s] && !stop) begin
-          t_go[s] = 1'b1;
-        end else begin
-          if (!stop && t_range[s] && block[s]) begin
-            t_block = 1'b1;
-          end
-          stop = 1'b1;
-        end
-      end
+      t_ok[s] = !t_remain[s] || (t_range[s] && fit[s]);
     end
-    t_all = (t_remain & ~t_go) == 5'd0;
+    t_block = t_range & {target_block, 1'b0};
   end
 
   // The results load every cycle. They belong to the held beat whenever it
   // is evaluated, because a hold is always followed by a recomputing cycle.
-  logic [4:0] h_go;
-  logic       h_all;
-  logic       h_block;
+  logic [4:0] h_ok;
+  logic [4:0] h_block;
 
   always_ff @(posedge clk) begin
     h_range <= t_range;
-    h_go <= t_go;
-    h_all <= t_all;
+    h_ok <= t_ok;
     h_block <= t_block;
     h_last_queue <= t_last_queue;
     h_close <= s_close;
@@ -668,16 +661,20 @@ module tfa_admission
   // HELD BEAT: PART AND HOLD
   // ==========================================================================
 
-  logic       skip;
   logic       done;
   logic       tracker_stop;
 
   // A deadline report on a queue of the part, in this cycle or the last, is
   // not in the part's figures, so the part waits and is decided again. The
-  // reports are matched with the held beat's queues a cycle ahead.
+  // reports are matched with the held beat's queues a cycle ahead, and the
+  // pass of the part is registered with them.
   logic [4:0] d_deadline;
   logic [4:0] q_deadline_next;
   logic [4:0] d_deadline_next;
+  logic [4:0] deadline_next;
+  logic [4:0] held_remain_next;
+  logic       pass;
+  logic       pass_next;
 
   always_comb begin
     for (int s = 0; s < 5; s++) begin
@@ -690,27 +687,39 @@ module tfa_admission
       d_deadline_next[s] = dl_hit[dq]
                            || (adm_dl_valid[dq[4:3]] && (adm_dl_queue[dq[4:3]] == dq[2:0]));
     end
+    deadline_next = hold_load ? q_deadline_next : d_deadline_next;
+    pass_next = evaluate_next && ((held_remain_next & t_range & deadline_next) == 5'd0);
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       d_deadline <= '0;
-    end else if (hold_load) begin
-      d_deadline <= q_deadline_next;
+      pass <= 1'b0;
     end else begin
-      d_deadline <= d_deadline_next;
+      d_deadline <= deadline_next;
+      pass <= pass_next;
     end
   end
 
-  assign skip = (d_remain & h_range & d_deadline) != 5'd0;
   assign bubble_next = evaluate && !done;
 
+  // the part: the remaining segments ahead of the first that does not fit
   always_comb begin
-    logic pass;
-    pass = evaluate && !skip;
-    go = pass ? h_go : 5'd0;
-    done = pass && h_all;
-    tracker_stop = pass && h_block;
+    logic       stop;
+    logic [4:0] ahead;
+    ahead[0] = 1'b1;
+    for (int s = 1; s < 5; s++) begin
+      ahead[s] = ahead[s-1] && h_ok[s-1];
+    end
+    for (int s = 0; s < 5; s++) begin
+      go[s] = pass && d_remain[s] && ahead[s] && h_ok[s];
+    end
+    done = pass && (&h_ok);
+    stop = 1'b0;
+    for (int s = 0; s < 5; s++) begin
+      stop = stop || (ahead[s] && !h_ok[s] && h_block[s]);
+    end
+    tracker_stop = pass && stop;
   end
 
   assign start_go = go[4:1];
@@ -773,7 +782,6 @@ module tfa_admission
   logic [GQ-1:0] touched_next;
 
   always_comb begin
-    logic [4:0] held_remain_next;
     if (hold_load) begin
       held_remain_next = q_seg_valid;
     end else if (done) begin
@@ -827,7 +835,7 @@ module tfa_admission
     for (int p = 0; p < PORTS; p++) begin
       logic [4:0] room;
       room = {1'b0, stage_free[p]};
-      if (evaluate) begin
+      if (overlay) begin
         room = room - {2'd0, h_stage_total[p]};
       end
       for (int q = p * QUEUES; q < (p + 1) * QUEUES; q++) begin
@@ -1096,6 +1104,10 @@ module tfa_admission
 
   always_ff @(posedge clk) begin
     if (!reset && settled && checks_on) begin
+      assert (overlay == evaluate)
+        else $error("overlay flag differs from the held beat's evaluation");
+      assert (pass == (evaluate && ((d_remain & h_range & d_deadline) == 5'd0)))
+        else $error("registered pass of the held part differs from its deadline reports");
       assert (t_remain == (bubble ? d_remain : (q_valid ? q_seg_valid : 5'd0)))
         else $error("target segments differ from the stage they come from");
       if (t_remain != 5'd0) begin
