@@ -236,6 +236,37 @@ module tfa_admission
     end
   end
 
+  // DW counts of the target's own segments, made with it, so the fill sums
+  // of the decision have one late operand
+  logic [4:0][4:0] t_first_next;
+  logic [4:0][4:0] t_last_next;
+  logic [3:0][5:0] t_width;         // DWs of each start
+  logic [5:0]      t_cont_step;     // continuation's last DW plus one
+  logic [3:0][6:0] t_cont_width;    // that plus each start's DWs
+
+  always_comb begin
+    if (bubble_next) begin
+      t_first_next = d_first;
+      t_last_next = d_last;
+    end else if (next_load) begin
+      t_first_next = next_seg_first;
+      t_last_next = next_seg_last;
+    end else begin
+      t_first_next = q_seg_first;
+      t_last_next = q_seg_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [5:0] width;
+    t_cont_step <= {1'b0, t_last_next[0]} + 6'd1;
+    for (int k = 0; k < 4; k++) begin
+      width = {1'b0, t_last_next[k+1]} - {1'b0, t_first_next[k+1]} + 6'd1;
+      t_width[k] <= width;
+      t_cont_width[k] <= {2'd0, t_last_next[0]} + 7'd1 + {1'b0, width};
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int s = 0; s < 5; s++) begin
       for (int p = 0; p < PORTS; p++) begin
@@ -466,7 +497,7 @@ module tfa_admission
 
   always_comb begin
     c_in = t_range[0];
-    c_fill_sum = {1'b0, base_fill[0]} + {1'b0, t_last[0]} + 6'd1;
+    c_fill_sum = {1'b0, base_fill[0]} + t_cont_step;
     c_row = c_fill_sum[5];
     c_trunc = t_trunc && t_end[0];
     c_stage = {1'b0, c_row} + {1'b0, c_trunc};
@@ -511,7 +542,6 @@ module tfa_admission
       logic        row;
       logic        space_fit;
       logic        row_fit;
-      logic [5:0]  width;
       logic [6:0]  cont_sum;
       logic        row_own;
       logic        cont_row;
@@ -543,12 +573,11 @@ module tfa_admission
 
       need = {2'd0, t_length[k]} + {1'b0, base_taken[k+1]};
       space_fit = need <= base_space[k+1];
-      fill_sum = fill_in + t_last[k+1] - t_first[k+1] + 5'd1;
+      fill_sum = fill_in + t_width[k][4:0];
 
       // row completion, with the continuation's own fill taken in one add
-      width = {1'b0, t_last[k+1]} - {1'b0, t_first[k+1]} + 6'd1;
-      row_own = ({1'b0, base_fill[k+1]} + width) > 6'd31;
-      cont_sum = {2'd0, base_fill[0]} + {2'd0, t_last[0]} + 7'd1 + {1'b0, width};
+      row_own = ({1'b0, base_fill[k+1]} + t_width[k]) > 6'd31;
+      cont_sum = {2'd0, base_fill[0]} + t_cont_width[k];
       cont_row = c_row ? (cont_sum > 7'd63) : (cont_sum > 7'd31);
       row = after_cont ? cont_row : row_own;
       row_fit = !(row && same_port && c_row);
@@ -1110,6 +1139,15 @@ module tfa_admission
         else $error("registered pass of the held part differs from its deadline reports");
       assert (t_remain == (bubble ? d_remain : (q_valid ? q_seg_valid : 5'd0)))
         else $error("target segments differ from the stage they come from");
+      for (int k = 0; k < 4; k++) begin
+        if (t_remain[k+1]) begin
+          assert (t_width[k] == {1'b0, t_last[k+1]} - {1'b0, t_first[k+1]} + 6'd1
+                  && t_cont_width[k] == {2'd0, t_last[0]} + 7'd1 + {1'b0, t_width[k]})
+            else $error("DW count of target start %0d differs from its fields", k);
+        end
+      end
+      assert (t_remain == 5'd0 || t_cont_step == {1'b0, t_last[0]} + 6'd1)
+        else $error("continuation step of the target differs from its last DW");
       if (t_remain != 5'd0) begin
         assert (t_queue == (bubble ? d_queue : q_seg_queue) && t_length == (bubble ? d_length : q_seg_length)
                 && t_first == (bubble ? d_first : q_seg_first) && t_last == (bubble ? d_last : q_seg_last))
