@@ -21,6 +21,12 @@ const
   -- With 0 the retire and the extension are merged without that bypass.
   RETIRE_BYPASS: 1;
 
+  -- The retire scan reads a head run's end and queue in one cycle, the sent
+  -- count of that queue in the next, compares them in the third and retires
+  -- in the fourth. With 1 an extension of the only run in the second cycle
+  -- cancels the compare, as in the first and third. With 0 it does not.
+  SCAN_CANCEL: 1;
+
   TOTAL: REQS * WRITES;
   NOBODY: REQS;
 
@@ -108,6 +114,12 @@ type
     ghost: array [Slot] of Ghost;
   end;
 
+  ScanRead: record
+    valid: boolean;
+    last: Count;
+    queue: Queue;
+  end;
+
 -- STATE
 
 var
@@ -127,6 +139,11 @@ var
   store: array [Queue] of QueueStore;
 
   sent_upto: array [Req] of WriteCount;
+
+  -- retire scan, one visit of a slot in flight at a time
+  scan_read: array [Slot] of ScanRead;
+  scan_reached: array [Slot] of boolean;
+  scan_retire: array [Slot] of boolean;
 
 -- FUNCTIONS
 
@@ -282,6 +299,13 @@ begin
   for i: SentStage do
     clear_sent(sent_pipe[i]);
   endfor;
+  for s: Slot do
+    scan_read[s].valid := false;
+    undefine scan_read[s].last;
+    undefine scan_read[s].queue;
+    scan_reached[s] := false;
+    scan_retire[s] := false;
+  endfor;
 end;
 
 startstate "reset"
@@ -317,6 +341,9 @@ do
     counts: array [Queue] of Count;
     extended: array [Slot] of boolean;
     retire: array [Slot] of boolean;
+    scan_read_next: array [Slot] of ScanRead;
+    scan_reached_next: array [Slot] of boolean;
+    scan_retire_next: array [Slot] of boolean;
     found: boolean;
     free_found: boolean;
     s: Slot;
@@ -337,9 +364,9 @@ do
       beat.next := 0;
     endif;
 
-    -- RETIRE FROM REGISTERED STATE
+    -- RETIRE FROM THE SCAN'S LAST STAGE
     for i: Slot do
-      retire[i] := slots[i].run_count > 0 & sent_count[slots[i].runs[0].queue] >= slots[i].runs[0].last;
+      retire[i] := scan_retire[i];
       extended[i] := false;
     endfor;
 
@@ -441,6 +468,23 @@ do
       endif;
     endif;
 
+    -- SCAN STAGES, FROM REGISTERED STATE
+    -- A slot is visited again only after its last visit has left the scan.
+    for i: Slot do
+      scan_retire_next[i] := scan_reached[i] & !extended[i];
+      scan_reached_next[i] := scan_read[i].valid
+                              & sent_count[scan_read[i].queue] >= scan_read[i].last
+                              & !(SCAN_CANCEL = 1 & extended[i]);
+      undefine scan_read_next[i];
+      scan_read_next[i].valid := false;
+      if !scan_read[i].valid & !scan_reached[i] & !scan_retire[i]
+         & slots[i].run_count > 0 & !extended[i] then
+        scan_read_next[i].valid := true;
+        scan_read_next[i].last := slots[i].runs[0].last;
+        scan_read_next[i].queue := slots[i].runs[0].queue;
+      endif;
+    endfor;
+
     -- MERGE RETIRE INTO THE TABLE
     for i: Slot do
       if retire[i] & !(RETIRE_BYPASS = 1 & extended[i]) then
@@ -497,6 +541,9 @@ do
 
     -- CLOCK EDGE
     slots := table;
+    scan_read := scan_read_next;
+    scan_reached := scan_reached_next;
+    scan_retire := scan_retire_next;
     admitted := counts;
     for i: SegmentStage do
       if i < SEGMENT_DELAY - 1 then

@@ -90,6 +90,8 @@ variant order_cycle cycle_no_bypass RETIRE_BYPASS=0
 catch cycle_no_bypass
 variant order_cycle cycle_no_lag HEAD_LAG=0
 catch cycle_no_lag
+variant order_cycle cycle_no_scan_cancel SCAN_CANCEL=0
+catch cycle_no_scan_cancel
 
 if [ "$failed" -ne 0 ]; then
     echo "murphi: FAILED"

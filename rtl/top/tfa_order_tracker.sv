@@ -109,15 +109,21 @@ module tfa_order_tracker
   // RUN RETIREMENT
   // ==========================================================================
 
-  // Four scanners visit eight slots each. Stage 1 reads the head run's end and
-  // the sent count of its queue, stage 2 compares them and stage 3 retires. A
-  // head run extended while in stage 1 or 2 is compared again on the next
-  // visit. A slot that a waiting beat has matched is never freed, because the
-  // beat may still extend its only run, but its older runs may retire.
+  // Four scanners visit eight slots each. Stage 1 reads the head run's end
+  // and queue, stage 2 reads the sent count of that queue, stage 3 compares
+  // them and stage 4 retires. The two reads are a cycle apart so that the
+  // slot select and the queue select never meet in one cycle. A head run
+  // extended while in stage 1, 2 or 3 is compared again on the next visit.
+  // A slot that a waiting beat has matched is never freed, because the beat
+  // may still extend its only run, but its older runs may retire.
   logic [2:0]               scan_step;
   logic [3:0]               scan_valid;
   logic [3:0][SLOT_W-1:0]   scan_slot;
   logic [3:0][CNT_W-1:0]    scan_end;
+  logic [3:0][4:0]          scan_queue;
+  logic [3:0]               sent_valid_scan;
+  logic [3:0][SLOT_W-1:0]   sent_slot;
+  logic [3:0][CNT_W-1:0]    sent_end;
   logic [3:0][CNT_W-1:0]    scan_sent;
   logic [NS-1:0]            retire;         // head run has been sent, slot by slot
   logic [NS-1:0]            pop;
@@ -125,6 +131,7 @@ module tfa_order_tracker
   logic [NS-1:0]            in_view;
   logic [NS-1:0]            slot_write;
   logic [NS-1:0]            slot_open;
+  logic [NS-1:0]            extend_only;    // the slot's only run is extended now
 
   typedef struct packed {
     logic [NS-1:0]    slot;
@@ -156,13 +163,19 @@ module tfa_order_tracker
     end
   end
 
+  always_comb begin
+    for (int i = 0; i < NS; i++) begin
+      extend_only[i] = slot_write[i] && !slot_open[i] && (slot_count[i] == 3'd1);
+    end
+  end
+
   logic [3:0] reached;
 
   always_comb begin
     for (int m = 0; m < 4; m++) begin
       logic [CNT_W-1:0] distance;
-      distance = scan_sent[m] - scan_end[m];
-      reached[m] = scan_valid[m] && !distance[CNT_W-1];
+      distance = scan_sent[m] - sent_end[m];
+      reached[m] = sent_valid_scan[m] && !distance[CNT_W-1];
     end
   end
 
@@ -170,28 +183,39 @@ module tfa_order_tracker
     if (reset) begin
       scan_step <= '0;
       scan_valid <= '0;
+      sent_valid_scan <= '0;
       retire <= '0;
     end else begin
       scan_step <= scan_step + 3'd1;
       for (int m = 0; m < 4; m++) begin
         logic [SLOT_W-1:0] i;
         i = {scan_step, 2'(m)};
-        scan_valid[m] <= slot_valid[i] && !(slot_write[i] && !slot_open[i] && (slot_count[i] == 3'd1));
+        scan_valid[m] <= slot_valid[i] && !extend_only[i];
+        sent_valid_scan[m] <= scan_valid[m] && !extend_only[scan_slot[m]];
       end
       for (int i = 0; i < NS; i++) begin
-        retire[i] <= reached[i % 4] && (scan_slot[i % 4] == SLOT_W'(i))
-                     && !(slot_write[i] && !slot_open[i] && (slot_count[i] == 3'd1));
+        retire[i] <= reached[i % 4] && (sent_slot[i % 4] == SLOT_W'(i)) && !extend_only[i];
       end
     end
   end
 
+  // stage 1: head run of the visited slot
   always_ff @(posedge clk) begin
     for (int m = 0; m < 4; m++) begin
       logic [SLOT_W-1:0] i;
       i = {scan_step, 2'(m)};
       scan_slot[m] <= i;
       scan_end[m] <= run_end[i][slot_oldest[i]];
-      scan_sent[m] <= sent_count[run_queue[i][slot_oldest[i]]];
+      scan_queue[m] <= run_queue[i][slot_oldest[i]];
+    end
+  end
+
+  // stage 2: sent count of its queue
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 4; m++) begin
+      sent_slot[m] <= scan_slot[m];
+      sent_end[m] <= scan_end[m];
+      scan_sent[m] <= sent_count[scan_queue[m]];
     end
   end
 
