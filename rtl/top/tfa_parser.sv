@@ -13,6 +13,7 @@ module tfa_parser
   input  logic [31:0]         beat_sop,
   input  logic [31:0]         beat_eop,
   input  logic [2:0]          beat_index,
+  input  logic [1:0][15:0]    fab_key,       // DW 0 and 1 keys of the beat the input register takes
 
   // ROUTE LOOKUPS
   output logic [5:0][15:0]    route_key,     // the starts' keys, then lookahead DW 0 and 1
@@ -307,8 +308,12 @@ module tfa_parser
     end
   end
 
+  head_t head_following_next;
+
+  assign head_following_next = b_advance ? head_advance : head_stay;
+
   always_ff @(posedge clk) begin
-    head_following <= b_advance ? head_advance : head_stay;
+    head_following <= head_following_next;
   end
 
   always_ff @(posedge clk) begin
@@ -323,7 +328,6 @@ module tfa_parser
   // compare stay off the route keys.
   logic [2:0] b_count_next;
   logic       la_ring;       // the successor is in the ring, not the input register
-  logic       la_key_ring;   // copy of la_ring for the lookahead keys
 
   assign b_count_next = b_count + {2'd0, beat_valid} - {2'd0, b_advance};
 
@@ -332,14 +336,27 @@ module tfa_parser
       b_index <= '0;
       b_count <= '0;
       la_ring <= 1'b0;
-      la_key_ring <= 1'b0;
     end else begin
       b_count <= b_count_next;
       la_ring <= b_count_next >= 3'd2;
-      la_key_ring <= b_count_next >= 3'd2;
       if (b_advance) begin
         b_index <= b_next_index;
       end
+    end
+  end
+
+  // The two lookahead keys are chosen before the edge, from the successor's
+  // head in the ring or from the fabric beat that the input register takes,
+  // so the route lookup starts from flops.
+  logic [1:0][15:0] la_key;
+
+  always_ff @(posedge clk) begin
+    if (b_count_next >= 3'd2) begin
+      la_key[0] <= head_following_next.field0;
+      la_key[1] <= head_following_next.field1;
+    end else begin
+      la_key[0] <= fab_key[0];
+      la_key[1] <= fab_key[1];
     end
   end
 
@@ -562,8 +579,8 @@ module tfa_parser
     for (int k = 0; k < 4; k++) begin
       route_key[k] = b.key[k];
     end
-    route_key[4] = la_key_ring ? head_following.field0 : beat_dw[0][31:16];
-    route_key[5] = la_key_ring ? head_following.field1 : beat_dw[1][31:16];
+    route_key[4] = la_key[0];
+    route_key[5] = la_key[1];
   end
 
   always_comb begin
@@ -868,8 +885,11 @@ module tfa_parser
     if (!reset && checks_on) begin
       assert (b_count <= 3'(ENTRIES))
         else $error("parser descriptor ring overflow");
-      assert (la_ring == (b_count >= 3'd2) && la_key_ring == la_ring)
+      assert (la_ring == (b_count >= 3'd2))
         else $error("lookahead source flag differs from the ring count");
+      assert (la_key[0] == (la_ring ? head_following.field0 : beat_dw[0][31:16])
+              && la_key[1] == (la_ring ? head_following.field1 : beat_dw[1][31:16]))
+        else $error("lookahead route keys differ from the successor's head");
     end
   end
 

@@ -210,6 +210,7 @@ module tfa_top
     .beat_sop           (beat_sop),
     .beat_eop           (beat_eop),
     .beat_index         (beat_index),
+    .fab_key            ({fab_data[63:48], fab_data[31:16]}),
     .route_key          (route_key),
     .route_hit          (route_hit),
     .route_queue        (route_queue),
