@@ -708,6 +708,13 @@ module tfa_order_tracker
   end
 
   // ASSERTIONS
+  // head run not yet sent, from the table as it stands
+  function automatic logic distance_now(input int i);
+    logic [CNT_W-1:0] distance;
+    distance = sent_count[run_queue[i][slot_oldest[i]]] - run_end[i][slot_oldest[i]];
+    return distance[CNT_W-1];
+  endfunction
+
   // The checks start once reset has been seen, because a random start state
   // breaks the invariants until then.
   logic checks_on = 1'b0;
@@ -750,6 +757,8 @@ module tfa_order_tracker
           else $error("tracker slot %0d valid without a run", i);
         assert (!(freed[i] && (go & {h_slot[3][i], h_slot[2][i], h_slot[1][i], h_slot[0][i]}) != '0))
           else $error("tracker slot %0d freed while a part writes it", i);
+        assert (!retire[i] || !distance_now(i))
+          else $error("tracker slot %0d retires a head run whose queue has not sent its end", i);
       end
     end
   end
