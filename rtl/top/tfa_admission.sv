@@ -243,17 +243,30 @@ module tfa_admission
   logic [3:0][5:0] t_width;         // DWs of each start
   logic [5:0]      t_cont_step;     // continuation's last DW plus one
   logic [3:0][6:0] t_cont_width;    // that plus each start's DWs
+  logic [3:0][8:0] t_length_next;
+  logic [3:0][10:0] t_limit_room;   // frame limit of its port less each start's length
 
   always_comb begin
     if (bubble_next) begin
       t_first_next = d_first;
       t_last_next = d_last;
+      t_length_next = d_length;
     end else if (next_load) begin
       t_first_next = next_seg_first;
       t_last_next = next_seg_last;
+      t_length_next = next_seg_length;
     end else begin
       t_first_next = q_seg_first;
       t_last_next = q_seg_last;
+      t_length_next = q_seg_length;
+    end
+  end
+
+  // The limit is sampled a cycle before the decision, which the register's
+  // next-frame rule allows.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      t_limit_room[k] <= {1'b0, frame_limit[t_queue_next[k+1][4:3]]} - {2'd0, t_length_next[k]};
     end
   end
 
@@ -524,7 +537,6 @@ module tfa_admission
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      logic [1:0]  p;
       logic [3:0]  port_room;
       logic        after_cont;
       logic        same_port;
@@ -554,7 +566,6 @@ module tfa_admission
       logic        close_plain;
       logic [9:0]  open_plain;
 
-      p = t_queue[k+1][4:3];
       port_room = room_at(stage_room, t_port[k+1]);
       after_cont = c_in && t_same_queue[0][k+1];
       same_port = c_in && t_same_port[0][k+1];
@@ -566,7 +577,7 @@ module tfa_admission
       pending_in = base_pending[k+1];
 
       // room left below the limit before this TLP, negative when the TLP alone passes it
-      room = {1'b0, frame_limit[p]} - {2'd0, t_length[k]};
+      room = t_limit_room[k];
       nonempty = open_in != 10'd0;
       over = room[10] || ({1'b0, open_in} > room);
       close_plain = nonempty && (over || pending_in);
@@ -1122,6 +1133,11 @@ module tfa_admission
   endfunction
 
   logic settled;
+  logic [PORTS-1:0][9:0] limit_last;
+
+  always_ff @(posedge clk) begin
+    limit_last <= frame_limit;
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -1144,6 +1160,12 @@ module tfa_admission
           assert (t_width[k] == {1'b0, t_last[k+1]} - {1'b0, t_first[k+1]} + 6'd1
                   && t_cont_width[k] == {2'd0, t_last[0]} + 7'd1 + {1'b0, t_width[k]})
             else $error("DW count of target start %0d differs from its fields", k);
+        end
+      end
+      for (int k = 0; k < 4; k++) begin
+        if (t_remain[k+1] && (frame_limit == limit_last)) begin
+          assert (t_limit_room[k] == {1'b0, frame_limit[t_queue[k+1][4:3]]} - {2'd0, t_length[k]})
+            else $error("limit room of target start %0d differs from its length", k);
         end
       end
       assert (t_remain == 5'd0 || t_cont_step == {1'b0, t_last[0]} + 6'd1)
