@@ -101,7 +101,11 @@ module tfa_admission
   logic [PORTS-1:0]        dl_valid;
   logic [PORTS-1:0][2:0]   dl_queue;
   logic [PORTS-1:0][9:0]   dl_end;
-  logic [GQ-1:0]           dl_hit;
+  logic [GQ-1:0]           dl_report;         // registered once, reaches the figures next cycle
+  logic [PORTS-1:0]        apply_valid;
+  logic [PORTS-1:0][2:0]   apply_queue;
+  logic [PORTS-1:0][9:0]   apply_end;
+  logic [GQ-1:0]           dl_hit;            // reaches the figures now
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -121,9 +125,24 @@ module tfa_admission
     dl_end <= adm_dl_dw;
   end
 
+  // Deadline reports pass a second register before they reach the queue
+  // figures. The part in the go stage then learns of every report that
+  // crosses it from flops a cycle ahead, and the long wires from the
+  // partitions end at a register.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      apply_valid <= '0;
+    end else begin
+      apply_valid <= dl_valid;
+    end
+    apply_queue <= dl_queue;
+    apply_end <= dl_end;
+  end
+
   always_comb begin
     for (int q = 0; q < GQ; q++) begin
-      dl_hit[q] = dl_valid[q / QUEUES] && (dl_queue[q / QUEUES] == 3'(q % QUEUES));
+      dl_report[q] = dl_valid[q / QUEUES] && (dl_queue[q / QUEUES] == 3'(q % QUEUES));
+      dl_hit[q] = apply_valid[q / QUEUES] && (apply_queue[q / QUEUES] == 3'(q % QUEUES));
     end
   end
 
@@ -704,10 +723,10 @@ module tfa_admission
   logic       done;
   logic       tracker_stop;
 
-  // A deadline report on a queue of the part, in this cycle or the last, is
-  // not in the part's figures, so the part waits and is decided again. The
-  // reports are matched with the held beat's queues a cycle ahead, and the
-  // pass of the part is registered with them.
+  // A deadline report that reaches the figures of a queue of the part in its
+  // go cycle or the one before is not in the part's figures, so the part
+  // waits and is decided again. Both reports are in flops a cycle ahead, and
+  // the pass of the part is registered with them.
   logic [4:0] d_deadline;
   logic [4:0] q_deadline_next;
   logic [4:0] d_deadline_next;
@@ -722,10 +741,8 @@ module tfa_admission
       logic [4:0] dq;
       qq = q_seg_queue[s];
       dq = d_queue[s];
-      q_deadline_next[s] = dl_hit[qq]
-                           || (adm_dl_valid[qq[4:3]] && (adm_dl_queue[qq[4:3]] == qq[2:0]));
-      d_deadline_next[s] = dl_hit[dq]
-                           || (adm_dl_valid[dq[4:3]] && (adm_dl_queue[dq[4:3]] == dq[2:0]));
+      q_deadline_next[s] = dl_hit[qq] || dl_report[qq];
+      d_deadline_next[s] = dl_hit[dq] || dl_report[dq];
     end
     deadline_next = hold_load ? q_deadline_next : d_deadline_next;
     pass_next = evaluate_next && ((held_remain_next & t_range & deadline_next) == 5'd0);
@@ -941,7 +958,7 @@ module tfa_admission
 
       // A deadline report gives the end of the closed frame; the open frame
       // starts at the later of that end and the last close admission made.
-      behind = top[q] - dl_end[q / QUEUES];
+      behind = top[q] - apply_end[q / QUEUES];
       if (dl_hit[q] && (behind < open_dw[q])) begin
         open_next[q] = behind;
       end
