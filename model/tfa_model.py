@@ -854,13 +854,15 @@ class PortSim:
 
     It counts rows and frames, not data. Each staging row takes one bank cycle, a frame's rows are
     read in cycles where staging is empty, and a MAC beat takes two core cycles when the MAC is ready.
-    Credits reach admission report_delay cycles after the port frees them.
+    Credits reach admission report_delay cycles after the port frees them, and a deadline report
+    one cycle later, because admission registers it twice.
     """
 
     def __init__(self, limit=512, deadline=1024, lanes=LANES, report_delay=2, mac_ready=None):
         self.admission = PortAdmission(limit, lanes)
         self.deadline = deadline
         self.report_delay = report_delay
+        self.deadline_delay = report_delay + 1
         self.mac_ready = mac_ready or (lambda cycle: True)
         self.cycle = 0
         self.fill = [0] * QUEUES
@@ -879,7 +881,8 @@ class PortSim:
         self.released = [0] * QUEUES
 
     def _report(self, action, *args):
-        self.reports.append((self.cycle + self.report_delay, action, args))
+        delay = self.deadline_delay if action == "deadline" else self.report_delay
+        self.reports.append((self.cycle + delay, action, args))
 
     def _stage(self, queue, charged):
         self.staging.append(charged)
@@ -913,8 +916,9 @@ class PortSim:
 
     def step(self):
         adm = self.admission
-        while self.reports and self.reports[0][0] <= self.cycle:
-            _, action, args = self.reports.popleft()
+        due = [report for report in self.reports if report[0] <= self.cycle]
+        self.reports = deque(report for report in self.reports if report[0] > self.cycle)
+        for _, action, args in due:
             if action == "stage":
                 adm.stage_free(args[0])
             elif action == "fifo":
@@ -1018,7 +1022,7 @@ class PortSim:
 
 
 # REQUESTER SLOTS
-def slot_residency(frame_dw=16, tracker_delay=4, close_to_first_beat=16, core_per_mac=2):
+def slot_residency(frame_dw=16, tracker_delay=5, close_to_first_beat=16, core_per_mac=2):
     """Core cycles a requester slot stays in use after close-all closes its write's frame."""
     beats = -(-(HEADER_BYTES + 4 * frame_dw) // BEAT_BYTES)
     return close_to_first_beat + core_per_mac * beats + tracker_delay
