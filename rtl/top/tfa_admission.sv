@@ -923,32 +923,47 @@ module tfa_admission
 
   // Space taken and given back by the part. A queue has at most one start in
   // a part, so its length is selected ahead of the go and not summed after it.
-  logic [GQ-1:0]      space_back;
-  logic [GQ-1:0]      space_taken;
-  logic [GQ-1:0][8:0] taken_length;
+  // The sums for the continuation alone and for the whole part are made beside
+  // the go, which only selects among them. A start that goes implies that a
+  // remaining continuation goes too, because a part is a prefix.
+  logic [GQ-1:0]       back_held;       // the held continuation gives DWs back on the queue
+  logic [GQ-1:0]       cont_going;
+  logic [GQ-1:0]       start_going;
+  logic [GQ-1:0][8:0]  taken_length;
+  logic [GQ-1:0][10:0] space_none;
+  logic [GQ-1:0][10:0] space_cont;
+  logic [GQ-1:0][10:0] space_part;
 
   always_comb begin
     for (int q = 0; q < GQ; q++) begin
-      space_back[q] = go[0] && d_trunc && d_end[0] && d_select[0][q];
-      space_taken[q] = 1'b0;
+      back_held[q] = d_remain[0] && d_trunc && d_end[0] && d_select[0][q];
+      cont_going[q] = go[0] && d_select[0][q];
+      start_going[q] = 1'b0;
       taken_length[q] = '0;
       for (int k = 0; k < 4; k++) begin
         if (h_range[k+1] && d_select[k+1][q]) begin
           taken_length[q] = taken_length[q] | d_length[k];
         end
         if (go[k+1] && d_select[k+1][q]) begin
-          space_taken[q] = 1'b1;
+          start_going[q] = 1'b1;
         end
       end
+      space_none[q] = space[q] + (row_return[q] ? 11'd32 : 11'd0);
+      space_cont[q] = space_none[q] + (back_held[q] ? {2'd0, d_return} : 11'd0);
+      space_part[q] = space_cont[q] - {2'd0, taken_length[q]};
     end
   end
 
   always_comb begin
     for (int q = 0; q < GQ; q++) begin
       logic [9:0] behind;
-      space_next[q] = space[q] + (row_return[q] ? 11'd32 : 11'd0)
-                      + (space_back[q] ? {2'd0, d_return} : 11'd0)
-                      - (space_taken[q] ? {2'd0, taken_length[q]} : 11'd0);
+      if (start_going[q]) begin
+        space_next[q] = space_part[q];
+      end else if (cont_going[q]) begin
+        space_next[q] = space_cont[q];
+      end else begin
+        space_next[q] = space_none[q];
+      end
       fifo_next[q] = fifo_used[q] - fifo_return[q];
       open_next[q] = open_dw[q];
       top_next[q] = top[q];
@@ -1228,6 +1243,10 @@ module tfa_admission
       for (int q = 0; q < GQ; q++) begin
         assert (space[q] <= 11'd1024)
           else $error("space of queue %0d above 1024 DW", q);
+        assert (space_next[q] == space[q] + (row_return[q] ? 11'd32 : 11'd0)
+                + ((go[0] && d_trunc && d_end[0] && d_select[0][q]) ? {2'd0, d_return} : 11'd0)
+                - (start_going[q] ? {2'd0, taken_length[q]} : 11'd0))
+          else $error("space of queue %0d after the part differs from what went", q);
       end
       for (int p = 0; p < PORTS; p++) begin
         assert (stage_free[p] <= 4'd8)
