@@ -584,6 +584,7 @@ module tfa_admission
       logic        fit_fenced;
       logic        close_plain;
       logic [9:0]  open_plain;
+      logic [9:0]  open_sum;
 
       port_room = room_at(stage_room, t_port[k+1]);
       after_cont = c_in && t_same_queue[0][k+1];
@@ -627,7 +628,8 @@ module tfa_admission
       s_close[k] = target_fence[k] ? nonempty : close_plain;
       s_adm_fit[k] = space_fit && row_fit && (target_fence[k] ? fit_fenced : fit_plain);
       s_fit[k] = s_adm_fit[k] && target_ok[k];
-      open_plain = (close_plain ? 10'd0 : open_in) + {1'b0, t_length[k]};
+      open_sum = open_in + {1'b0, t_length[k]};
+      open_plain = close_plain ? {1'b0, t_length[k]} : open_sum;
       s_open[k] = target_fence[k] ? {1'b0, t_length[k]} : open_plain;
       s_top[k] = top_in + {1'b0, t_length[k]};
       s_fill[k] = fill_sum;
