@@ -1933,8 +1933,9 @@ module tfa_tb;
 
   // Eight requesters take slots 0 to 7 with a write behind the stalled MAC 0, then open three
   // fenced runs each on the other ports. A fifth run of the requester in slot 4 has no run
-  // entry and must wait until MAC 0 sends.
+  // entry and must wait until MAC 0 sends, with close-all shown in STATUS while it waits.
   task automatic full_runs();
+    bit [31:0] status;
     sb.mac_set_mode(0, MAC_STALL);
     for (int r = 0; r < 8; r++)
       stim.send(stim.write(16'h6300 + 16'(r), 0, 2));
@@ -1943,7 +1944,11 @@ module tfa_tb;
         stim.send(stim.write(16'h6300 + 16'(r), port * QUEUES + r, 2));
     stim.send(stim.write(16'h6304, 15, 2));
     stim.flush();
-    tick(600);
+    tick(300);
+    reg_read(REG_STATUS, status);
+    if (!status[1])
+      fail($sformatf("full run table: STATUS %h while a fifth run waits for a run entry", status));
+    tick(300);
     sb.mac_set_mode(0, MAC_READY);
     drain();
   endtask
