@@ -932,6 +932,8 @@ module tfa_admission
   logic [GQ-1:0]       cont_going;
   logic [GQ-1:0]       start_going;
   logic [GQ-1:0][8:0]  taken_length;
+  logic [GQ-1:0][10:0] back_dw;         // DWs the continuation gives back
+  logic [GQ-1:0][10:0] part_dw;         // change of space by the whole part
   logic [GQ-1:0][10:0] space_none;
   logic [GQ-1:0][10:0] space_cont;
   logic [GQ-1:0][10:0] space_part;
@@ -950,9 +952,11 @@ module tfa_admission
           start_going[q] = 1'b1;
         end
       end
+      back_dw[q] = back_held[q] ? {2'd0, d_return} : 11'd0;
+      part_dw[q] = back_dw[q] - {2'd0, taken_length[q]};
       space_none[q] = space[q] + (row_return[q] ? 11'd32 : 11'd0);
-      space_cont[q] = space_none[q] + (back_held[q] ? {2'd0, d_return} : 11'd0);
-      space_part[q] = space_cont[q] - {2'd0, taken_length[q]};
+      space_cont[q] = space_none[q] + back_dw[q];
+      space_part[q] = space_none[q] + part_dw[q];
     end
   end
 
