@@ -1251,7 +1251,8 @@ module tfa_admission
           else $error("space of queue %0d above 1024 DW", q);
         assert (space_next[q] == space[q] + (row_return[q] ? 11'd32 : 11'd0)
                 + ((go[0] && d_trunc && d_end[0] && d_select[0][q]) ? {2'd0, d_return} : 11'd0)
-                - (start_going[q] ? {2'd0, taken_length[q]} : 11'd0))
+                - (((go[4:1] & {d_select[4][q], d_select[3][q], d_select[2][q], d_select[1][q]}) != 4'd0)
+                   ? {2'd0, taken_length[q]} : 11'd0))
           else $error("space of queue %0d after the part differs from what went", q);
       end
       for (int p = 0; p < PORTS; p++) begin
