@@ -1933,7 +1933,9 @@ module tfa_tb;
 
   // Eight requesters take slots 0 to 7 with a write behind the stalled MAC 0, then open three
   // fenced runs each on the other ports. A fifth run of the requester in slot 4 has no run
-  // entry and must wait until MAC 0 sends, with close-all shown in STATUS while it waits.
+  // entry and must wait until MAC 0 sends, with close-all shown in STATUS while it waits. It
+  // comes some cycles after the fourth, so that its run count is read from the table and not
+  // taken from the part before it.
   task automatic full_runs();
     bit [31:0] status;
     sb.mac_set_mode(0, MAC_STALL);
@@ -1942,6 +1944,8 @@ module tfa_tb;
     for (int port = 1; port < PORTS; port++)
       for (int r = 0; r < 8; r++)
         stim.send(stim.write(16'h6300 + 16'(r), port * QUEUES + r, 2));
+    stim.flush();
+    tick(100);
     stim.send(stim.write(16'h6304, 15, 2));
     stim.flush();
     tick(300);

@@ -255,8 +255,8 @@ module tfa_admission
     end
   end
 
-  // DW counts of the target's own segments, made with it, so the fill sums
-  // of the decision have one late operand
+  // The DW counts of the target's own segments are made with it, so the fill
+  // sums of the decision have one late operand.
   logic [4:0][4:0] t_first_next;
   logic [4:0][4:0] t_last_next;
   logic [3:0][5:0] t_width;         // DWs of each start
@@ -762,7 +762,7 @@ module tfa_admission
 
   assign bubble_next = evaluate && !done;
 
-  // the part: the remaining segments ahead of the first that does not fit
+  // part from the fit bits
   always_comb begin
     logic       stop;
     logic [4:0] ahead;

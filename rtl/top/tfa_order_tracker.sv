@@ -199,7 +199,7 @@ module tfa_order_tracker
     end
   end
 
-  // stage 1: head run of the visited slot
+  // head run of the visited slot
   always_ff @(posedge clk) begin
     for (int m = 0; m < 4; m++) begin
       logic [SLOT_W-1:0] i;
@@ -210,7 +210,7 @@ module tfa_order_tracker
     end
   end
 
-  // stage 2: sent count of its queue
+  // sent count of its queue
   always_ff @(posedge clk) begin
     for (int m = 0; m < 4; m++) begin
       sent_slot[m] <= scan_slot[m];
