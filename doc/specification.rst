@@ -250,6 +250,24 @@ Each port has eight staging credits. A part is charged one for the row it comple
 An ``in_close`` for a queue whose TLP is still arriving takes effect when that TLP ends, because
 frames hold whole TLPs. Admission sets ``open_start`` to that TLP's end for it.
 
+Admission works on two beats at once. The target beat is checked in one cycle, and its part goes
+in the next while the beat behind it is checked:
+
+* The target's queue figures are read a cycle ahead. In the check they are overlaid with the
+  results of the part in the go stage, taken as if that part goes whole.
+* The sums on the target's own fields (each start's DW count, the continuation's fill step, and
+  FRAME_LIMIT less each start's length) are also made a cycle ahead, so FRAME_LIMIT is sampled
+  one cycle before the check.
+* Each segment's fit is registered on its own. In the go stage the part is formed from these bits,
+  up to the first segment that does not fit.
+* A deadline report passes two registers in the top before it reaches the queue figures. The
+  pass of the part in the go stage is registered from both registers a cycle ahead. A part that
+  does not go whole, or whose queues a deadline report reaches in that cycle or the one before, is
+  checked again in the next cycle and the beat behind it waits.
+
+Beats to one queue in consecutive cycles therefore go at one a cycle, and only a part that is
+held costs a cycle.
+
 Top pipeline
 ------------
 
@@ -439,9 +457,14 @@ rules:
 * The head run is removed when ``sent_count`` of its queue has reached its ``end_count`` (modular
   compare, window 2048). A slot is freed when its last run is removed. The run counter is not
   reset when a slot is freed.
-* A retire is cancelled when the part of the same cycle extends the retiring run, and the run is
-  compared again later against its new end. A slot whose head retires in the cycle that a part
-  opens a run in it stays in use.
+* Four scanners visit eight slots each, one slot a cycle. In the first cycle of a visit the head
+  run's end and queue are read, in the second the sent count of that queue, in the third the two
+  are compared, and in the fourth the run retires. The reads are a cycle apart to keep the slot
+  select and the count select out of one cycle.
+* A retire is cancelled when a part extends the slot's only run in any of the first three cycles
+  of the visit, and the run is compared again on the next visit against its new end. In the
+  fourth cycle a slot that a waiting beat has matched is not freed, so an extension there keeps
+  it. A slot whose head retires in the cycle that a part opens a run in it stays in use.
 * ``ord_head`` of a slot is the tag of its oldest run, or the next tag when the slot is empty. It
   reaches every partition through the same number of stages.
 * A fenced write always starts its frame (admission closes before it), and a frame whose first TLP
@@ -464,12 +487,13 @@ The message model has requesters, the tracker's slots and runs, admission with f
 through admission, the ports with their open frames, FIFOs, deadline closes and sends, the head
 broadcast, and one link each way between the top and every port. A message that a state does not
 expect is an error. The cycle model has the tracker pipeline with its tables, several writes in a
-beat, beat parts held for a slot or run, sent counts, the retire merge and the head-tag pipeline,
-cycle by cycle. Both check one slot per requester, that every TLP is sent exactly once, that no
-posted write is sent before an earlier one of its requester, no deadlock (no state without a
-transition) and liveness (from every state all writes can still be sent). Cover properties show
-that FIFO credit runs out, that fenced frames wait, that empty closes return credit and that
-close-all and full run tables occur.
+beat, beat parts held for a slot or run, sent counts, the four stages of the retire scan, the
+retire merge and the head-tag pipeline, cycle by cycle. It visits a slot again as soon as its last
+visit has left the scan, which is more often than the RTL's eight cycles. Both check one slot per
+requester, that every TLP is sent exactly once, that no posted write is sent before an earlier one
+of its requester, no deadlock (no state without a transition) and liveness (from every state all
+writes can still be sent). Cover properties show that FIFO credit runs out, that fenced frames
+wait, that empty closes return credit and that close-all and full run tables occur.
 
 .. list-table::
    :header-rows: 1
@@ -482,18 +506,18 @@ close-all and full run tables occur.
    * - message, one slot
      - 2 requesters with 3 writes, 1 slot, 2 runs, 2 queues on 2 ports
      - 2,567,173
-     - 60 s
+     - 57 s
    * - message, two slots
      - 2 requesters with 2 writes, 2 slots, 2 runs, 2 queues on 2 ports
      - 166,716
      - 3 s
    * - cycle
      - 2 requesters with 3 writes, 1 slot, 2 runs, 2 queues, 2 starts a beat, head path 3 cycles
-     - 74,069
-     - 12 s
+     - 137,897
+     - 23 s
 
 One slot for two requesters is the smallest table that fills, and two runs the smallest run FIFO
-that fills while a fence is waiting. ``run.sh`` also runs five bad inputs and fails unless each of
+that fills while a fence is waiting. ``run.sh`` also runs six bad inputs and fails unless each of
 them finds its error.
 
 Findings and decisions
@@ -532,7 +556,9 @@ counterexample is a testbench case in ``tests/cases``.
      - The tag width rule below.
 
 The fifth bad input lowers the allowed head lag to 0 and fails, which shows that a partition does
-see a head one run old (``ordering_head_lag`` measures it on the testbench).
+see a head one run old (``ordering_head_lag`` measures it on the testbench). The sixth drops the
+cancel in the second cycle of the retire scan. A write then extends the only run after its end
+was read, the run retires against the old end, and the slot is freed with the write unsent.
 
 Tag width
 ---------
@@ -1049,11 +1075,11 @@ available.
      - Run
    * - ingress beats a cycle, ports evenly loaded, MACs at line rate
      - 1.0
-     - 0.9545
+     - 0.9475
      - ``tfa_tb +test=workload``
    * - beats a cycle, each port's traffic on one queue
      - 1.0
-     - 0.962
+     - 0.947
      - ``tfa_tb +test=review_a``
    * - beats a cycle, requester alternating 8 DW writes between two queues
      - one TLP a frame, one frame per ordering loop
@@ -1061,21 +1087,20 @@ available.
      - ``tfa_tb +test=ordering``
    * - beats a cycle, one requester writing 1 KB round robin to the four ports
      - 4 KB per ordering loop
-     - 0.144
+     - 0.148
      - ``tfa_tb +test=ordering``
    * - beats a cycle, 256 requesters, one destination each
      - below one beat a cycle (see below)
-     - 0.25
+     - 0.232
      - ``tfa_tb +test=review_b``
    * - core cycles from deadline expiry to the first MAC beat
      - 13 or 14
-     - 12
+     - 13
      - ``tfa_tb +test=deadline``
 
-The figures come from the top testbench on the work tree before the MAC ready latency was added,
-and are to be confirmed by the final run. The workload rate misses the goal of one beat a cycle by
-about 4.5%, and the share of the one-lane and one-row limits above in that loss has not been
-measured yet.
+The figures come from the top testbench on the RTL with the two-stage admission check and the
+four-stage retire scan. The workload rate misses the goal of one beat a cycle by about 5%, and the
+share of the one-lane and one-row limits above in that loss has not been measured yet.
 
 Ordering limits
 ---------------
@@ -1085,9 +1110,10 @@ writes change queue. A requester whose small posted writes alternate between two
 run with every write. Each write is fenced, closes the frame before it and waits for the previous
 run to be sent, so it travels as one TLP a frame and one frame per ordering loop. The loop runs
 from the eof of one frame through ``ord_sent``, the sent count, the retire, the head path, the
-arbiter, the bank read and the builder to the eof of the next, about 20 core cycles. A requester
-alternating 8 DW writes (44 bytes) thus gets about 44 bytes per 20 cycles, near 26 Gb/s, and the
-other requesters are not slowed.
+arbiter, the bank read and the builder to the eof of the next. The testbench measures 28 core
+cycles. The retire scan visits a slot every eight cycles, so the loop varies with its phase. A
+requester alternating 8 DW writes (44 bytes) thus gets about 44 bytes per 28 cycles, near
+19 Gb/s, and the other requesters are not slowed.
 
 The 32 slots limit how many requesters can have posted writes in flight at once. A slot is held
 from a requester's first write until its last frame is sent, which at one beat a cycle with 2 KB

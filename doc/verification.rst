@@ -45,9 +45,10 @@ Ordering models
 
 ``make model`` runs the message model and the cycle model in ``murphi/`` with four threads, outside
 CI. Their sizes, state counts and findings are in the specification, section Posted-write
-ordering. Both models pass, the cycle model also with a two-cycle segment path. The run also feeds four bad inputs to the models (a close to an empty
-frame without credit return, a deadline report by length, a run tag of one bit, no retire bypass)
-and one with the head lag set to 0, and it fails unless each of them finds its error.
+ordering. Both models pass, the cycle model also with a two-cycle segment path. The run also
+feeds five bad inputs to the models (a close to an empty frame without credit return, a deadline
+report by length, a run tag of one bit, no retire bypass, no cancel in the second cycle of the
+retire scan) and one with the head lag set to 0, and it fails unless each of them finds its error.
 
 Each counterexample is a top testbench case (``ordering_close_after_deadline``,
 ``ordering_deadline_report_race``, ``ordering_retire_extend``, ``ordering_tag_alias``,
@@ -136,10 +137,10 @@ taken at the edge given in the interface specification, section Resets.
      - Status
    * - ``+test=workload``
      - sustained traffic on all ports, MACs at line rate, ingress rate against the goal of 1.0
-     - pass (0.9545)
+     - pass (0.9475)
    * - ``+test=deadline``
      - expiry to the first MAC beat on each port, bound 16 core cycles
-     - pass (12)
+     - pass (13)
    * - ``+test=ordering``
      - six fenced requesters with a long deadline, round robin and alternating requesters, and the
        five ordering cases
@@ -153,33 +154,68 @@ taken at the edge given in the interface specification, section Resets.
      - pass
    * - ``+test=phase``
      - sync pulses at ten offsets, divided edges against their reference
-     - fail
+     - pass
    * - ``+test=resets``
      - each reset alone in traffic, first transfer after each
-     - fail
+     - pass
    * - ``+test=reset_min``
      - resets of minimum length from a random start
      - pass
    * - ``+test=reset_sweep``
      - resets in each cycle of a transfer between clocks
-     - fail
+     - pass
    * - ``+test=review_a``
      - one queue kept full under MAC back-pressure, each port's traffic on one queue, eight rows at
        31 DW completed in two beats, a held beat holding the tail it waits for
-     - pass (0.962 on one queue)
+     - pass (0.947 on one queue)
    * - ``+test=corners``
      - headers cut at the next beat behind up to three starts, long TLPs ending in the next beat,
        a truncated TLP past its deadline on each queue, every queue filled to 1,024 DW with the
-       MACs stalled, a requester with five runs, 40 requesters to any queue, divided clocks in
-       scan mode
+       MACs stalled, a requester with five runs whose fifth comes 100 cycles after the fourth
+       (STATUS shows close-all while it waits), 40 requesters to any queue, divided clocks in scan
+       mode
      - pass
    * - ``+test=review_b``
      - fifteen fenced requesters closing partial rows at one port, tracker closes with MAC 0
        stalled, 256 requesters with one destination each
-     - pass (0.25)
+     - pass (0.232)
 
-The rates in the table come from runs on the work tree before the MAC ready latency was added, and
-are to be confirmed by the final run.
+The rates in the table come from the sign-off bench run on the RTL with the two-stage admission
+check and the four-stage retire scan.
+
+Pipeline assertions
+-------------------
+
+Values that admission, the tracker and the parser make a cycle ahead of their use are checked
+against the stage they stand for by RTL assertions, which run in every bench run. Each was seen to
+fire on a broken copy of the RTL in the workload, deadline, ordering and corners runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Assertion
+     - Hazard
+     - Broken copy
+   * - the held part's registered pass equals its check against the deadline reports
+     - a deadline report at the boundary between check and go
+     - pass formed without the reports
+   * - the overlay flag equals the held beat's evaluation
+     - beats to one queue in consecutive cycles
+     - flag loaded from the beat load only
+   * - each start's DW count, the continuation's fill step and the limit room equal the target's
+       fields
+     - beats to one queue in consecutive cycles
+     - count one too high, step of the wrong segment, room from the wrong length
+   * - each queue's space after the part equals what went
+     - a part that does not go whole
+     - start term selected by the range instead of the go
+   * - a retire never removes a head run whose queue has not sent its end
+     - a write extending the only run while its end is in the retire scan
+     - compare one TLP early
+   * - the lookahead route keys equal the successor's head
+     - a ring count that changes in the cycle the keys are chosen
+     - keys chosen by the old count
 
 Mutants
 =======
