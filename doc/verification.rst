@@ -235,6 +235,11 @@ survivors are argued here. The earlier run on the same draw caught 18 of 30 and 
 ``tfa_top:mutants:all`` of the pending list now fails the check because nothing fails under it,
 and has to be removed.
 
+On the RTL with the four-stage retire scan the same draw first caught 25 of 30. Mutant 27 had been
+caught only by the 40-requester traffic, whose timing the scan's extra stage changed. The full run
+table case now sends the fifth run 100 cycles after the fourth and checks STATUS while it waits,
+and the check then caught 26 of 30 and 16 of 20 again, with the survivors below.
+
 We answered the earlier survivors with a twelfth run, ``+test=corners``, and a sharper check in
 ``+test=resets``. The corners run takes about 15,000 core cycles and holds these cases:
 
@@ -280,8 +285,8 @@ We answered the earlier survivors with a twelfth run, ``+test=corners``, and a s
      - ``tfa_clock_mux.sv:13``, the root multiplexer's select stuck at 0 before its inverter
      - corners, scan mode: clk_mac0 toggles 86 times in 20 scan_clk cycles
    * - 27
-     - ``tfa_order_tracker.sv:620``, bit 2 of a slot's run count stuck at 0
-     - corners, 40 requesters: a posted write overtakes an earlier one of its requester
+     - ``tfa_order_tracker.sv:644``, bit 2 of a slot's run count stuck at 0
+     - corners, full run table: STATUS shows no close-all while the fifth run should wait
    * - 28
      - ``tfa_order_tracker.sv:592``, the slot requester update condition stuck at 1
      - corners, 40 requesters: the drain hangs
