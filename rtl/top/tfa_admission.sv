@@ -101,7 +101,11 @@ module tfa_admission
   logic [PORTS-1:0]        dl_valid;
   logic [PORTS-1:0][2:0]   dl_queue;
   logic [PORTS-1:0][9:0]   dl_end;
-  logic [GQ-1:0]           dl_hit;
+  logic [GQ-1:0]           dl_report;         // registered once, reaches the figures next cycle
+  logic [PORTS-1:0]        apply_valid;
+  logic [PORTS-1:0][2:0]   apply_queue;
+  logic [PORTS-1:0][9:0]   apply_end;
+  logic [GQ-1:0]           dl_hit;            // reaches the figures now
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -121,9 +125,24 @@ module tfa_admission
     dl_end <= adm_dl_dw;
   end
 
+  // Deadline reports pass a second register before they reach the queue
+  // figures. The part in the go stage then learns of every report that
+  // crosses it from flops a cycle ahead, and the long wires from the
+  // partitions end at a register.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      apply_valid <= '0;
+    end else begin
+      apply_valid <= dl_valid;
+    end
+    apply_queue <= dl_queue;
+    apply_end <= dl_end;
+  end
+
   always_comb begin
     for (int q = 0; q < GQ; q++) begin
-      dl_hit[q] = dl_valid[q / QUEUES] && (dl_queue[q / QUEUES] == 3'(q % QUEUES));
+      dl_report[q] = dl_valid[q / QUEUES] && (dl_queue[q / QUEUES] == 3'(q % QUEUES));
+      dl_hit[q] = apply_valid[q / QUEUES] && (apply_queue[q / QUEUES] == 3'(q % QUEUES));
     end
   end
 
@@ -154,7 +173,6 @@ module tfa_admission
   assign target_held = bubble;
   assign target_held_next = bubble_next;
   assign overlay_next = evaluate_next;
-  assign overlay = evaluate;
 
   // ==========================================================================
   // DECISION FOR THE TARGET BEAT
@@ -234,6 +252,50 @@ module tfa_admission
       t_queue_next = next_seg_queue;
     end else begin
       t_queue_next = q_seg_queue;
+    end
+  end
+
+  // The DW counts of the target's own segments are made with it, so the fill
+  // sums of the decision have one late operand.
+  logic [4:0][4:0] t_first_next;
+  logic [4:0][4:0] t_last_next;
+  logic [3:0][5:0] t_width;         // DWs of each start
+  logic [5:0]      t_cont_step;     // continuation's last DW plus one
+  logic [3:0][6:0] t_cont_width;    // that plus each start's DWs
+  logic [3:0][8:0] t_length_next;
+  logic [3:0][10:0] t_limit_room;   // frame limit of its port less each start's length
+
+  always_comb begin
+    if (bubble_next) begin
+      t_first_next = d_first;
+      t_last_next = d_last;
+      t_length_next = d_length;
+    end else if (next_load) begin
+      t_first_next = next_seg_first;
+      t_last_next = next_seg_last;
+      t_length_next = next_seg_length;
+    end else begin
+      t_first_next = q_seg_first;
+      t_last_next = q_seg_last;
+      t_length_next = q_seg_length;
+    end
+  end
+
+  // The limit is sampled a cycle before the decision, which the register's
+  // next-frame rule allows.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      t_limit_room[k] <= {1'b0, frame_limit[t_queue_next[k+1][4:3]]} - {2'd0, t_length_next[k]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [5:0] width;
+    t_cont_step <= {1'b0, t_last_next[0]} + 6'd1;
+    for (int k = 0; k < 4; k++) begin
+      width = {1'b0, t_last_next[k+1]} - {1'b0, t_first_next[k+1]} + 6'd1;
+      t_width[k] <= width;
+      t_cont_width[k] <= {2'd0, t_last_next[0]} + 7'd1 + {1'b0, width};
     end
   end
 
@@ -389,6 +451,16 @@ module tfa_admission
   logic [4:0][4:0] target_queue_next;
   logic [4:0][4:0] overlay_hit;
 
+  // The overlay flag is a copy of evaluate from its own flop, so the held
+  // beat's valid and bubble flops do not drive the decision.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      overlay <= 1'b0;
+    end else begin
+      overlay <= evaluate_next;
+    end
+  end
+
   always_comb begin
     evaluate_next = hold_load || (d_valid && bubble);
     held_queue_next = hold_load ? q_seg_queue : d_queue;
@@ -457,7 +529,7 @@ module tfa_admission
 
   always_comb begin
     c_in = t_range[0];
-    c_fill_sum = {1'b0, base_fill[0]} + {1'b0, t_last[0]} + 6'd1;
+    c_fill_sum = {1'b0, base_fill[0]} + t_cont_step;
     c_row = c_fill_sum[5];
     c_trunc = t_trunc && t_end[0];
     c_stage = {1'b0, c_row} + {1'b0, c_trunc};
@@ -484,7 +556,6 @@ module tfa_admission
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      logic [1:0]  p;
       logic [3:0]  port_room;
       logic        after_cont;
       logic        same_port;
@@ -502,7 +573,6 @@ module tfa_admission
       logic        row;
       logic        space_fit;
       logic        row_fit;
-      logic [5:0]  width;
       logic [6:0]  cont_sum;
       logic        row_own;
       logic        cont_row;
@@ -514,8 +584,8 @@ module tfa_admission
       logic        fit_fenced;
       logic        close_plain;
       logic [9:0]  open_plain;
+      logic [9:0]  open_sum;
 
-      p = t_queue[k+1][4:3];
       port_room = room_at(stage_room, t_port[k+1]);
       after_cont = c_in && t_same_queue[0][k+1];
       same_port = c_in && t_same_port[0][k+1];
@@ -527,19 +597,18 @@ module tfa_admission
       pending_in = base_pending[k+1];
 
       // room left below the limit before this TLP, negative when the TLP alone passes it
-      room = {1'b0, frame_limit[p]} - {2'd0, t_length[k]};
+      room = t_limit_room[k];
       nonempty = open_in != 10'd0;
       over = room[10] || ({1'b0, open_in} > room);
       close_plain = nonempty && (over || pending_in);
 
       need = {2'd0, t_length[k]} + {1'b0, base_taken[k+1]};
       space_fit = need <= base_space[k+1];
-      fill_sum = fill_in + t_last[k+1] - t_first[k+1] + 5'd1;
+      fill_sum = fill_in + t_width[k][4:0];
 
       // row completion, with the continuation's own fill taken in one add
-      width = {1'b0, t_last[k+1]} - {1'b0, t_first[k+1]} + 6'd1;
-      row_own = ({1'b0, base_fill[k+1]} + width) > 6'd31;
-      cont_sum = {2'd0, base_fill[0]} + {2'd0, t_last[0]} + 7'd1 + {1'b0, width};
+      row_own = ({1'b0, base_fill[k+1]} + t_width[k]) > 6'd31;
+      cont_sum = {2'd0, base_fill[0]} + t_cont_width[k];
       cont_row = c_row ? (cont_sum > 7'd63) : (cont_sum > 7'd31);
       row = after_cont ? cont_row : row_own;
       row_fit = !(row && same_port && c_row);
@@ -559,7 +628,8 @@ module tfa_admission
       s_close[k] = target_fence[k] ? nonempty : close_plain;
       s_adm_fit[k] = space_fit && row_fit && (target_fence[k] ? fit_fenced : fit_plain);
       s_fit[k] = s_adm_fit[k] && target_ok[k];
-      open_plain = (close_plain ? 10'd0 : open_in) + {1'b0, t_length[k]};
+      open_sum = open_in + {1'b0, t_length[k]};
+      open_plain = close_plain ? {1'b0, t_length[k]} : open_sum;
       s_open[k] = target_fence[k] ? {1'b0, t_length[k]} : open_plain;
       s_top[k] = top_in + {1'b0, t_length[k]};
       s_fill[k] = fill_sum;
@@ -582,46 +652,30 @@ module tfa_admission
     end
   end
 
-  // The part itself is decided here as well: every remaining segment up to the
-  // first that does not fit. Only a deadline report can still stop it.
-  logic [4:0] t_go;
-  logic       t_all;
-  logic       t_block;
+  // Each segment's fit is registered on its own, and the part (every
+  // remaining segment up to the first that does not fit) is formed from those
+  // bits after the edge, which keeps the first-stop chain out of the decision.
+  // A segment outside the part's range does not fit.
+  logic [4:0] t_ok;               // not remaining, or in range and fits
+  logic [4:0] t_block;            // in range and held for a slot or run entry
 
   always_comb begin
-    logic       stop;
     logic [4:0] fit;
-    logic [4:0] block;
     fit = {s_fit, c_fit};
-    block = {target_block, 1'b0};
-    stop = 1'b0;
-    t_go = '0;
-    t_block = 1'b0;
     for (int s = 0; s < 5; s++) begin
-      if (t_remain[s]) begin
-        if (t_range[s] && fit[s] && !stop) begin
-          t_go[s] = 1'b1;
-        end else begin
-          if (!stop && t_range[s] && block[s]) begin
-            t_block = 1'b1;
-          end
-          stop = 1'b1;
-        end
-      end
+      t_ok[s] = !t_remain[s] || (t_range[s] && fit[s]);
     end
-    t_all = (t_remain & ~t_go) == 5'd0;
+    t_block = t_range & {target_block, 1'b0};
   end
 
   // The results load every cycle. They belong to the held beat whenever it
   // is evaluated, because a hold is always followed by a recomputing cycle.
-  logic [4:0] h_go;
-  logic       h_all;
-  logic       h_block;
+  logic [4:0] h_ok;
+  logic [4:0] h_block;
 
   always_ff @(posedge clk) begin
     h_range <= t_range;
-    h_go <= t_go;
-    h_all <= t_all;
+    h_ok <= t_ok;
     h_block <= t_block;
     h_last_queue <= t_last_queue;
     h_close <= s_close;
@@ -668,16 +722,20 @@ module tfa_admission
   // HELD BEAT: PART AND HOLD
   // ==========================================================================
 
-  logic       skip;
   logic       done;
   logic       tracker_stop;
 
-  // A deadline report on a queue of the part, in this cycle or the last, is
-  // not in the part's figures, so the part waits and is decided again. The
-  // reports are matched with the held beat's queues a cycle ahead.
+  // A deadline report that reaches the figures of a queue of the part in its
+  // go cycle or the one before is not in the part's figures, so the part
+  // waits and is decided again. Both reports are in flops a cycle ahead, and
+  // the pass of the part is registered with them.
   logic [4:0] d_deadline;
   logic [4:0] q_deadline_next;
   logic [4:0] d_deadline_next;
+  logic [4:0] deadline_next;
+  logic [4:0] held_remain_next;
+  logic       pass;
+  logic       pass_next;
 
   always_comb begin
     for (int s = 0; s < 5; s++) begin
@@ -685,32 +743,42 @@ module tfa_admission
       logic [4:0] dq;
       qq = q_seg_queue[s];
       dq = d_queue[s];
-      q_deadline_next[s] = dl_hit[qq]
-                           || (adm_dl_valid[qq[4:3]] && (adm_dl_queue[qq[4:3]] == qq[2:0]));
-      d_deadline_next[s] = dl_hit[dq]
-                           || (adm_dl_valid[dq[4:3]] && (adm_dl_queue[dq[4:3]] == dq[2:0]));
+      q_deadline_next[s] = dl_hit[qq] || dl_report[qq];
+      d_deadline_next[s] = dl_hit[dq] || dl_report[dq];
     end
+    deadline_next = hold_load ? q_deadline_next : d_deadline_next;
+    pass_next = evaluate_next && ((held_remain_next & t_range & deadline_next) == 5'd0);
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       d_deadline <= '0;
-    end else if (hold_load) begin
-      d_deadline <= q_deadline_next;
+      pass <= 1'b0;
     end else begin
-      d_deadline <= d_deadline_next;
+      d_deadline <= deadline_next;
+      pass <= pass_next;
     end
   end
 
-  assign skip = (d_remain & h_range & d_deadline) != 5'd0;
   assign bubble_next = evaluate && !done;
 
+  // part from the fit bits
   always_comb begin
-    logic pass;
-    pass = evaluate && !skip;
-    go = pass ? h_go : 5'd0;
-    done = pass && h_all;
-    tracker_stop = pass && h_block;
+    logic       stop;
+    logic [4:0] ahead;
+    ahead[0] = 1'b1;
+    for (int s = 1; s < 5; s++) begin
+      ahead[s] = ahead[s-1] && h_ok[s-1];
+    end
+    for (int s = 0; s < 5; s++) begin
+      go[s] = pass && d_remain[s] && ahead[s] && h_ok[s];
+    end
+    done = pass && (&h_ok);
+    stop = 1'b0;
+    for (int s = 0; s < 5; s++) begin
+      stop = stop || (ahead[s] && !h_ok[s] && h_block[s]);
+    end
+    tracker_stop = pass && stop;
   end
 
   assign start_go = go[4:1];
@@ -773,7 +841,6 @@ module tfa_admission
   logic [GQ-1:0] touched_next;
 
   always_comb begin
-    logic [4:0] held_remain_next;
     if (hold_load) begin
       held_remain_next = q_seg_valid;
     end else if (done) begin
@@ -827,7 +894,7 @@ module tfa_admission
     for (int p = 0; p < PORTS; p++) begin
       logic [4:0] room;
       room = {1'b0, stage_free[p]};
-      if (evaluate) begin
+      if (overlay) begin
         room = room - {2'd0, h_stage_total[p]};
       end
       for (int q = p * QUEUES; q < (p + 1) * QUEUES; q++) begin
@@ -858,32 +925,51 @@ module tfa_admission
 
   // Space taken and given back by the part. A queue has at most one start in
   // a part, so its length is selected ahead of the go and not summed after it.
-  logic [GQ-1:0]      space_back;
-  logic [GQ-1:0]      space_taken;
-  logic [GQ-1:0][8:0] taken_length;
+  // The sums for the continuation alone and for the whole part are made beside
+  // the go, which only selects among them. A start that goes implies that a
+  // remaining continuation goes too, because a part is a prefix.
+  logic [GQ-1:0]       back_held;       // the held continuation gives DWs back on the queue
+  logic [GQ-1:0]       cont_going;
+  logic [GQ-1:0]       start_going;
+  logic [GQ-1:0][8:0]  taken_length;
+  logic [GQ-1:0][10:0] back_dw;         // DWs the continuation gives back
+  logic [GQ-1:0][10:0] part_dw;         // change of space by the whole part
+  logic [GQ-1:0][10:0] space_none;
+  logic [GQ-1:0][10:0] space_cont;
+  logic [GQ-1:0][10:0] space_part;
 
   always_comb begin
     for (int q = 0; q < GQ; q++) begin
-      space_back[q] = go[0] && d_trunc && d_end[0] && d_select[0][q];
-      space_taken[q] = 1'b0;
+      back_held[q] = d_remain[0] && d_trunc && d_end[0] && d_select[0][q];
+      cont_going[q] = go[0] && d_select[0][q];
+      start_going[q] = 1'b0;
       taken_length[q] = '0;
       for (int k = 0; k < 4; k++) begin
         if (h_range[k+1] && d_select[k+1][q]) begin
           taken_length[q] = taken_length[q] | d_length[k];
         end
         if (go[k+1] && d_select[k+1][q]) begin
-          space_taken[q] = 1'b1;
+          start_going[q] = 1'b1;
         end
       end
+      back_dw[q] = back_held[q] ? {2'd0, d_return} : 11'd0;
+      part_dw[q] = back_dw[q] - {2'd0, taken_length[q]};
+      space_none[q] = space[q] + (row_return[q] ? 11'd32 : 11'd0);
+      space_cont[q] = space_none[q] + back_dw[q];
+      space_part[q] = space_none[q] + part_dw[q];
     end
   end
 
   always_comb begin
     for (int q = 0; q < GQ; q++) begin
       logic [9:0] behind;
-      space_next[q] = space[q] + (row_return[q] ? 11'd32 : 11'd0)
-                      + (space_back[q] ? {2'd0, d_return} : 11'd0)
-                      - (space_taken[q] ? {2'd0, taken_length[q]} : 11'd0);
+      if (start_going[q]) begin
+        space_next[q] = space_part[q];
+      end else if (cont_going[q]) begin
+        space_next[q] = space_cont[q];
+      end else begin
+        space_next[q] = space_none[q];
+      end
       fifo_next[q] = fifo_used[q] - fifo_return[q];
       open_next[q] = open_dw[q];
       top_next[q] = top[q];
@@ -893,7 +979,7 @@ module tfa_admission
 
       // A deadline report gives the end of the closed frame; the open frame
       // starts at the later of that end and the last close admission made.
-      behind = top[q] - dl_end[q / QUEUES];
+      behind = top[q] - apply_end[q / QUEUES];
       if (dl_hit[q] && (behind < open_dw[q])) begin
         open_next[q] = behind;
       end
@@ -1085,6 +1171,11 @@ module tfa_admission
   endfunction
 
   logic settled;
+  logic [PORTS-1:0][9:0] limit_last;
+
+  always_ff @(posedge clk) begin
+    limit_last <= frame_limit;
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -1096,8 +1187,27 @@ module tfa_admission
 
   always_ff @(posedge clk) begin
     if (!reset && settled && checks_on) begin
+      assert (overlay == evaluate)
+        else $error("overlay flag differs from the held beat's evaluation");
+      assert (pass == (evaluate && ((d_remain & h_range & d_deadline) == 5'd0)))
+        else $error("registered pass of the held part differs from its deadline reports");
       assert (t_remain == (bubble ? d_remain : (q_valid ? q_seg_valid : 5'd0)))
         else $error("target segments differ from the stage they come from");
+      for (int k = 0; k < 4; k++) begin
+        if (t_remain[k+1]) begin
+          assert (t_width[k] == {1'b0, t_last[k+1]} - {1'b0, t_first[k+1]} + 6'd1
+                  && t_cont_width[k] == {2'd0, t_last[0]} + 7'd1 + {1'b0, t_width[k]})
+            else $error("DW count of target start %0d differs from its fields", k);
+        end
+      end
+      for (int k = 0; k < 4; k++) begin
+        if (t_remain[k+1] && (frame_limit == limit_last)) begin
+          assert (t_limit_room[k] == {1'b0, frame_limit[t_queue[k+1][4:3]]} - {2'd0, t_length[k]})
+            else $error("limit room of target start %0d differs from its length", k);
+        end
+      end
+      assert (t_remain == 5'd0 || t_cont_step == {1'b0, t_last[0]} + 6'd1)
+        else $error("continuation step of the target differs from its last DW");
       if (t_remain != 5'd0) begin
         assert (t_queue == (bubble ? d_queue : q_seg_queue) && t_length == (bubble ? d_length : q_seg_length)
                 && t_first == (bubble ? d_first : q_seg_first) && t_last == (bubble ? d_last : q_seg_last))
@@ -1139,6 +1249,11 @@ module tfa_admission
       for (int q = 0; q < GQ; q++) begin
         assert (space[q] <= 11'd1024)
           else $error("space of queue %0d above 1024 DW", q);
+        assert (space_next[q] == space[q] + (row_return[q] ? 11'd32 : 11'd0)
+                + ((go[0] && d_trunc && d_end[0] && d_select[0][q]) ? {2'd0, d_return} : 11'd0)
+                - (((go[4:1] & {d_select[4][q], d_select[3][q], d_select[2][q], d_select[1][q]}) != 4'd0)
+                   ? {2'd0, taken_length[q]} : 11'd0))
+          else $error("space of queue %0d after the part differs from what went", q);
       end
       for (int p = 0; p < PORTS; p++) begin
         assert (stage_free[p] <= 4'd8)
