@@ -40,6 +40,7 @@ TARGETS = {
 }
 UTILIZATION_TOLERANCE_PCT = 2.0
 CHANNEL_MAX_UM = 12.0
+SLVT_MAX_PCT = 28.0
 CHAIN_SPREAD = 0.005
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 PASS_MASTERS = re.compile(r"^(BUF|HB|INV|CKINV)")
@@ -355,6 +356,23 @@ def check_chains(design, count, problems, figures):
         problems.append(("scan-chains", "%d of %d chains traced" % (len(lengths), count)))
 
 
+def check_slvt(design, sizes, classes, problems, figures):
+    # share of standard-cell area in the super-low threshold flavour
+    total = 0.0
+    slvt = 0.0
+    for name, (master, x, y, orient) in design["components"].items():
+        if classes.get(master) != "CORE" or FILL_MASTERS.match(master) or master not in sizes:
+            continue
+        width, height = sizes[master]
+        total += width * height
+        if master.endswith("_SL"):
+            slvt += width * height
+    share = 100.0 * slvt / total if total else 0.0
+    figures["slvt_share_pct"] = round(share, 2)
+    if share >= SLVT_MAX_PCT:
+        problems.append(("slvt-share", "SLVT cells take %.1f%% of the cell area, not under %.0f%%" % (share, SLVT_MAX_PCT)))
+
+
 def check_layers(design, settings, max_layer, problems):
     configured = settings.get("MAX_ROUTING_LAYER")
     if configured != max_layer:
@@ -386,6 +404,7 @@ def main():
     check_orientations(design, targets["orientations"], problems)
     check_channels(design, sizes, classes, problems, figures)
     check_layers(design, settings, targets["max_layer"], problems)
+    check_slvt(design, sizes, classes, problems, figures)
     check_chains(design, targets["chains"], problems, figures)
 
     listed = set()

@@ -88,3 +88,17 @@ def test_scan_enable_polarity_through_inverters():
         check.check_chains(polarity_design(variant), 1, problems, figures)
         assert (figures["chains"] == 1) == variant["traced"], variant["name"]
         assert (not problems) == variant["traced"], (variant["name"], problems)
+
+
+def test_slvt_share_over_the_limit_fails():
+    check = load_check()
+    sizes = {"BUFx2_ASAP7_75t_SL": (0.324, 0.27), "BUFx2_ASAP7_75t_R": (0.324, 0.27), "FILLERxp5_ASAP7_75t_R": (0.054, 0.27)}
+    classes = {name: "CORE" for name in sizes}
+    for share, fails, masters in ((50.0, True, ["BUFx2_ASAP7_75t_SL", "BUFx2_ASAP7_75t_R", "FILLERxp5_ASAP7_75t_R"]),
+                                  (0.0, False, ["BUFx2_ASAP7_75t_R", "BUFx2_ASAP7_75t_R"])):
+        design = {"components": {"u_%d" % index: (master, 0, 0, "N") for index, master in enumerate(masters)}}
+        problems = []
+        figures = {}
+        check.check_slvt(design, sizes, classes, problems, figures)
+        assert figures["slvt_share_pct"] == share
+        assert bool(problems) == fails
