@@ -13,6 +13,11 @@ set dbu [$block getDbUnitsPerMicron]
 set gap_max [expr {round(10.0 * $dbu)}]
 set gap_halo [expr {round(1.08 * $dbu)}]
 set side_halo [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
+# The new rows end 2.16 um short of the rows beside them. On R32 they abutted
+# the rows west of the bank column, the rails of both became one, and the
+# grid's M1 to M2 vias of the western part were left out (0.42 V of drop
+# there in the flow's analysis).
+set clearance [expr {round(2.16 * $dbu)}]
 set tap_master [$db findMaster $::env(TAP_CELL_NAME)]
 set tap_w [$tap_master getWidth]
 
@@ -89,8 +94,8 @@ foreach gap $gaps {
     if {$taken} {
       continue
     }
-    set start $gap_x0
-    set end $gap_x1
+    set start [expr {$gap_x0 + $clearance}]
+    set end [expr {$gap_x1 - $clearance}]
     set start [expr {$core_x0 + (($start - $core_x0 + $site_w - 1) / $site_w) * $site_w}]
     set sites [expr {($end - $start) / $site_w}]
     if {$sites < 10} {
