@@ -55,6 +55,19 @@ work tree between commits, as named.
    "R24", "tfa_top", "ca50ac7, rows cut at the beat corners", "final", "-336.3 (extracted, top alone)", "-49,003", "-58.4", "none left", "0", "--", "top-clock.rst"
    "R26", "tfa_top", "95cb478, divider on clk_net, repair on routed wires", "final", "-167.8 (extracted, top alone)", "-87,926", "+11.3 SS, -0.2 FF", "none left", "0", "--", "top-clock.rst"
    "R27", "tfa_top", "25bbcfe, MAC reset delays in the SDC", "final", "as R26", "--", "as R26", "none left", "0", "--", "top-clock.rst"
+   "P13", "tfa_port", "65da477, repair on routed wires, cut resistance", "final", "+5.1", "0", "+8.1", "0", "0", "--", "layout-p13-r33.rst"
+   "P14", "tfa_port", "4fe16a0, case ports repaired after placement", "final", "+7.1 (sign-off +18.9)", "0", "+7.9 (sign-off +5.7)", "0", "0", "--", "layout-p13-r33.rst"
+   "P15", "tfa_port", "e975990, scan_mode free in the layout SDC", "place, GR", "-206.9", "-16,253", "+7.8", "854 over adjusted capacity, all with free tracks", "--", "--", "layout-p13-r33.rst"
+   "P15", "tfa_port", "", "final", "+6.7 (sign-off +21.3)", "0", "+0.4 (sign-off -0.085 FF)", "0", "0", "--", "layout-p13-r33.rst"
+   "R28", "tfa_top", "97b685d, gap rows, gate pins ideal (P14 views)", "place", "-149.5", "-64,360", "--", "--", "--", "--", "layout-p13-r33.rst"
+   "R29", "tfa_top", "262080b, P15 views, centre straps", "place", "-310.6", "-250,063", "--", "--", "--", "--", "layout-p13-r33.rst"
+   "R31", "tfa_top", "R29's placement, routed with the repair settings", "final", "-101.4 (router)", "-34,105", "+0.8", "--", "0", "--", "layout-p13-r33.rst"
+   "R32", "tfa_top", "7b31e3a, repair settings at every stage", "place", "-118.0", "-533", "--", "--", "--", "--", "layout-p13-r33.rst"
+   "R32", "tfa_top", "", "final", "-94.3 (router)", "-48,087", "+1.2", "--", "12", "--", "layout-p13-r33.rst"
+   "R33", "tfa_top", "R32 with gap rows kept clear", "place", "-121.7", "-837", "--", "--", "--", "--", "layout-p13-r33.rst"
+   "R33", "tfa_top", "", "final", "-98.0 (router)", "-12,862", "+0.8", "--", "0", "--", "layout-p13-r33.rst"
+   "R34", "tfa_top", "05d9063, pipelined admission and tracker", "place", "-9.4", "-27.5", "--", "--", "--", "--", "layout-p13-r33.rst"
+   "R34", "tfa_top", "", "final", "-166.1 (router)", "-93,244", "+1.4", "--", "0", "--", "layout-p13-r33.rst"
 
 Synthesis estimates of the top (flat, the flow's own synthesis script):
 
