@@ -110,7 +110,9 @@ ordering models found are listed in the specification, section Posted-write orde
      - 2.4% in the top and 0.6% in each partition, bumps at a 40 um pitch and wider M8 and M9
        straps over the banks.
      - Sign-off IR drop at both levels and their sum in the README. The partition passes
-       sign-off ir (P12); the top's sign-off ir on R26 is in the sign-off record
+       sign-off ir (0.25% on P11, passing on P12); the top reads 4.08% on VDD and 2.84% on VSS (R34), so the sum
+       is about 4.3% against 2.4% plus 0.6%, with the top's worst at the rows between two bank
+       rows and at the bank macros
    * - 13
      - A held beat holds the tail of the TLP that its waiting start needs to end, so the block
        hangs.
@@ -156,6 +158,8 @@ simulation, and the partition's clock arrival report (run P9) gives 412.4 ps of 
 flops and 391.8 ps to divided flops, with the clk_core registers spread by 60.1 ps against 60 ps.
 The top's divider-edge simulation passes on its routed netlist (R26). Row 9: the partition routes
 with no overflow at its edges, and the top routes with no violation once the rows at the outer beat
-corners are cut (R24 to R26). Row 10: the top places at 61.8% with its logic in the central band,
-and misses setup by 168 ps after routing (R26). Rows 6 and 11 have their flat timing on the routed
-top; row 12 has the top's sign-off ir in the sign-off record.
+corners are cut (R24 to R26), and again with rows in the gaps between stacked bank rows (R33,
+R34). Row 10: the top places at 61.4% with its logic in the central band and meets the trial
+netlist's bound at placement (-9.4 ps, R34), and misses setup by 166 ps after the tree and routing
+(R34, the router's extraction). Rows 6 and 11 have their flat timing on the routed
+top; row 12 has the top's sign-off ir on R34 in the sign-off record and fails.

@@ -68,11 +68,11 @@ them in sign-off's extraction::
 Two bank rows stand 6.48 um apart wherever two slices meet, and the macro
 halo left that gap without rows, so no repeater could go between the two
 rows. More rounds of the repair on routed wires did not help (a trial on R26
-with ``-more_rounds`` kept one round of six, 268 to 265 pins). The floorplan
+with ``-more_rounds`` kept two rounds of six, 268 to 265 pins). The floorplan
 now puts rows and taps back into the middle of each such gap across the bank
 column (``flow/tfa_top/gap_rows.tcl``: 3 gaps, 15 rows each, taps every
-20 um). On R31 and R32 the repair on routed wires ends with no pin over a
-limit on the router's extraction (268 on R26).
+20 um). On R31 to R33 the repair on routed wires ends with no pin over a limit
+on the router's extraction, and on R34 with one (268 on R26).
 
 On R32 the new rows abutted the rows west of the bank column, their rails
 became one, and the grid left out the M1 to M2 vias of the western part: the
@@ -136,7 +136,10 @@ R26's worst static drop in sign-off (31.7 mV, 4.53%) lay at the centre of each
 bank macro, where the drop analysis takes the macro's current, 1.3 um along
 the thin M4 supply pins from the nearest M5 strap; the cells around read 3 to
 4 mV. The macro grid now has a pair of M5 straps (pitch 3.6 um) and a pair of
-M6 straps (offset 2 um, pitch 40 um) crossing each macro's centre.
+M6 straps (offset 2 um, pitch 40 um) crossing each macro's centre. On R34 the
+macros' worst VDD drop in sign-off is 2.89%, and the top's worst 4.08%
+(28.5 mV), on the cells of the new rows in the western gap between bank
+rows 0 and 1, which no M6 strap reaches; VSS reads 2.84% at a bank macro.
 
 Not run here
 ------------

@@ -167,3 +167,75 @@ table is regenerated from R26. The early run on R26's placement passes
 exceptions (3 of 3), constrained (19 of 19) and sdc (21 of 21). The
 equivalence, structure, design, size and placement checks of the first,
 killed run had passed before it stopped (equiv 6 of 6, placement 4 of 4).
+
+Partition subsets on P14 and P15
+--------------------------------
+
+``signoff run signoff/tfa_port.toml --only slack,electrical`` on P14 and P15
+(records of both runs in runs/layout-p13-r33.rst). P14, with the nets of
+case-analysis ports repaired after placement:
+
+::
+
+    PASS  slack        30 of 30 items passed, 1454 s
+    OPEN  electrical   11 of 13 items passed, 1451 s
+            fail slew/func/SS: 59 pins over; worst u_tail.g_row[4].g_dw[12].u_gate.u_icg/SE 0.3794 ns (at most 0.32)
+    figures: period_ns=0.67797 setup_slack_ns=0.018883 hold_slack_ns=0.005731
+
+P15, with scan_mode free in the layout SDC:
+
+::
+
+    FAIL  electrical   13 of 14 items passed, 1478 s
+            fail pending/*: nothing fails under the pending row tfa_port:electrical: remove the row
+    FAIL  slack        28 of 30 items passed, 1481 s
+            fail hold/func/FF: -8.5e-05 ns (at least 0), u_bank_ctrl.write_data_q[64]$_DFF_P_/QN to u_tail.g_row[3].g_dw[1].word[23]$_DFF_P_/SI; 1 of 67029 endpoints miss, by 8.5e-05 ns in all
+    figures: period_ns=0.67797 setup_slack_ns=0.021257 hold_slack_ns=-8.5e-05
+
+Every slew limit is met on P15; the electrical row was taken off the pending
+list and a row for the hold miss put on it. CI's clean build of commit
+05d9063 (the same partition, 8 threads) repeats the hold miss exactly and then
+reads slack as open, with placement 4 of 4, grid 7 of 7 and routing 5 of 5,
+and proves the routed netlist equal to the RTL in 33 s.
+
+An early run on P15's placement with the pending list's new tool rows passes
+placement, exceptions (3 of 3), constrained (19 of 19) and sdc (22 of 22).
+
+Top subset on R34
+-----------------
+
+``signoff run signoff/tfa_top.toml --only ... -j 3`` on R34 (commit 05d9063).
+A first start held size, structure and equiv; it was stopped when CI's
+partition timing ran beside it with 5 GB of memory left, and a second start
+took the rest:
+
+::
+
+    PASS  size         2 of 2 items passed, 55 s
+    PASS  structure    6 of 6 items passed, 96 s
+    PASS  equiv        6 of 6 items passed, 226 s
+    PASS  placement    4 of 4 items passed, 300 s
+    PASS  grid         7 of 7 items passed, 472 s
+    PASS  rtl          6 of 6 items passed, 1249 s
+    PASS  macros       11 of 11 items passed, 1524 s
+    PASS  crossings    4 of 4 items passed, 1526 s
+
+The second start was stopped at 34 minutes by a watchdog that ends it when
+the machine has under 1.5 GB of memory left, since CI's clean clone was
+running its mutant proofs beside it. Slack, electrical, power, parasitics,
+corners, lvs and routing of R34 did not report; the flow's own figures for
+R34 are in runs/layout-p13-r33.rst. ir ran alone afterwards:
+
+::
+
+    OPEN  ir           0 of 2 items passed, 3615 s
+            fail drop/VDD: 4.0777 % (at most 2.4), 28.5 mV at load_slew497867 (67.527, 580.77)
+            fail drop/VSS: 2.8436 % (at most 2.4), 19.9 mV at u_bank3.g_macro[3].u_sram.u_macro (125.108, 149.04)
+            note: static, with ideal supplies: VDD at the 912 points of power.sources; VSS at the 888 points of power.sources
+
+VDD's worst now lies on the 140 cells of the new rows in the western gap
+between bank rows 0 and 1 (x 50 to 130 um, y 580.8 um); no M6 strap of the
+grid reaches into the 4.3 um of rows. The bank macros' worst VDD drop fell
+from 4.53% (R26) to 2.89% with the straps over their centres. VSS is judged
+for the first time, with the table of feed points made from R26's straps,
+which R34 keeps.

@@ -8,44 +8,42 @@ hardened port partition (`tfa_port`, placed four times) inside a top (`tfa_top`)
 macros. The specification is [doc/specification.rst](doc/specification.rst), the ports and
 registers are in [doc/interface.rst](doc/interface.rst).
 
-![Routed port partition, run P12](doc/tfa_port_layout.png) ![Routed top, run R26](doc/tfa_top_layout.png)
+![Routed port partition, run P15](doc/tfa_port_layout.png) ![Routed top, run R34](doc/tfa_top_layout.png)
 
-**Not signed off.** Both levels are routed to GDS and their last netlists are proved equal to the
-RTL, but neither passes the whole sign-off. The partition's whole run on P12 passes every check
-that has reported except electrical (34 pins over the slew limit, listed), and its timing audit
-had not answered after three hours. The routed top (R26) misses setup by 164 ps in sign-off, the
-slew limit on 242 pins, its IR share and the clock insertion cap by about 330 ps. The open items are listed below and in
+**Not signed off.** Both levels are routed to GDS from one make target, with no router violation,
+and their last netlists are proved equal to the RTL. The top now places within the trial
+netlist's bound (-9.4 ps, run R34), but after the clock tree and routing it still misses setup,
+and neither level has passed a whole sign-off run. The open items are listed below and in
 [signoff/pending](signoff/pending).
 
 ## Targets and results
 
 Figures name their run (records in [runs/](runs/table.rst)) and the commit they come from. The
-partition figures are from run P12 (commit 1a0d4a4 with the clock stage of the commit after it),
-the top's from run R26 (commit 95cb478, on P12's views; R27 on commit 25bbcfe, which changes only
-the reset bounds in the SDC, repeats its layout), and the bench, coverage and mutant
-figures of the top from commit b8fb708 (bench) and 34398ae (coverage and mutants).
+partition figures are from run P15 (commit e975990; CI's clean build of the same partition on 8
+threads gives the same sign-off slack), the top's from run R34 (commit 05d9063, on P15's views),
+and the bench, coverage and mutant figures from CI's clean clone of commit 05d9063.
 
 | Target (specification) | Limit | Partition `tfa_port` | Top `tfa_top` |
 |---|---|---|---|
-| Clock period, SS | 677.966 ps | final +3.3 ps setup (P12); sign-off slack 30 of 30 (P12 whole run) | sign-off -164.4 ps (R26, reset bounds aside); -166.5 ps flat: **open** |
-| Hold | met | +1.6 ps (P12); sign-off 30 of 30 | sign-off -4.4 ps at FF on 43 fabric inputs; -40.7 ps flat (R26): **open** |
-| Placed setup (trial netlist) | within 5% (-34 ps) | +3.3 ps final (P12) | -285 ps by placement repair (R24): **open** |
-| Cells | 70,000 a partition, 38,000 the top (estimate) | 108,166 synthesized: **over** | 110,105 synthesized: **over** |
-| Utilization, placed | 64% / 62% | 63.4% (P12) | 61.8% (R25, R26) |
-| Outline | about 1.6 times as tall as wide | 198.4 x 185.8 um (P12) | die 468.3 x 773.3 um (1.65) |
+| Clock period, SS | 677.966 ps | final +6.7 ps (P15); sign-off setup +21.3 ps | -166.1 ps routed (R34, router's extraction); sign-off not run on R34 (R26: -164.4 ps): **open** |
+| Hold | met | final +0.4 ps (P15); sign-off -0.085 ps at FF on 1 of 67,029 ends: **open** | +1.4 ps routed (R34); sign-off not run on R34 (R26: -4.4 ps at FF on 43 fabric inputs) |
+| Placed setup (trial netlist) | within 5% (-34 ps) | -206.9 ps on global route before any setup repair (P15; the partition's first repair follows the tree): **open** | -9.4 ps, TNS -27.5 ps on 4 ends, by placement repair (R34) |
+| Cells | 70,000 a partition, 38,000 the top (estimate) | 108,108 synthesized: **over** | 109,932 synthesized: **over** |
+| Utilization, placed | 64% / 62% | 63.4% (P15) | 61.4% (R34) |
+| Outline | about 1.6 times as tall as wide | 198.4 x 185.8 um | die 468.3 x 773.3 um (1.65) |
 | Routing layers | M1 to M6 / M1 to M7 | M6 | M7 |
-| Router DRC | 0 | 0 (P12); sign-off routing 5 of 5, drc 3 of 3 (P12 whole run) | 0 (R26); sign-off drc not run |
-| Global-route overflow | none | 0 | every gcell edge within its free tracks (R26) |
-| Static IR drop | 0.6% / 2.4% | sign-off ir passes (P12 whole run) | sign-off 4.53% on VDD (R26), VSS not judged: **open** |
-| SLVT share | under 28% | 18.2% (P9) | not measured |
-| Clock insertion, core / divided flops | 645 / 765 ps | 403.9 / 406.5 ps at SS from the clk_core port (P12, partition alone) | top registers 972 ps mean, partitions' registers 900 to 904 ps (R26, flat): **open** |
-| Clock skew within a domain and between clocks | 60 ps / 120 ps | clk_core 51.1 ps, 50.1 ps between clocks at SS (P12) | partitions' registers 68 to 72 ps before the top's (R26, flat) |
+| Router DRC | 0 | 0 (P15); sign-off routing 5 of 5 (CI, P15's commit) | 0 (R34); sign-off routing not run on R34 |
+| Static IR drop | 0.6% / 2.4% | sign-off ir passes (P12 whole run; not run since) | sign-off 4.08% on VDD, 2.84% on VSS (R34): the new rows in the western bank gap on VDD, a bank macro on VSS; the macros' VDD drop fell from 4.53% to 2.89%: **open** |
+| Slew, capacitance, fanout (sign-off electrical) | limits met | every limit met (P15; 34 pins over on P12) | not run on R34; the router's extraction reads 1 pin over a limit after its repair, against 268 on R26, where sign-off found 242: **open** |
+| SLVT share | under 28% | 10.0% placed, 8.5% final (P15) | 15.4% placed, 25.8% final (R34) |
+| Clock insertion, core / divided flops | 645 / 765 ps | 403.9 / 406.5 ps at SS from the clk_core port (P12, partition alone; not rerun) | top registers 972 ps mean, partitions' registers 900 to 904 ps (R26, flat; not rerun): **open** |
+| Clock skew within a domain and between clocks | 60 ps / 120 ps | clk_core 51.1 ps, 50.1 ps between clocks at SS (P12; not rerun) | partitions' registers 68 to 72 ps before the top's (R26, flat; not rerun) |
 | Expired deadline to the first MAC beat | 16 core cycles | 14 from the TLP's arrival (port_tb) | 13 (tfa_tb deadline) |
-| Ingress beats a cycle, workload | at least 1.0 | | 0.948 (tfa_tb workload): **open** |
-| Equivalence of the last netlist | proved | routed netlist proved in 38 s (P12) | routed netlist proved in 25 s (R26) |
-| Testbench | passes | 11 of 11 runs | 12 of 12 runs |
-| Coverage (sign-off) | 90% of lines and branches | 100% lines, 99.7% branches | 100% lines, 99.9% branches |
-| Mutants (sign-off) | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | 26 of 30, 16 of 20 |
+| Ingress beats a cycle, workload | at least 1.0 | | 0.9475 (tfa_tb workload): **open** |
+| Equivalence of the last netlist | proved | routed netlist proved in 33 s (CI clean build, commit 05d9063) | routed netlist proved in 38 s (R34); sign-off equiv 6 of 6 |
+| Testbench | passes | 11 of 11 runs | 12 of 12 runs (16 of 16 sign-off items) |
+| Coverage (sign-off) | 90% of lines and branches | passes (4 of 4 items) | passes (3 of 3 items) |
+| Mutants (sign-off) | 26 of 30, 14 of 20 control | passes; 30 of 30, 19 of 20 on the partition's RTL, unchanged since commit 34398ae | 26 of 30, 16 of 20 |
 
 ## What is closed and what is open
 
@@ -54,42 +52,40 @@ models; the reference model; the RTL of both levels at full size with LANES = 1 
 [runs/synthesis-size.rst](runs/synthesis-size.rst)); both benches with their coverage and mutant
 checks in CI; both levels routed to GDS from `make top` (the partition with its abstract and
 slow, typical and fast views, each written in a session of its own), with the final netlists
-proved equal to the RTL; the floorplan check, the equivalence rules and CI, which now takes the
-top to its final layout; the project's own checks that `make signoff` runs before the sign-off
-command, each seen to fail on a bad input: scan shift through every chain of the routed partition
-and of the routed top (72 chains, 1,872 bits), the requirement 9 clock arrival report (passes on
-P12), the four-state no-unknown simulation of both levels, the divider-edge simulation of both
-levels' RTL and netlists (passes on the routed top), and flat timing across the hierarchy (runs
-on the routed top, and fails on its setup and hold as listed).
+proved equal to the RTL; the top's placement within the trial netlist's -34 ps; the floorplan
+check (now with the SLVT share), the router DRC check, the equivalence rules and CI, which takes the top to its final
+layout; the project's own checks that `make signoff` runs before the sign-off command, each seen
+to fail on a bad input: scan shift through every chain of the routed partition and of the routed
+top, the requirement 9 clock arrival report, the four-state no-unknown simulation of both levels,
+the divider-edge simulation of both levels' RTL and netlists, and flat timing across the
+hierarchy. Those own checks last ran on P12 and R26 ([runs/signoff-runs.rst](runs/signoff-runs.rst));
+they were not run again on P15 and R34.
 
 Open, each in [signoff/pending](signoff/pending) or below:
 
-- Top setup: -167.8 ps after the repair on routed wires (R26), at the partitions' bank write and
-  read paths, the distribution registers into the partitions and the admission unit. At placement
-  the top is at -285 ps (R24), against the -34 ps of the trial netlist's goal. Synthesis itself
-  estimates the netlist 47 to 53 ps short, so the remaining fixes are pipeline stages in the
-  admission decision and the parser's route lookup ([runs/top-clock.rst](runs/top-clock.rst)).
-- Top clock insertion: the trees reach the top's registers at about 970 ps and the partitions'
-  registers at about 900 ps from the clk_core pin, against 645 ps. The wire from the south pin to
-  the northern partitions alone takes about 300 ps at the slow corner, and the partitions add 300
-  to 400 ps, so the plan's budget does not hold at this corner ([runs/top-clock.rst](runs/top-clock.rst)).
-- Flat timing of the routed top fails: setup as above, and hold at the fabric inputs (-40.7 ps)
-  in the flat view only.
-- The partition's whole sign-off run on P12: every check that reported passed except electrical
-  (34 pins over the 320 ps slew limit, worst 356.4 ps at clock gates' SE pins). The run's own
-  process was killed by the kernel for memory while other jobs ran beside it, and the timing
-  audit behind sdc, exceptions, clocks and constrained had not answered after three more hours,
-  so the run has no verdict or record ([runs/signoff-runs.rst](runs/signoff-runs.rst)).
-- No whole sign-off run of the top. On R26, grid, macros, crossings, rtl, power, parasitics,
-  corners and lvs pass, and slack, electrical (242 pins over the slew limit) and ir (4.53% on VDD) fail;
-  routing and goals had not reported when the run was stopped, and drc and gatesim of the top were
-  not run; its bench, coverage and mutants run in CI ([runs/signoff-runs.rst](runs/signoff-runs.rst)).
-- The workload reaches 0.948 ingress beats a cycle against 1.0; the 4 KB queues are too small for
+- Top setup after the tree and routing: -166.1 ps on R34, led by the bank reads from the macros into
+  the partitions; R33, on the RTL before the pipelined admission, ended at -98.0 ps with another
+  placement ([runs/layout-p13-r33.rst](runs/layout-p13-r33.rst)).
+- The partition at placement: the fill-offset loop of the packing lanes and the scheduler's
+  order checks miss by up to 206.9 ps before any setup repair; the flow repairs setup only after
+  the tree (final +6.7 ps). A setup repair at placement, as the top has, would judge it like the top.
+- The partition's one hold miss at FF (-0.085 ps on a scan input, P15), which wants an ECO on the
+  routed partition.
+- Top static drop: 4.08% on VDD and 2.84% on VSS against 2.4% (R34), at the new rows in the
+  western gap between bank rows 0 and 1 and at a bank macro; the gap rows want an M6 strap.
+- Top clock insertion against the 645 ps cap (about 970 ps to the top's registers on R26): the wire
+  from the south pin to the northern partitions alone takes about 300 ps at the slow corner.
+- Whole sign-off runs: none ended on either level. The timing audit behind sdc, constrained,
+  exceptions and clocks runs on one thread and did not end within a session on the routed
+  partition (P12); it is a `tool:` row in the pending list, with the early run on each placement
+  (passing in CI) and the project's own flat-timing and clock-arrival scripts standing in. The
+  top's drc and gatesim have not been run.
+- The workload reaches 0.9475 ingress beats a cycle against 1.0; the 4 KB queues are too small for
   its skew at line rate ([runs/workload-throughput.rst](runs/workload-throughput.rst)). 256
-  requesters reach 0.226 (the 32 requester slots that the architecture fixes).
+  requesters reach 0.232 (the 32 requester slots that the architecture fixes).
 - The partition's bank pins run opposite to the plan's order, so the top mirrors partitions 0 and
   2 instead of 1 and 3.
-- RTL is not frozen: the top's setup calls for pipeline stages in the admission unit and parser.
+- RTL is not frozen: the routed top's setup may still call for RTL changes.
 
 ## Building and testing
 
