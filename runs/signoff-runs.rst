@@ -204,7 +204,7 @@ placement, exceptions (3 of 3), constrained (19 of 19) and sdc (22 of 22).
 Top subset on R34
 -----------------
 
-``signoff run signoff/tfa_top.toml --only ... -j 3`` on R34 (commit 05d9063).
+``signoff run signoff/tfa_top.toml --only ... -j 3`` on R34 (RTL of commit 05d9063, layout of commit e50d13c).
 A first start held size, structure and equiv; it was stopped when CI's
 partition timing ran beside it with 5 GB of memory left, and a second start
 took the rest:

@@ -66,7 +66,7 @@ work tree between commits, as named.
    "R32", "tfa_top", "", "final", "-94.3 (router)", "-48,087", "+1.2", "--", "12", "--", "layout-p13-r33.rst"
    "R33", "tfa_top", "R32 with gap rows kept clear", "place", "-121.7", "-837", "--", "--", "--", "--", "layout-p13-r33.rst"
    "R33", "tfa_top", "", "final", "-98.0 (router)", "-12,862", "+0.8", "--", "0", "--", "layout-p13-r33.rst"
-   "R34", "tfa_top", "05d9063, pipelined admission and tracker", "place", "-9.4", "-27.5", "--", "--", "--", "--", "layout-p13-r33.rst"
+   "R34", "tfa_top", "e50d13c (RTL of 05d9063), pipelined admission and tracker", "place", "-9.4", "-27.5", "--", "--", "--", "--", "layout-p13-r33.rst"
    "R34", "tfa_top", "", "final", "-166.1 (router)", "-93,244", "+1.4", "--", "0", "--", "layout-p13-r33.rst"
 
 Synthesis estimates of the top (flat, the flow's own synthesis script):
