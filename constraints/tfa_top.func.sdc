@@ -92,10 +92,11 @@ for {set port 0} {$port < 4} {incr port} {
 
   # The MAC reset is asynchronous and synchronized inside the partition on
   # clk_mac. The bound keeps its wire within a core period, and hold has no
-  # meaning for it. The generated clock's source latency would still count
-  # at the input against a bound that leaves latency out (-165 ps in
-  # sign-off on run R26), so the delay is taken to include it.
-  set_input_delay -clock clk_mac$port -source_latency_included 0 [get_ports rst_mac${port}_n]
+  # meaning for it. Its delay is on clk_core, the primary clock, as for
+  # rst_core_n: on clk_macN the generated clock's source latency counted at
+  # the input against a bound that leaves latency out (-165 ps in sign-off
+  # on run R26), and sign-off's SDC reader takes no -source_latency_included.
+  set_input_delay -clock clk_core 0 [get_ports rst_mac${port}_n]
   set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_mac${port}_n]
   set_false_path -hold -from [get_ports rst_mac${port}_n]
 }
