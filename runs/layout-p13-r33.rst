@@ -45,9 +45,8 @@ P14    case ports repaired after placement   +7.1           +7.9           30 of
 P15    scan_mode free in the layout SDC      +6.7           +0.4           28 of 30             every limit met
 =====  ====================================  =============  =============  ===================  =======================
 
-On P15 the repair on routed wires undid both its rounds ("it brought
-violations, or lost a check that was met"), so hold kept only 0.4 ps in the
-flow, and sign-off misses hold at FF by 0.085 ps at one of 67,029 endpoints
+On P15 the repair on routed wires undid both its rounds, each of which had
+lost a check that was met, so hold kept only 0.4 ps in the flow, and sign-off misses hold at FF by 0.085 ps at one of 67,029 endpoints
 (u_bank_ctrl.write_data_q[64] to the scan input of
 u_tail.g_row[3].g_dw[1].word[23], both modes). Setup is +21.3 ps. CI's clean
 build of the same commit on 8 threads repeats this exactly. It is listed in
@@ -68,7 +67,7 @@ them in sign-off's extraction::
 Two bank rows stand 6.48 um apart wherever two slices meet, and the macro
 halo left that gap without rows, so no repeater could go between the two
 rows. More rounds of the repair on routed wires did not help (a trial on R26
-with ``-more_rounds`` kept two rounds of six, 268 to 265 pins). The floorplan
+with the router's extra rounds kept two rounds of six, 268 to 265 pins). The floorplan
 now puts rows and taps back into the middle of each such gap across the bank
 column (``flow/tfa_top/gap_rows.tcl``: 3 gaps, 15 rows each, taps every
 20 um). On R31 to R33 the repair on routed wires ends with no pin over a limit
@@ -95,7 +94,7 @@ with 1,071 ends missing, all inside admission, tracker and parser.
 On R29, with P15's views, the partitions' deadline reports into admission came
 out 58 ps later at the pins (adm_dl_queue 537 ps against 479 ps after the
 clock), started at -391 ps, and the repair again stopped early
-("the target was taken to be out of reach"), leaving -310.6 ps. The repair's
+once it judged the target out of reach, leaving -310.6 ps. The repair's
 settings for the top (tools/router_repair_top.tcl) now let it go on with the
 ends within reach and price area at 10% of the period, since the placed top
 has over four times its cell area free. A first try set them in the

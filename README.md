@@ -20,7 +20,7 @@ and neither level has passed a whole sign-off run. The open items are listed bel
 
 Figures name their run (records in [runs/](runs/table.rst)) and the commit they come from. The
 partition figures are from run P15 (commit e975990; CI's clean build of the same partition on 8
-threads gives the same sign-off slack), the top's from run R34 (RTL of commit 05d9063, layout scripts of commit e50d13c, on P15's views),
+threads gives the same sign-off slack), the top's from run R34 (RTL of commit 05d9063, layout scripts of commit e50d13c, on P15's views; CI's clean clone of commit 6f7146b builds the same layout),
 and the bench, coverage and mutant figures from CI's clean clone of commit 05d9063.
 
 | Target (specification) | Limit | Partition `tfa_port` | Top `tfa_top` |
