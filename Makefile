@@ -42,7 +42,7 @@ $(STAMPS)/floorplan.key: $(PORT_NETLIST) FORCE
 	$(call content_key,$(PORT_NETLIST) $(PORT_FUNC_SDC) flow/tfa_port/floorplan.tcl flow/tfa_port/pins.tcl flow/tfa_port/pdn.tcl flow/tfa_port/wire_rc.tcl flow/scan_swap.tcl flow/tracks.tcl,echo '$(PORT_ROUTER_VERSION) $(PORT_DONT_USE)'; $(call config_section,SYNTHESIS); $(call config_section,FLOORPLAN))
 
 $(STAMPS)/place.key: $(PORT_BUILD)/floorplan.def FORCE
-	$(call content_key,$(PORT_BUILD)/floorplan.def $(PORT_RESULTS)/2_floorplan.sdc flow/scan_stitch.tcl,$(call config_section,PLACE))
+	$(call content_key,$(PORT_BUILD)/floorplan.def $(PORT_RESULTS)/2_floorplan.sdc flow/scan_stitch.tcl flow/tfa_port/post_detail_place.tcl $(PORT_REPAIR_SCRIPTS),$(call config_section,PLACE))
 
 $(STAMPS)/cts.key: $(PORT_BUILD)/place.def FORCE
 	$(call content_key,$(PORT_BUILD)/place.def $(PORT_RESULTS)/3_place.sdc flow/tfa_port/post_cts.tcl,$(call config_section,CTS))

@@ -60,6 +60,10 @@ export SLEW_MARGIN = 10
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PORT_ROOT)/flow/scan_stitch.tcl
+# Setup is repaired on the placement (post_detail_place.tcl) with 20 ps in
+# hand, as after the tree (SETUP_SLACK_MARGIN, which the placement stage does
+# not keep, so the script names the figure).
+export POST_DETAIL_PLACE_TCL = $(PORT_FLOW)/post_detail_place.tcl
 export SCAN_CHAINS = 16
 
 # CTS
