@@ -25,12 +25,21 @@ foreach pattern {u_clocking.divide_count* u_clocking.divide_hold* u_clocking.syn
 }
 estimate_parasitics -placement
 
+# BANK CLOCKS
+source $::env(TOP_FLOW_DIR)/bank_clocks.tcl
+
 # CLOCK ARRIVAL
 foreach clock {clk_core clk_cfg} {
   utl::info FLW 940 [format "%s: mean arrival %.1f ps at the slow corner" $clock [mean_clock_arrival $clock slow]]
 }
 
 # REPAIR
-repair_timing_helper
+# Setup only: hold waits for global route. On R36 the hold repair here padded
+# the paths from clk_core's counters to their clk_cfg read registers with ten
+# buffers (about 400 ps at the slow corner) on the placement's estimate of
+# the two trees, and on the routed trees those paths kept +202 ps of hold and
+# missed setup by 199 ps. Global route gives the trees their wires, and its
+# repair takes setup and hold together.
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
