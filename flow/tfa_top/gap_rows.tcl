@@ -18,6 +18,13 @@ set side_halo [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
 # grid's M1 to M2 vias of the western part were left out (0.42 V of drop
 # there in the flow's analysis).
 set clearance [expr {round(2.16 * $dbu)}]
+# A row's outer rails stay 0.1 um inside the macros' halo. On R34 the rails
+# 0.024 and 0.054 um inside it got no via from the grid's M5 (the straps
+# there end short of the halo), so they were fed along M1 and M2 from the
+# straps between the macro pairs, 40 um away: 28.5 mV of drop on VDD and
+# 16.1 mV on VSS at sign-off, where the gap rows' other rails read 9 mV. The
+# rails 0.12 um inside had their vias.
+set rail_margin [expr {round(0.1 * $dbu)}]
 set tap_master [$db findMaster $::env(TAP_CELL_NAME)]
 set tap_w [$tap_master getWidth]
 
@@ -80,7 +87,7 @@ set added_taps 0
 foreach gap $gaps {
   lassign $gap gap_x0 gap_y0 gap_x1 gap_y1
   dict for {y rows} $core_rows {
-    if {$y < $gap_y0 || $y + $row_h > $gap_y1} {
+    if {$y < $gap_y0 + $rail_margin || $y + $row_h > $gap_y1 - $rail_margin} {
       continue
     }
     # a gap wide enough for the halo keeps its own rows

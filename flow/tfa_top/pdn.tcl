@@ -37,9 +37,13 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # cells around it) lay at its centre, where the drop analysis takes the
 # macro's current, 1.3 um along the thin M4 pins from the nearest strap. A
 # pair of M5 straps and a pair of M6 straps now cross every macro's centre.
+# On R34 the macros still read up to 20.2 mV (VDD) and 19.9 mV (VSS) at their
+# centres in sign-off, against 16.8 mV for the top, so the macro's M6 pairs
+# stand 20 um apart rather than 40: five pairs a macro, 2% of the M6 tracks
+# over a macro row.
 define_pdn_grid -macro -cells fakeram_256x128 -name sram -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 3.6 -offset 1.06
-add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 40.0 -offset 2.0
+add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 20.0 -offset 2.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
