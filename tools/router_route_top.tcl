@@ -9,6 +9,6 @@
 # With 5 ps of hold in hand, R26 still missed hold by 4.4 ps at the fast
 # corner in sign-off on 43 fabric inputs, so 10 ps are kept.
 source [file join [file dirname [file normalize [info script]]] .. flow cut_resistance.tcl]
-source [file join [file dirname [file normalize [info script]]] router_repair_top.tcl]
+source [file join [file dirname [file normalize [info script]]] router_repair.tcl]
 repair_routed_timing -rounds 3 -hold_margin 10 \
   -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]

@@ -61,26 +61,30 @@ PORT_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(PORT_CONFIG)) WORK_HOME=$(abspath $(PORT_BUILD)) \
   OPENROAD_EXE=$(shell command -v $(ROUTER)) NUM_CORES=$(THREADS) \
   DONT_USE_CELLS="$(PORT_DONT_USE)" SYNTH_NETLIST_FILES=$(abspath $(PORT_NETLIST)) \
+  PRE_DETAIL_PLACE_TCL=$(abspath tools/router_repair.tcl) \
   POST_DETAIL_ROUTE_TCL=$(abspath tools/router_route_port.tcl) \
   -o $(abspath $(PORT_RESULTS))/1_2_yosys.v -o $(abspath $(PORT_RESULTS))/1_2_yosys.sdc
 
 PORT_ROUTER_VERSION = $(shell $(ROUTER) -version 2>&1 | tail -1)
 
-# The partition's repair on its routed wires (tools/router_route_port.tcl),
-# part of the route's key.
+# The settings of setup repair (tools/router_repair.tcl), sourced ahead of
+# the partition's detailed placement and part of its key, and the repair on
+# its routed wires (tools/router_route_port.tcl), part of the route's key.
+PORT_REPAIR_SCRIPTS = tools/router_repair.tcl
 PORT_ROUTE_SCRIPTS = tools/router_route_port.tcl flow/cut_resistance.tcl
 
 # The top's own router settings (tools/router_top.tcl), sourced ahead of its
 # floorplan stage, and the settings of its setup repair
-# (tools/router_repair_top.tcl), sourced ahead of each stage that repairs
-# and part of their keys, and its repair on the routed wires
+# (tools/router_repair.tcl), sourced ahead of each stage that repairs
+# (by flow/tfa_top/pre_cts.tcl at the tree, as TOP_STAGE_SETTINGS) and part
+# of their keys, and its repair on the routed wires
 # (tools/router_route_top.tcl), part of the route's key.
 TOP_ROUTER_SCRIPTS = tools/router_top.tcl
-TOP_REPAIR_SCRIPTS = tools/router_repair_top.tcl
-TOP_ROUTE_SCRIPTS = tools/router_route_top.tcl tools/router_repair_top.tcl flow/cut_resistance.tcl
-TOP_REPAIR_SETTINGS = $(abspath tools/router_repair_top.tcl)
+TOP_REPAIR_SCRIPTS = tools/router_repair.tcl
+TOP_ROUTE_SCRIPTS = tools/router_route_top.tcl tools/router_repair.tcl flow/cut_resistance.tcl
+TOP_REPAIR_SETTINGS = $(abspath tools/router_repair.tcl)
 TOP_ROUTER_HOOKS = PRE_FLOORPLAN_TCL=$(abspath tools/router_top.tcl) \
-  PRE_DETAIL_PLACE_TCL=$(TOP_REPAIR_SETTINGS) PRE_CTS_TCL=$(TOP_REPAIR_SETTINGS) PRE_GLOBAL_ROUTE_TCL=$(TOP_REPAIR_SETTINGS) \
+  PRE_DETAIL_PLACE_TCL=$(TOP_REPAIR_SETTINGS) PRE_CTS_TCL=$(abspath flow/tfa_top/pre_cts.tcl) TOP_STAGE_SETTINGS=$(TOP_REPAIR_SETTINGS) PRE_GLOBAL_ROUTE_TCL=$(TOP_REPAIR_SETTINGS) \
   POST_DETAIL_ROUTE_TCL=$(abspath tools/router_route_top.tcl)
 
 # $(call port_stage,HELD STAGE,TARGET,LOG): one stage of the flow
