@@ -11,13 +11,9 @@ Global route after the tree
 The overflow of R19 to R21 was not the tree's. Global routing itself ended
 with every gcell edge within its free tracks, and the repair that follows it
 then buffered nets into and over the partitions and macros against crosstalk,
-which no limit asks for:
-
-::
-
-    [INFO RSZ-9972] Found 70140 net(s) into or over blocks that need sharper edges.
-    [INFO RSZ-0038] Inserted 150510 buffers in 122379 nets.
-    [ERROR GRT-0232] Routing congestion too high.
+which no limit asks for: on R21 it found 70,140 such nets, inserted 150,510
+buffers in 122,379 of them, and global routing then stopped on congestion
+(the router's log; its messages are kept in tools/).
 
 With those cures off (the router's settings file in tools/), the same R21
 database took 1,425 buffers in that repair and global routing finished. The
