@@ -54,11 +54,13 @@ proc mean_arrival {pins} {
   return [expr {$sum / [llength $pins]}]
 }
 
+# The output net takes the buffer's name with _net, since a netlist may not
+# give a net and a cell one name (R37's did, and sign-off's reader refused it).
 proc clock_buffer {block master name x y input} {
   set inst [odb::dbInst_create $block $master $name]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $net
@@ -189,7 +191,7 @@ dict for {key group} $groups {
     set load_pin [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
     set repeater [insert_buffer -load_pins $load_pin -buffer_cell [$trunk_buffer getName] \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name bank${b}_clock_${side}_feed -net_name bank${b}_clock_${side}_feed]
+      -buffer_name bank${b}_clock_${side}_feed -net_name bank${b}_clock_${side}_feed_net]
     set load [[$block findInst [get_full_name $repeater]] findITerm A]
     incr repeaters
   }
@@ -216,7 +218,7 @@ for {set round 0} {$round < 24} {incr round} {
     set net [[[dict get $group trunk] findITerm Y] getNet]
     insert_buffer -net [get_nets [$net getName]] -buffer_cell $delay_buffer \
       -location [list [expr {[dict get $group x] / double($dbu)}] [expr {[dict get $group y] / double($dbu)}]] \
-      -buffer_name bank${b}_clock_${side}_delay -net_name bank${b}_clock_${side}_delay
+      -buffer_name bank${b}_clock_${side}_delay -net_name bank${b}_clock_${side}_delay_net
     dict set groups $key added [expr {[dict get $group added] + 1}]
     set busy 1
   }
