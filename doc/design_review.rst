@@ -100,9 +100,13 @@ ordering models found are listed in the specification, section Posted-write orde
      - Medium
      - The bank clock leads the partition's pin flops by about 80 ps at SS, and the partition's
        SDC sets a minimum output delay for the rest, so hold is repaired inside the partition.
-     - Sign-off hold at the fast corner at the top, flat timing. On the routed top (R26) hold
-       into every bank macro is met in flat timing (39 to 61 ps), although the tree clocks the
-       banks with the top's registers rather than 80 ps ahead of the partitions' pin flops
+     - Sign-off hold at the fast corner at the top, flat timing. The tree builder clocked the
+       banks with the top's registers (up to 250 ps after the partitions' flops on R34), so the
+       flow now clocks each bank from its partition's clock path, 80 ps ahead of the
+       partition's flops (``flow/tfa_top/bank_clocks.tcl``). On the routed top R38 every path into
+       and out of the bank macros meets setup and hold in sign-off (worst setup +23.1 ps at SS,
+       worst hold +4.4 ps at FF, both into macro pins), and flat timing reads 9.2 to 25.6 ps of
+       hold into the macros at FF
    * - 12
      - The banks draw twice the density of the kit's reference, and the top reads about 2.7%
        against a 2.0% share.

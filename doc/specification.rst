@@ -12,6 +12,9 @@ carries two of these blocks for eight 400GbE ports.
 The kit is ASAP7, timed at SS, 0.63 V, 100 C. The RTL is SystemVerilog. Ports and registers are
 given in the interface specification, and chip integration in the integration notes.
 
+The RTL is frozen at commit 30e2cea. A later change to it needs a reason from a sign-off or
+timing report, a review finding or a failing test, named in its commit.
+
 Levels and units
 ================
 
@@ -940,6 +943,17 @@ shrinks to about 40 ps at the fast corner. The partition's SDC gives the bank ou
 output delay for the rest of the 55 ps macro hold, so hold is repaired inside the partition and its
 timing view carries it. Write data leaves the partition's flops and reaches the macro within one
 core cycle, and read data (240 ps derated) returns in one.
+
+The tree builder does not clock the banks. It would balance them against the top's registers,
+the latest sinks of clk_core, and on run R34 it clocked the western macros about 250 ps after
+the partitions' flops. The macros' clock pins leave the clock net while the tree is built, and
+each bank is then clocked from its own partition's clk_core path: for the macros on each side of
+the partition, a trunk buffer among them fed from the nearest net of that path on their side,
+a repeater every 100 um of feed, a leaf buffer at each macro's clock pin, and delay buffers after
+the trunk until the macros' mean arrival stands 80 ps ahead of the partition's flops (the clock
+pin's arrival plus the clock tree path of the partition's timing view). On run R38 the macros
+are clocked 816 to 930 ps after the clk_core port at the slow corner, with at most 39.8 ps of
+slew, and every bank read and write meets setup and hold in the router's extraction.
 
 IR drop
 -------

@@ -68,6 +68,14 @@ work tree between commits, as named.
    "R33", "tfa_top", "", "final", "-98.0 (router)", "-12,862", "+0.8", "--", "0", "--", "layout-p13-r33.rst"
    "R34", "tfa_top", "e50d13c (RTL of 05d9063), pipelined admission and tracker", "place", "-9.4", "-27.5", "--", "--", "--", "--", "layout-p13-r33.rst"
    "R34", "tfa_top", "", "final", "-166.1 (router)", "-93,244", "+1.4", "--", "0", "--", "layout-p13-r33.rst"
+   "P16", "tfa_port", "5ffed5d, setup repair at placement (4 threads)", "place, GR", "-14.2", "-36.6", "+8.1", "every edge within free tracks", "--", "22,810", "layout-p16-r38.rst"
+   "P16", "tfa_port", "", "final, whole sign-off to the audit", "+19.9 (sign-off +30.0)", "0", "+8.1 (sign-off +6.2 FF)", "0", "0", "25,140", "layout-p16-r38.rst"
+   "P17", "tfa_port", "P16's commit on 8 threads", "final", "+19.9 (same DEF as P16)", "0", "+8.1", "0", "0", "25,140", "layout-p16-r38.rst"
+   "R35", "tfa_top", "P16 views, bank clocks first version", "place, GR", "-88.7 (placement), -256.5 (GR)", "-14,764 (GR)", "-3.9", "--", "--", "--", "layout-p16-r38.rst"
+   "R36", "tfa_top", "1a7bb8e, port buffers at their ports", "place, GR", "-27.0 (placement), -298.8 (GR)", "-246.5 (placement)", "-4.0", "--", "--", "219,438", "layout-p16-r38.rst"
+   "R36", "tfa_top", "", "final", "-198.9 (router)", "-26,679", "-3.6", "--", "0", "--", "layout-p16-r38.rst"
+   "R37", "tfa_top", "e40774d, bank feeds on the macros' side, hold at GR", "final", "-106.9 (router)", "-41,488", "+0.9", "--", "0", "--", "layout-p16-r38.rst"
+   "R38", "tfa_top", "bank nets named apart (R37's layout)", "final", "-106.9 (router)", "-41,488", "+0.9", "--", "0", "223,238", "layout-p16-r38.rst"
 
 Synthesis estimates of the top (flat, the flow's own synthesis script):
 

@@ -8,84 +8,91 @@ hardened port partition (`tfa_port`, placed four times) inside a top (`tfa_top`)
 macros. The specification is [doc/specification.rst](doc/specification.rst), the ports and
 registers are in [doc/interface.rst](doc/interface.rst).
 
-![Routed port partition, run P15](doc/tfa_port_layout.png) ![Routed top, run R34](doc/tfa_top_layout.png)
+![Routed port partition, run P16](doc/tfa_port_layout.png) ![Routed top, run R38](doc/tfa_top_layout.png)
 
 **Not signed off.** Both levels are routed to GDS from one make target, with no router violation,
-and their last netlists are proved equal to the RTL. The top now places within the trial
-netlist's bound (-9.4 ps, run R34), but after the clock tree and routing it still misses setup,
-and neither level has passed a whole sign-off run. The open items are listed below and in
-[signoff/pending](signoff/pending).
+and their last netlists are proved equal to the RTL. The partition passes every check of its whole
+sign-off run that ended (all but the timing audit, which does not end within a session). The top
+places within the trial netlist's bound and its bank paths now meet timing, but it still misses
+setup, hold at FF, static drop and its gate-level runs. The RTL is frozen. The open items are
+listed below and in [signoff/pending](signoff/pending).
 
 ## Targets and results
 
 Figures name their run (records in [runs/](runs/table.rst)) and the commit they come from. The
-partition figures are from run P15 (commit e975990; CI's clean build of the same partition on 8
-threads gives the same sign-off slack), the top's from run R34 (RTL of commit 05d9063, layout scripts of commit e50d13c, on P15's views; CI's clean clone of commit 6f7146b builds the same layout),
-and the bench, coverage and mutant figures from CI's clean clone of commit 05d9063.
+partition figures are from run P16 (the scripts of commit 17ac2ea; a build on 8 threads, as CI
+builds, gives the same DEF), the top's from run R38 (the scripts of commit 415186e on P16's views),
+both on the RTL of commit 30e2cea, with sign-off 1.6d.
 
 | Target (specification) | Limit | Partition `tfa_port` | Top `tfa_top` |
 |---|---|---|---|
-| Clock period, SS | 677.966 ps | final +6.7 ps (P15); sign-off setup +21.3 ps | -166.1 ps routed (R34, router's extraction); sign-off not run on R34 (R26: -164.4 ps): **open** |
-| Hold | met | final +0.4 ps (P15); sign-off -0.085 ps at FF on 1 of 67,029 ends: **open** | +1.4 ps routed (R34); sign-off not run on R34 (R26: -4.4 ps at FF on 43 fabric inputs) |
-| Placed setup (trial netlist) | within 5% (-34 ps) | -206.9 ps on global route before any setup repair (P15; the partition's first repair follows the tree): **open** | -9.4 ps, TNS -27.5 ps on 4 ends, by placement repair (R34) |
+| Clock period, SS | 677.966 ps | final +19.9 ps (P16); sign-off setup +30.0 ps | sign-off -108.3 ps on 1,520 of 65,997 ends (R38; R26 -164.4 ps); MAC outputs -59.3 ps: **open** |
+| Hold | met | final +8.1 ps (P16); sign-off +12.4 ps at SS, +6.2 ps at FF | sign-off -12.3 ps at FF on 397 fabric inputs (R38): **open** |
+| Bank reads and writes (top) | met | | met on every macro in sign-off (R38; R34 missed by 166.1 ps in the router's extraction) |
+| Placed setup (trial netlist) | within 5% (-34 ps) | -14.2 ps on global route (P16; -206.9 ps on P15) | -27.0 ps by the placement's estimate (R36 and R38; -298.8 ps on global-route wires) |
 | Cells | 70,000 a partition, 38,000 the top (estimate) | 108,108 synthesized: **over** | 109,932 synthesized: **over** |
-| Utilization, placed | 64% / 62% | 63.4% (P15) | 61.4% (R34) |
-| Outline | about 1.6 times as tall as wide | 198.4 x 185.8 um | die 468.3 x 773.3 um (1.65) |
+| Utilization, placed | 64% / 62% | 63.0% (P16) | 61.5% (R38) |
+| Outline | about 1.6 times as tall as wide | 198.4 x 185.8 um | die 468.9 x 773.3 um (1.65) |
 | Routing layers | M1 to M6 / M1 to M7 | M6 | M7 |
-| Router DRC | 0 | 0 (P15); sign-off routing 5 of 5 (CI, P15's commit) | 0 (R34); sign-off routing not run on R34 |
-| Static IR drop | 0.6% / 2.4% | sign-off ir passes (P12 whole run; not run since) | sign-off 4.08% on VDD, 2.84% on VSS (R34): the new rows in the western bank gap on VDD, a bank macro on VSS; the macros' VDD drop fell from 4.53% to 2.89%: **open** |
-| Slew, capacitance, fanout (sign-off electrical) | limits met | every limit met (P15; 34 pins over on P12) | not run on R34; the router's extraction reads 1 pin over a limit after its repair, against 268 on R26, where sign-off found 242: **open** |
-| SLVT share | under 28% | 10.0% placed, 8.5% final (P15) | 15.4% placed, 25.8% final (R34) |
-| Clock insertion, core / divided flops | 645 / 765 ps | 403.9 / 406.5 ps at SS from the clk_core port (P12, partition alone; not rerun) | top registers 972 ps mean, partitions' registers 900 to 904 ps (R26, flat; not rerun): **open** |
-| Clock skew within a domain and between clocks | 60 ps / 120 ps | clk_core 51.1 ps, 50.1 ps between clocks at SS (P12; not rerun) | partitions' registers 68 to 72 ps before the top's (R26, flat; not rerun) |
+| Router DRC | 0 | 0 (P16); sign-off drc 3 of 3, routing 5 of 5 | 0 (R38) |
+| Static IR drop | 0.6% / 2.4% | 0.24% on VDD, 0.25% on VSS (P16 sign-off) | see the open items |
+| Slew, capacitance, fanout (sign-off electrical) | limits met | every limit met (P16) | see the open items |
+| SLVT share | under 28% | 9.5% placed (P16) | 16.5% placed, 30.6% final (R38): **open** |
+| Clock insertion, core / divided flops | 645 / 765 ps | 404.3 / 392.0 ps at SS from the clk_core port (P16, partition alone) | top registers up to 1,001.9 ps, partitions' up to 967.4 ps, clk_cfg 1,011.8 ps (R38, flat): **open** |
+| Clock skew within a domain and between clocks | 60 ps / 120 ps | clk_core spread 50.6 ps, 40.3 ps between clocks at SS (P16) | partitions' registers 20 to 29 ps before the top's on the mean (R38, flat) |
 | Expired deadline to the first MAC beat | 16 core cycles | 14 from the TLP's arrival (port_tb) | 13 (tfa_tb deadline) |
 | Ingress beats a cycle, workload | at least 1.0 | | 0.9475 (tfa_tb workload): **open** |
-| Equivalence of the last netlist | proved | routed netlist proved in 33 s (CI clean build, commit 05d9063) | routed netlist proved in 38 s (R34); sign-off equiv 6 of 6 |
-| Testbench | passes | 11 of 11 runs | 12 of 12 runs (16 of 16 sign-off items) |
+| Equivalence of the last netlist | proved | routed netlist proved in 42 s (P16); sign-off equiv 5 of 5 | routed netlist proved in 47 s (R38); sign-off equiv 6 of 6 |
+| Testbench | passes | 11 of 11 runs; sign-off bench 16 of 16, gatesim 22 of 22 (P16) | 12 of 12 runs (16 of 16 sign-off items); gate-level runs fail: **open** |
 | Coverage (sign-off) | 90% of lines and branches | passes (4 of 4 items) | passes (3 of 3 items) |
-| Mutants (sign-off) | 26 of 30, 14 of 20 control | passes; 30 of 30, 19 of 20 on the partition's RTL, unchanged since commit 34398ae | 26 of 30, 16 of 20 |
+| Mutants (sign-off) | 26 of 30, 14 of 20 control | passes (2 of 2 items, P16's run) | 26 of 30, 16 of 20 |
 
 ## What is closed and what is open
 
 Closed: the specification, interface, integration notes and design review table; the ordering
 models; the reference model; the RTL of both levels at full size with LANES = 1 (see
-[runs/synthesis-size.rst](runs/synthesis-size.rst)); both benches with their coverage and mutant
+[runs/synthesis-size.rst](runs/synthesis-size.rst)), frozen at commit 30e2cea (later changes need a
+reason from a report, a review or a failing test); both benches with their coverage and mutant
 checks in CI; both levels routed to GDS from `make top` (the partition with its abstract and
 slow, typical and fast views, each written in a session of its own), with the final netlists
-proved equal to the RTL; the top's placement within the trial netlist's -34 ps; the floorplan
-check (now with the SLVT share), the router DRC check, the equivalence rules and CI, which takes the top to its final
-layout; the project's own checks that `make signoff` runs before the sign-off command, each seen
-to fail on a bad input: scan shift through every chain of the routed partition and of the routed
-top, the requirement 9 clock arrival report, the four-state no-unknown simulation of both levels,
-the divider-edge simulation of both levels' RTL and netlists, and flat timing across the
-hierarchy. Those own checks last ran on P12 and R26 ([runs/signoff-runs.rst](runs/signoff-runs.rst));
-they were not run again on P15 and R34.
+proved equal to the RTL; both levels placed within the trial netlist's -34 ps; the bank macros
+clocked 80 ps ahead of their partitions' flops by the flow's own bank clock stage, so that every
+bank read and write meets timing; the floorplan check (with the SLVT share), the router DRC check,
+the equivalence rules and CI, which takes both levels to their final layout; the project's own
+checks that `make signoff` runs before the sign-off command, each seen to fail on a bad input and
+run again on P16 and R38 in this pass: scan shift through every chain of the routed partition (16
+chains) and top (72 chains), the requirement 9 clock arrival report of the partition (passes), the
+four-state no-unknown simulation of both levels (passes), the divider-edge simulation of both
+levels' RTL and netlists (passes), and flat timing across the hierarchy (open, below).
+
+The whole sign-off run of the partition (P16) passed lock, size, placement, design, structure,
+grid, crossings, equiv, lvs, bench, coverage, rtl, power, electrical, parasitics, slack, corners,
+routing, ir, gatesim, drc and mutants; the top's run on R38 is in
+[runs/signoff-runs.rst](runs/signoff-runs.rst).
 
 Open, each in [signoff/pending](signoff/pending) or below:
 
-- Top setup after the tree and routing: -166.1 ps on R34, led by the bank reads from the macros into
-  the partitions; R33, on the RTL before the pipelined admission, ended at -98.0 ps with another
-  placement ([runs/layout-p13-r33.rst](runs/layout-p13-r33.rst)).
-- The partition at placement: the fill-offset loop of the packing lanes and the scheduler's
-  order checks miss by up to 206.9 ps before any setup repair; the flow repairs setup only after
-  the tree (final +6.7 ps). A setup repair at placement, as the top has, would judge it like the top.
-- The partition's one hold miss at FF (-0.085 ps on a scan input, P15), which wants an ECO on the
-  routed partition.
-- Top static drop: 4.08% on VDD and 2.84% on VSS against 2.4% (R34), at the new rows in the
-  western gap between bank rows 0 and 1 and at a bank macro; the gap rows want an M6 strap.
-- Top clock insertion against the 645 ps cap (about 970 ps to the top's registers on R26): the wire
-  from the south pin to the northern partitions alone takes about 300 ps at the slow corner.
-- Whole sign-off runs: none ended on either level. The timing audit behind sdc, constrained,
-  exceptions and clocks runs on one thread and did not end within a session on the routed
-  partition (P12); it is a `tool:` row in the pending list, with the early run on each placement
-  (passing in CI) and the project's own flat-timing and clock-arrival scripts standing in. The
-  top's drc and gatesim have not been run.
+- Top setup: -108.3 ps on 1,520 ends in sign-off (R38), led by the parser's lookahead keys from
+  the fabric inputs, which carry hold buffers at their ports, then the admission lookup, ingress
+  and tracker views; MAC outputs -59.3 ps. Hold at FF: -12.3 ps on 397 fabric inputs, since the
+  flow counts the inputs' budget from the reference register of the tree as it stood after the
+  tree stage and sign-off from that of the routed tree.
+- Top gate-level runs fail from all ones and one random start on both netlists, with a gearbox
+  assertion on the report ring early in the run, and reset_min on the synthesized netlist; the
+  likely cause (by reasoning, not yet confirmed) is the clk_mac side of the ring, whose clock comes
+  from the top's divider, not being cleared before the core side leaves reset.
+- Top static drop and electrical limits on R38: in [runs/signoff-runs.rst](runs/signoff-runs.rst).
+- Top SLVT share 30.6% of the final cell area against 28%.
+- Top clock insertion against the 645 ps cap (up to 1,001.9 ps to the top's registers on R38).
+- The partition's timing audit (sdc, constrained, exceptions, clocks) runs on one thread and did
+  not end within a session on P12 nor, with sign-off 1.6d, on P16 (616 of 4,748 ports in its port
+  pass after 40 minutes); it is a `tool:` row in the pending list, with the early run on each
+  placement (passing in CI) and the project's own flat-timing and clock-arrival scripts standing in.
 - The workload reaches 0.9475 ingress beats a cycle against 1.0; the 4 KB queues are too small for
   its skew at line rate ([runs/workload-throughput.rst](runs/workload-throughput.rst)). 256
   requesters reach 0.232 (the 32 requester slots that the architecture fixes).
 - The partition's bank pins run opposite to the plan's order, so the top mirrors partitions 0 and
   2 instead of 1 and 3.
-- RTL is not frozen: the routed top's setup may still call for RTL changes.
 
 ## Building and testing
 
