@@ -61,9 +61,10 @@ ordering models found are listed in the specification, section Posted-write orde
      - The gate output leaves on mac_clk_out, the tree starts at mac_clk_in, and the top defines
        clk_macN on mac_clk_out.
      - Top sign-off constraint checks in func mode on the partition's views, flat timing. The
-       early top run passes sdc and constrained on the partition's views, and flat timing on the
-       routed top (R26) reads every partition's SPEF and finds no unconstrained MAC register;
-       sign-off finds its MAC output budgets missed by up to 35 ps
+       early top run passes sdc and constrained on the partition's views (R38's placement: sdc 21 of
+       21, constrained 19 of 19), and flat timing on the routed top (R38) reads every partition's
+       SPEF and finds no unconstrained endpoint in the top; sign-off on R38 finds the MAC output
+       budgets missed by up to 59.3 ps (188 of 4,179 ends), so the finding's check stands open
    * - 7
      - A TLP whose fab_eop comes 109 DW before its header length cannot be dropped once its first
        rows have left, and keeping its length leaks queue space.
@@ -78,9 +79,10 @@ ordering models found are listed in the specification, section Posted-write orde
      - Each divider is a clock gate, the core branch passes the same cell with its enable on, and
        scan forces the gates on. Both trees are planned at about 620 ps.
      - Clock arrival script on the routed databases in both modes, ``tfa_tb +test=phase`` on RTL
-       and netlist. The partition passes (P11: 398.9 ps to core flops, 386.7 ps to divided flops,
-       clk_core spread 51.7 ps) and the divider-edge simulations pass on both levels. The top's
-       first tree reaches 597 to 1,019 ps (R19), so the finding stays open
+       and netlist. The partition passes (P16: 404.3 ps to core flops, 392.0 ps to divided flops,
+       clk_core spread 50.6 ps) and the divider-edge simulations pass on both levels' RTL and
+       routed netlists (P16, R38). The top's tree reaches its registers up to 1,001.9 ps and the
+       partitions' up to 967.4 ps (R38, flat timing), so the finding stays open
    * - 9
      - The MAC bus and the outer bank wires need 160 to 190% of the M6 tracks over the innermost
        east macro.
@@ -114,9 +116,10 @@ ordering models found are listed in the specification, section Posted-write orde
      - 2.4% in the top and 0.6% in each partition, bumps at a 40 um pitch and wider M8 and M9
        straps over the banks.
      - Sign-off IR drop at both levels and their sum in the README. The partition passes
-       sign-off ir (0.25% on P11, passing on P12); the top reads 4.08% on VDD and 2.84% on VSS (R34), so the sum
-       is about 4.3% against 2.4% plus 0.6%, with the top's worst at the rows between two bank
-       rows and at the bank macros
+       sign-off ir (0.24% on VDD and 0.25% on VSS on P16). The top passes on R38 with 1.77% on
+       VDD and on VSS, at bank macros, after the rows between bank rows kept their outer rails
+       where the grid reaches them and the macros' M6 straps came to every 20 um (R34: 4.08% and
+       2.84%), so the two levels sum to about 2.0% against 3%
    * - 13
      - A held beat holds the tail of the TLP that its waiting start needs to end, so the block
        hangs.

@@ -159,7 +159,27 @@ no via from the grid's M5, which ends short of the halo there, and read
 28.5 mV (VDD) and 16.1 mV (VSS) in sign-off, fed along M1 and M2 from 40 um
 away, where the gap rows' other rails read 9 mV. The bank macros' M6 strap
 pairs now stand 20 um apart (40 before), since R34's macros read up to
-20.2 mV at their centres.
+20.2 mV at their centres. Sign-off ir passes on R38: 12.36 mV (1.77%) on VDD
+at u_bank0 macro 6 and 12.36 mV on VSS at u_bank1 macro 3; the cells read
+9.71 mV (VDD) and 10.74 mV (VSS).
+
+A trial that is not on main (R39)
+---------------------------------
+
+R39 tried, on a branch, two answers to R38's sign-off misses: the router's
+setting that keeps port buffers at the top (R38's placement repair had taken
+out the buffer of cfg_req, which sign-off's electrical check fails), and the
+SDC read again on the extracted routed wires before the repair on routed
+wires, so that the fabric inputs' budgets count from the routed tree's
+reference register as sign-off's do (R38: hold -12.3 ps at FF on 397 fabric
+inputs in sign-off, +0.9 ps in the flow). Placement improved (-2.8 ps, TNS
+-9.0 ps, against -27.0 ps), but on the routed wires the repair undid every
+round, since each lost more total slack than it won, and R39 ended at
+-118.7 ps with TNS -64,392 ps and hold -10.3 ps in the router's extraction
+with the SDC read again (R38: -106.9 ps and -41,488 ps in the router's
+extraction; hold +0.9 ps there and -12.3 ps in sign-off). It was not taken; hold at the fabric inputs wants a repair that
+may spend their setup slack, which the next pass has to weigh against the
+parser's lookahead keys from the same inputs.
 
 SLVT share
 ----------

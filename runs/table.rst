@@ -76,6 +76,7 @@ work tree between commits, as named.
    "R36", "tfa_top", "", "final", "-198.9 (router)", "-26,679", "-3.6", "--", "0", "--", "layout-p16-r38.rst"
    "R37", "tfa_top", "e40774d, bank feeds on the macros' side, hold at GR", "final", "-106.9 (router)", "-41,488", "+0.9", "--", "0", "--", "layout-p16-r38.rst"
    "R38", "tfa_top", "bank nets named apart (R37's layout)", "final", "-106.9 (router)", "-41,488", "+0.9", "--", "0", "223,238", "layout-p16-r38.rst"
+   "R39", "tfa_top", "branch next-top-fixes: port buffers kept, SDC read again after routing", "final", "-118.7 (router, SDC read again)", "-64,392", "-10.3", "--", "0", "--", "layout-p16-r38.rst"
 
 Synthesis estimates of the top (flat, the flow's own synthesis script):
 

@@ -34,9 +34,9 @@ both on the RTL of commit 30e2cea, with sign-off 1.6d.
 | Utilization, placed | 64% / 62% | 63.0% (P16) | 61.5% (R38) |
 | Outline | about 1.6 times as tall as wide | 198.4 x 185.8 um | die 468.9 x 773.3 um (1.65) |
 | Routing layers | M1 to M6 / M1 to M7 | M6 | M7 |
-| Router DRC | 0 | 0 (P16); sign-off drc 3 of 3, routing 5 of 5 | 0 (R38) |
-| Static IR drop | 0.6% / 2.4% | 0.24% on VDD, 0.25% on VSS (P16 sign-off) | see the open items |
-| Slew, capacitance, fanout (sign-off electrical) | limits met | every limit met (P16) | see the open items |
+| Router DRC | 0 | 0 (P16); sign-off drc 3 of 3, routing 5 of 5 | 0 (R38); sign-off lvs 7 of 7; drc not run to the end (about seven hours) |
+| Static IR drop | 0.6% / 2.4% | 0.24% on VDD, 0.25% on VSS (P16 sign-off) | 1.77% on VDD and on VSS at bank macros (R38 sign-off ir passes; R34 4.08%); the two levels sum to about 2.0% |
+| Slew, capacitance, fanout (sign-off electrical) | limits met | every limit met (P16) | every limit met (R38; 242 slew misses on R26); port_buffers fails on cfg_req: **open** |
 | SLVT share | under 28% | 9.5% placed (P16) | 16.5% placed, 30.6% final (R38): **open** |
 | Clock insertion, core / divided flops | 645 / 765 ps | 404.3 / 392.0 ps at SS from the clk_core port (P16, partition alone) | top registers up to 1,001.9 ps, partitions' up to 967.4 ps, clk_cfg 1,011.8 ps (R38, flat): **open** |
 | Clock skew within a domain and between clocks | 60 ps / 120 ps | clk_core spread 50.6 ps, 40.3 ps between clocks at SS (P16) | partitions' registers 20 to 29 ps before the top's on the mean (R38, flat) |
@@ -67,8 +67,10 @@ levels' RTL and netlists (passes), and flat timing across the hierarchy (open, b
 
 The whole sign-off run of the partition (P16) passed lock, size, placement, design, structure,
 grid, crossings, equiv, lvs, bench, coverage, rtl, power, electrical, parasitics, slack, corners,
-routing, ir, gatesim, drc and mutants; the top's run on R38 is in
-[runs/signoff-runs.rst](runs/signoff-runs.rst).
+routing, ir, gatesim, drc and mutants. The top's run on R38 passed lock, size, structure, design,
+grid, equiv, bench, crossings, placement, coverage, rtl, power, parasitics, macros, corners, lvs, ir
+(1.77% against 2.4%) and mutants, with slack, electrical and gatesim open
+([runs/signoff-runs.rst](runs/signoff-runs.rst)).
 
 Open, each in [signoff/pending](signoff/pending) or below:
 
@@ -81,7 +83,10 @@ Open, each in [signoff/pending](signoff/pending) or below:
   assertion on the report ring early in the run, and reset_min on the synthesized netlist; the
   likely cause (by reasoning, not yet confirmed) is the clk_mac side of the ring, whose clock comes
   from the top's divider, not being cleared before the core side leaves reset.
-- Top static drop and electrical limits on R38: in [runs/signoff-runs.rst](runs/signoff-runs.rst).
+- Top electrical: every slew, load and fanout limit is met on R38, but the input cfg_req meets an
+  AND2 with no buffer (sign-off's port_buffers), since the placement repair took its buffer out.
+- The top's sign-off drc (about seven hours on this machine) and its timing audit (as slow as the
+  partition's, `tool:` rows) have not run to the end.
 - Top SLVT share 30.6% of the final cell area against 28%.
 - Top clock insertion against the 645 ps cap (up to 1,001.9 ps to the top's registers on R38).
 - The partition's timing audit (sdc, constrained, exceptions, clocks) runs on one thread and did
