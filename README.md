@@ -13,8 +13,8 @@ registers are in [doc/interface.rst](doc/interface.rst).
 **Not signed off.** Both levels are routed to GDS from one make target, with no router violation,
 and their last netlists are proved equal to the RTL. The partition passes every check of its whole
 sign-off run that ended (all but the timing audit, which does not end within a session). The top
-places within the trial netlist's bound and its bank paths now meet timing, but it still misses
-setup, hold at FF, static drop and its gate-level runs. The RTL is frozen. The open items are
+places within the trial netlist's bound, its bank paths meet timing and its static drop passes,
+but it still misses setup, hold at FF, one port buffer and its gate-level runs. The RTL is frozen. The open items are
 listed below and in [signoff/pending](signoff/pending).
 
 ## Targets and results
@@ -78,7 +78,8 @@ Open, each in [signoff/pending](signoff/pending) or below:
   the fabric inputs, which carry hold buffers at their ports, then the admission lookup, ingress
   and tracker views; MAC outputs -59.3 ps. Hold at FF: -12.3 ps on 397 fabric inputs, since the
   flow counts the inputs' budget from the reference register of the tree as it stood after the
-  tree stage and sign-off from that of the routed tree.
+  tree stage and sign-off from that of the routed tree; a trial on a branch that reads the SDC
+  again after routing (R39) routed worse and left -10.3 ps, so it was not taken.
 - Top gate-level runs fail from all ones and one random start on both netlists, with a gearbox
   assertion on the report ring early in the run, and reset_min on the synthesized netlist; the
   likely cause (by reasoning, not yet confirmed) is the clk_mac side of the ring, whose clock comes
