@@ -11,8 +11,8 @@ if {[info exists ::env(TOP_STAGE_SETTINGS)] && $::env(TOP_STAGE_SETTINGS) ne ""}
 # 300 to 375 ps inside). The late western macros cost the bank reads up to
 # 166 ps of setup, and their writes took up to ten hold buffers each, which
 # left them short of setup too. The macros' clock pins leave the clock net
-# here, and post_cts.tcl clocks each bank from its partition's clock pin,
-# ahead of the partition's flops by the lead that the partition's SDC
+# here, and bank_clocks.tcl clocks each bank from its partition's clock path,
+# ahead of the partition's flops by the 80 ps that the partition's SDC
 # budgets.
 set bank_clock_pins 0
 foreach inst [[ord::get_db_block] getInsts] {
