@@ -336,4 +336,5 @@ ir, lvs and mutants, which had not reported, ran afterwards on the same layout
             fail pending/*: nothing fails under the pending row tfa_top:ir: remove the row
 
 Both rails meet the 2.4% (12.36 mV, 1.77%, at bank macros on VDD and VSS), and
-the pending row of R34's drop is gone.
+the pending row of R34's drop is gone. routing had not reported after 82
+minutes and was stopped, so the top's routing check has not run to the end.

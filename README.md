@@ -86,8 +86,8 @@ Open, each in [signoff/pending](signoff/pending) or below:
   from the top's divider, not being cleared before the core side leaves reset.
 - Top electrical: every slew, load and fanout limit is met on R38, but the input cfg_req meets an
   AND2 with no buffer (sign-off's port_buffers), since the placement repair took its buffer out.
-- The top's sign-off drc (about seven hours on this machine) and its timing audit (as slow as the
-  partition's, `tool:` rows) have not run to the end.
+- The top's sign-off drc (about seven hours on this machine), routing (stopped after 82 minutes)
+  and timing audit (as slow as the partition's, `tool:` rows) have not run to the end.
 - Top SLVT share 30.6% of the final cell area against 28%.
 - Top clock insertion against the 645 ps cap (up to 1,001.9 ps to the top's registers on R38).
 - The partition's timing audit (sdc, constrained, exceptions, clocks) runs on one thread and did
