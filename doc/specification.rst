@@ -13,7 +13,13 @@ The kit is ASAP7, timed at SS, 0.63 V, 100 C. The RTL is SystemVerilog. Ports an
 given in the interface specification, and chip integration in the integration notes.
 
 The RTL is frozen at commit 30e2cea. A later change to it needs a reason from a sign-off or
-timing report, a review finding or a failing test, named in its commit.
+timing report, a review finding or a failing test, named in its commit. Changes since the freeze:
+
+- The gearbox's own assertions (simulation only; the netlist is unchanged) start once a clk_mac
+  edge has sampled the core reset, not at the first reset edge. Sign-off's gate-level runs of the
+  top on run R38 failed the report-ring assertion 1 ns into runs from a random start
+  (``port_gearbox.sv:396: Assertion failed in tfa_tb.dut.u_u_port3.u_gearbox``), where the top's
+  reset synchronizer gave the partition a one-cycle reset pulse that no clk_mac edge saw.
 
 Levels and units
 ================

@@ -369,12 +369,21 @@ module port_gearbox #(
   end
 
   // CHECKS
-  // The checks start once reset has been seen, because a random start state
-  // breaks the invariants until then.
+  // The checks start once both sides have been reset, because a random start
+  // state breaks the invariants until then: a core edge in reset after a
+  // clk_mac edge that sampled the reset (and so cleared the clk_mac side). A
+  // reset pulse that no clk_mac edge sampled, as the top's synchronizers can
+  // give from a random start before rst_core_n reaches them, clears only the
+  // core side and does not start the checks.
+  logic mac_saw_reset = 1'b0;
   logic checks_on = 1'b0;
 
+  always_ff @(posedge mac_clk) begin
+    mac_saw_reset <= reset;
+  end
+
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset && mac_saw_reset) begin
       checks_on <= 1'b1;
     end
   end
