@@ -63,17 +63,52 @@ set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
+# PORT BUDGETS
+# Budgets count from the mean clock arrival at the registers. The fabric is
+# built to this block's clock latency, so with one corner loaded, as sign-off
+# times each corner, a budget counts from that mean itself, and on-chip
+# variation falls on this block's own register alone. An input's data leaves
+# the fabric at the mean, so the mean adds to its delay; an output's is
+# taken at the mean, so the mean comes off its delay. Before the tree the
+# mean is 0.
+# With several corners loaded (the layout flow) no one number serves them
+# all, and a budget counts from the register nearest the mean, whose clock
+# path then takes the derates as well. On run R38, timed one corner a
+# session on sign-off's parasitics, that register's late arrival at SS came
+# 63 ps after the mean there (setup) and its early arrival at FF 40 ps
+# before it (hold). So an input's budget there gives back that share, taken
+# at the corner that binds: for setup the latest mean against the register's
+# latest arrival, for hold the earliest against its earliest. Outputs keep
+# the register's timing in the flow, which is stricter.
+proc port_budget {clock delay side bound} {
+  set sign [expr {$side eq "output" ? -1 : 1}]
+  if {![catch {mean_clock_arrival $clock} mean]} {
+    return [list -clock $clock [expr {$delay + $sign * $mean}]]
+  }
+  set reference [at_mean_arrival $clock]
+  if {$side eq "output"} {
+    return [list {*}$reference $delay]
+  }
+  set pin [lindex $reference end]
+  set means [lmap corner [sta::corners] {mean_clock_arrival $clock [$corner name]}]
+  if {$bound eq "max"} {
+    set share [expr {[get_property $pin arrival_max_rise] - [tcl::mathfunc::max {*}$means]}]
+    return [list {*}$reference [expr {$delay - $share}]]
+  }
+  set share [expr {[tcl::mathfunc::min {*}$means] - [get_property $pin arrival_min_rise]}]
+  return [list {*}$reference [expr {$delay + $share}]]
+}
+
 # FABRIC
 # The fabric is clocked at the block's own latency, so its budgets count from
 # the mean arrival at the ingress registers.
-set core_clock [at_mean_arrival clk_core]
 set fabric_inputs [get_ports {fab_valid fab_data* fab_sop* fab_eop*}]
-set_input_delay {*}$core_clock -max 305 $fabric_inputs
-set_input_delay {*}$core_clock -min 0 $fabric_inputs
-set_output_delay {*}$core_clock -max 340 [get_ports fab_ready]
-set_output_delay {*}$core_clock -min 0 [get_ports fab_ready]
-set_input_delay {*}$core_clock -max 340 [get_ports sync_pulse]
-set_input_delay {*}$core_clock -min 0 [get_ports sync_pulse]
+set_input_delay {*}[port_budget clk_core 305 input max] -max $fabric_inputs
+set_input_delay {*}[port_budget clk_core 0 input min] -min $fabric_inputs
+set_output_delay {*}[port_budget clk_core 340 output max] -max [get_ports fab_ready]
+set_output_delay {*}[port_budget clk_core 0 output min] -min [get_ports fab_ready]
+set_input_delay {*}[port_budget clk_core 340 input max] -max [get_ports sync_pulse]
+set_input_delay {*}[port_budget clk_core 0 input min] -min [get_ports sync_pulse]
 
 # MAC PORTS
 # No register of the top is clocked by clk_macN, so there is no mean arrival
@@ -102,9 +137,12 @@ for {set port 0} {$port < 4} {incr port} {
 }
 
 # REGISTER PORT
-set cfg_clock [at_mean_arrival clk_cfg]
 set cfg_inputs [get_ports {cfg_req cfg_write cfg_addr* cfg_wdata*}]
 set cfg_outputs [get_ports {cfg_ack cfg_rdata* cfg_phase}]
+# clk_cfg is a generated clock, which reaches a port with its source latency
+# from clk_core already counted, so its budgets keep counting from the
+# register nearest its mean in every session.
+set cfg_clock [at_mean_arrival clk_cfg]
 set_input_delay {*}$cfg_clock -max 1356 $cfg_inputs
 set_input_delay {*}$cfg_clock -min 0 $cfg_inputs
 set_output_delay {*}$cfg_clock -max 1356 $cfg_outputs
@@ -124,10 +162,10 @@ set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]
 # SCAN PORTS
 # Every chain's ends pass a gate that scan_en opens, so with scan_en held low
 # the scan pins are constant here and their wires are timed in shift mode.
-set_input_delay {*}$core_clock -max 200 [get_ports {scan_in* scan_en}]
-set_input_delay {*}$core_clock -min 0 [get_ports {scan_in* scan_en}]
-set_output_delay {*}$core_clock -max 200 [get_ports scan_out*]
-set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
+set_input_delay {*}[port_budget clk_core 200 input max] -max [get_ports {scan_in* scan_en}]
+set_input_delay {*}[port_budget clk_core 0 input min] -min [get_ports {scan_in* scan_en}]
+set_output_delay {*}[port_budget clk_core 200 output max] -max [get_ports scan_out*]
+set_output_delay {*}[port_budget clk_core 0 output min] -min [get_ports scan_out*]
 if {[info exists ::env(SCAN_EN_FREE)]} {
   # The layout flow leaves scan_en free for the shift paths' hold repair, which
   # would also give the chain ends functional setup paths across the die that

@@ -31,15 +31,50 @@ set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
+# PORT BUDGETS
+# Budgets count from the mean clock arrival at the registers. The fabric is
+# built to this block's clock latency, so with one corner loaded, as sign-off
+# times each corner, a budget counts from that mean itself, and on-chip
+# variation falls on this block's own register alone. An input's data leaves
+# the fabric at the mean, so the mean adds to its delay; an output's is
+# taken at the mean, so the mean comes off its delay. Before the tree the
+# mean is 0.
+# With several corners loaded (the layout flow) no one number serves them
+# all, and a budget counts from the register nearest the mean, whose clock
+# path then takes the derates as well. On run R38, timed one corner a
+# session on sign-off's parasitics, that register's late arrival at SS came
+# 63 ps after the mean there (setup) and its early arrival at FF 40 ps
+# before it (hold). So an input's budget there gives back that share, taken
+# at the corner that binds: for setup the latest mean against the register's
+# latest arrival, for hold the earliest against its earliest. Outputs keep
+# the register's timing in the flow, which is stricter.
+proc port_budget {clock delay side bound} {
+  set sign [expr {$side eq "output" ? -1 : 1}]
+  if {![catch {mean_clock_arrival $clock} mean]} {
+    return [list -clock $clock [expr {$delay + $sign * $mean}]]
+  }
+  set reference [at_mean_arrival $clock]
+  if {$side eq "output"} {
+    return [list {*}$reference $delay]
+  }
+  set pin [lindex $reference end]
+  set means [lmap corner [sta::corners] {mean_clock_arrival $clock [$corner name]}]
+  if {$bound eq "max"} {
+    set share [expr {[get_property $pin arrival_max_rise] - [tcl::mathfunc::max {*}$means]}]
+    return [list {*}$reference [expr {$delay - $share}]]
+  }
+  set share [expr {[tcl::mathfunc::min {*}$means] - [get_property $pin arrival_min_rise]}]
+  return [list {*}$reference [expr {$delay + $share}]]
+}
+
 # PORTS
 # Every flop shifts on scan_clk, so every port that reaches one is timed
 # against it. 40% of the period each way leaves the tester most of it.
-set scan_clock [at_mean_arrival scan_clk]
 set inputs [get_ports {fab_valid fab_data* fab_sop* fab_eop* sync_pulse mac*_ready cfg_req cfg_write cfg_addr* cfg_wdata* scan_in*}]
-set_input_delay {*}$scan_clock -max 2000 $inputs
-set_input_delay {*}$scan_clock -min 0 $inputs
-set_output_delay {*}$scan_clock -max 2000 [all_outputs]
-set_output_delay {*}$scan_clock -min 0 [all_outputs]
+set_input_delay {*}[port_budget scan_clk 2000 input max] -max $inputs
+set_input_delay {*}[port_budget scan_clk 0 input min] -min $inputs
+set_output_delay {*}[port_budget scan_clk 2000 output max] -max [all_outputs]
+set_output_delay {*}[port_budget scan_clk 0 output min] -min [all_outputs]
 
 # RESETS
 # The resets stay asynchronous in shift mode, with the bound of functional
