@@ -11,6 +11,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 # its buffering and the clock tree starts from it. Hold waits for the tree.
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
+source $::env(TOP_FLOW_DIR)/port_buffers.tcl
 detailed_placement
 optimize_mirroring
 utl::info FLW 931 "Placement violations [check_placement -verbose]."

@@ -7,3 +7,6 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 
 # CUT RESISTANCE
 source [file join [file dirname [file normalize [info script]]] .. cut_resistance.tcl]
+
+# SLVT RECOVERY
+source [file join [file dirname [file normalize [info script]]] vt_recovery.tcl]

@@ -59,7 +59,7 @@ $(TOP_STAMPS)/floorplan.key: $(TOP_NETLIST) FORCE
 	$(call content_key,$(TOP_NETLIST) $(TOP_FUNC_SDC) $(TOP_LAYOUT_SCRIPTS) $(TOP_PORT_LEF),echo '$(PORT_ROUTER_VERSION) $(PORT_DONT_USE)'; $(top_config_head))
 
 $(TOP_STAMPS)/place.key: $(TOP_BUILD)/floorplan.def FORCE
-	$(call content_key,$(TOP_BUILD)/floorplan.def $(TOP_RESULTS)/2_floorplan.sdc flow/tfa_top/post_global_place.tcl flow/tfa_top/post_detail_place.tcl flow/tfa_top/ideal_clock_pins.tcl flow/scan_stitch.tcl $(TOP_REPAIR_SCRIPTS),$(call top_config_section,PLACE))
+	$(call content_key,$(TOP_BUILD)/floorplan.def $(TOP_RESULTS)/2_floorplan.sdc flow/tfa_top/post_global_place.tcl flow/tfa_top/post_detail_place.tcl flow/tfa_top/port_buffers.tcl flow/tfa_top/ideal_clock_pins.tcl flow/scan_stitch.tcl $(TOP_REPAIR_SCRIPTS),$(call top_config_section,PLACE))
 
 $(TOP_STAMPS)/judge.key: $(TOP_BUILD)/place.def FORCE
 	$(call content_key,$(TOP_BUILD)/place.def flow/tfa_top/judge.tcl flow/tfa_top/ideal_clock_pins.tcl,$(call top_config_section,ROUTE))
@@ -71,7 +71,7 @@ $(TOP_STAMPS)/route.key: $(TOP_BUILD)/cts.def FORCE
 	$(call content_key,$(TOP_BUILD)/cts.def $(TOP_RESULTS)/4_cts.sdc $(TOP_ROUTE_SCRIPTS),$(call top_config_section,ROUTE))
 
 $(TOP_STAMPS)/final.key: $(TOP_BUILD)/route.def FORCE
-	$(call content_key,$(TOP_BUILD)/route.def $(TOP_RESULTS)/5_route.sdc $(PORT_VIEWS)/../final.gds flow/tfa_top/pre_final_report.tcl flow/cut_resistance.tcl,$(call top_config_section,FINAL))
+	$(call content_key,$(TOP_BUILD)/route.def $(TOP_RESULTS)/5_route.sdc $(PORT_VIEWS)/../final.gds flow/tfa_top/pre_final_report.tcl flow/tfa_top/vt_recovery.tcl flow/cut_resistance.tcl,$(call top_config_section,FINAL))
 
 # SYNTHESIS
 # The partitions and the bank macros are black boxes, known by their Liberty
