@@ -445,6 +445,15 @@ module tfa_tb;
 
   function automatic void divided_edge(int k, int divisor);
     toggles[k]++;
+    // Until the release of rst_cfg_n has passed the synchronizer and the matched stage
+    // (three clk_cfg edges after the edge that samples it), the reset can still force
+    // cfg_phase low: from a random start the synchronizer's first contents let cfg_phase
+    // toggle early, and the reset then pulls it down after rst_cfg_n has risen. Such a
+    // change is no clock edge to judge.
+    if (k == PORTS && cfg_release >= 0 && ref_valid[k] && cycle <= divided_edge_from(k, divisor, cfg_release) + 11) begin
+      edge_last[k] = -1;
+      return;
+    end
     if (judging && edge_last[k] >= 0 && cycle - edge_last[k] < divisor)
       sb.fail($sformatf("%s edges at %0d and %0d make a short cycle", clock_name(k), edge_last[k], cycle));
     if (cycle > sync_cycle && first_after_sync[k] < 0)
