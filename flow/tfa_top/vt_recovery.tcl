@@ -14,8 +14,16 @@
 set vt_target_pct 27.0
 set vt_thresholds {200 150 120 100 80 60}
 
+# The extracted wires reach the timer only through a SPEF, as in the final
+# report. Without it (run R41) the passes were timed without the extracted
+# wires (-61.9 ps worst against -92.0 ps on them), took 17,037 cells, and
+# left a long wire from the ingress to port 3's distribution stage at
+# -124.9 ps.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+set vt_spef $::env(RESULTS_DIR)/6_vt_recovery.spef
+write_spef $vt_spef
+read_spef $vt_spef
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
