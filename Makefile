@@ -112,6 +112,8 @@ ci-bench: test
 ci-port: port
 	python3 flow/check_floorplan.py --level tfa_port --def $(PORT_BUILD)/place.def \
 	  --config $(PORT_CONFIG) $(addprefix --lef ,$(KIT_LEFS)) --pending signoff/pending
+	python3 flow/check_floorplan.py --level tfa_port --final --def $(PORT_BUILD)/final.def \
+	  --config $(PORT_CONFIG) $(addprefix --lef ,$(KIT_LEFS)) --pending signoff/pending
 	python3 flow/check_route.py --level tfa_port --report $(PORT_BUILD)/reports/asap7/tfa_port/base/5_route_drc.rpt \
 	  --pending signoff/pending
 	signoff run signoff/tfa_port.toml --early $(PORT_BUILD)/place.def --out $(SIGNOFF_CI)/port_early
@@ -121,6 +123,8 @@ ci-port: port
 ci-top: ci-port $(TOP_CI_STAGE)-top
 	python3 flow/check_floorplan.py --level tfa_top --def $(TOP_BUILD)/place.def \
 	  --config $(TOP_CONFIG) $(addprefix --lef ,$(KIT_LEFS) $(PORT_VIEWS)/tfa_port.lef) --pending signoff/pending
+	$(if $(filter final,$(TOP_CI_STAGE)),python3 flow/check_floorplan.py --level tfa_top --final --def $(TOP_BUILD)/final.def \
+	  --config $(TOP_CONFIG) $(addprefix --lef ,$(KIT_LEFS) $(PORT_VIEWS)/tfa_port.lef) --pending signoff/pending)
 	$(if $(filter route final,$(TOP_CI_STAGE)),python3 flow/check_route.py --level tfa_top \
 	  --report $(TOP_BUILD)/reports/asap7/tfa_top/base/5_route_drc.rpt --pending signoff/pending)
 	signoff run signoff/tfa_top.toml --early $(TOP_BUILD)/place.def --out $(SIGNOFF_CI)/top_early

@@ -102,3 +102,14 @@ def test_slvt_share_over_the_limit_fails():
         check.check_slvt(design, sizes, classes, problems, figures)
         assert figures["slvt_share_pct"] == share
         assert bool(problems) == fails
+
+
+def test_final_layout_is_judged_without_utilization():
+    command = [sys.executable, os.path.join(ROOT, "flow/check_floorplan.py"), "--level", "tfa_port",
+               "--def", os.path.join(ROOT, "tests/cases/floorplan_bad_layout.txt"),
+               "--config", os.path.join(ROOT, "tests/cases/floorplan_bad.mk"), "--lef", KIT_LEF, "--final"]
+    result = subprocess.run(command, capture_output=True, text=True)
+    assert result.returncode == 1
+    assert "utilization 8.3% is not within" not in result.stdout
+    assert "pin in_valid lies on the E edge, not the W edge" in result.stdout
+    assert "tfa_port utilization_pct" in result.stdout
