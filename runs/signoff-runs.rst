@@ -338,3 +338,59 @@ ir, lvs and mutants, which had not reported, ran afterwards on the same layout
 Both rails meet the 2.4% (12.36 mV, 1.77%, at bank macros on VDD and VSS), and
 the pending row of R34's drop is gone. routing had not reported after 82
 minutes and was stopped, so the top's routing check has not run to the end.
+
+Runs on the top R42
+-------------------
+
+``signoff run signoff/tfa_top.toml -j 3 --only ...`` on R42 (the scripts of
+commit 665824b on P16's views, RTL of commit 9eba1ca), with every check but
+drc and the timing audit (sdc, constrained, exceptions, clocks). A first start
+at -j 8 on R41 and a second at -j 6 were killed for memory (the run's own
+process holds over 20 GB); -j 3 reported::
+
+    PASS  lock, size, structure, design
+    PASS  equiv        6 of 6 items passed, 902 s
+    PASS  placement    4 of 4 items passed, 1100 s
+    PASS  grid         7 of 7 items passed, 1667 s
+    PASS  rtl          6 of 6 items passed, 2008 s
+    PASS  bench        16 of 16 items passed, 2020 s
+    PASS  coverage     3 of 3 items passed, 2045 s
+    FAIL  gatesim      24 of 25 items passed, 2984 s
+            fail pending/*: nothing fails under the pending row tfa_top:gatesim: remove the row
+    PASS  power        4 of 4 items passed, 3195 s
+    PASS  macros       11 of 11 items passed, 4008 s
+    PASS  crossings    4 of 4 items passed, 4513 s
+    FAIL  electrical   13 of 14 items passed, 4620 s
+            fail pending/*: nothing fails under the pending row tfa_top:electrical: remove the row
+    PASS  parasitics   3 of 3 items passed, 4624 s
+    OPEN  slack        34 of 36 items passed, 4632 s
+            fail setup/func/SS: -0.080503 ns (at least 0), u_port1/adm_fifo_free[13] to u_admission.fifo_return[29]$_SDFF_PP0_/D; 594 of 65997 endpoints miss, by 12.29 ns in all
+            fail output_setup/func/SS: -0.094002 ns (at least 0), u_port3/mac_data[910] to mac3_data[910]; 288 of 4179 endpoints miss, by 4.435 ns in all
+    PASS  corners      11 of 11 items passed, 4632 s
+    PASS  mutants      2 of 2 items passed, 4722 s
+    PASS  ir           2 of 2 items passed, 4889 s
+
+Every gate-level run passes on both netlists (R38: 26 and 24 of 48 failed),
+and every port now meets a buffer; the rows of both are gone. Hold is met in
+both modes at every corner (worst +7.9 ps at FF on a scan input, +9.4 ps into a
+bank macro), shift-mode setup by +366.8 ps. The static drop is 12.4 mV (1.77%)
+on VDD and 12.3 mV (1.76%) on VSS. The run's process was then killed for
+memory while routing, lvs, levels, goals, faults and record had not reported,
+when flat timing started beside it.
+
+The partition on the RTL of commit 9eba1ca
+------------------------------------------
+
+The gearbox's assertions changed after P16's whole run (commit d3b44c3,
+simulation code only; synthesis gives P16's netlist byte for byte), so the
+checks that read the RTL ran again on P16 (``--only
+lock,design,bench,coverage,mutants,gatesim,rtl,equiv,crossings,structure -j 3``)::
+
+    PASS  lock, design, structure (7 of 7)
+    PASS  bench        16 of 16 items passed, 152 s
+    PASS  coverage     4 of 4 items passed, 169 s
+    PASS  equiv        5 of 5 items passed, 254 s
+    PASS  crossings    3 of 3 items passed, 269 s
+    PASS  gatesim      22 of 22 items passed, 701 s
+    PASS  mutants      2 of 2 items passed, 920 s
+    PASS  rtl          6 of 6 items passed, 1000 s

@@ -77,6 +77,9 @@ work tree between commits, as named.
    "R37", "tfa_top", "e40774d, bank feeds on the macros' side, hold at GR", "final", "-106.9 (router)", "-41,488", "+0.9", "--", "0", "--", "layout-p16-r38.rst"
    "R38", "tfa_top", "bank nets named apart (R37's layout)", "final", "-106.9 (router)", "-41,488", "+0.9", "--", "0", "223,238", "layout-p16-r38.rst"
    "R39", "tfa_top", "branch next-top-fixes: port buffers kept, SDC read again after routing", "final", "-118.7 (router, SDC read again)", "-64,392", "-10.3", "--", "0", "--", "layout-p16-r38.rst"
+   "R40", "tfa_top", "3bd6c71 without the SLVT recovery: port budgets from the mean, port buffers put back", "final", "-92.0 (router)", "-21,133", "+10.1", "--", "0", "--", "layout-r40-r42.rst"
+   "R41", "tfa_top", "3bd6c71, SLVT recovery timed without wires (not taken)", "final", "-124.9 (flat)", "-27,499", "+8.1 (flat FF)", "--", "0", "--", "layout-r40-r42.rst"
+   "R42", "tfa_top", "665824b, SLVT recovery on extracted wires (RTL of 9eba1ca)", "final, sign-off", "-80.5 (sign-off; MAC outputs -94.0)", "-12,290", "+7.9 (sign-off FF)", "--", "0", "222,875", "layout-r40-r42.rst"
 
 Synthesis estimates of the top (flat, the flow's own synthesis script):
 

@@ -8,92 +8,92 @@ hardened port partition (`tfa_port`, placed four times) inside a top (`tfa_top`)
 macros. The specification is [doc/specification.rst](doc/specification.rst), the ports and
 registers are in [doc/interface.rst](doc/interface.rst).
 
-![Routed port partition, run P16](doc/tfa_port_layout.png) ![Routed top, run R38](doc/tfa_top_layout.png)
+![Routed port partition, run P16](doc/tfa_port_layout.png) ![Routed top, run R42](doc/tfa_top_layout.png)
 
 **Not signed off.** Both levels are routed to GDS from one make target, with no router violation,
 and their last netlists are proved equal to the RTL. The partition passes every check of its whole
 sign-off run that ended (all but the timing audit, which does not end within a session). The top
-places within the trial netlist's bound, its bank paths meet timing and its static drop passes,
-but it still misses setup, hold at FF, one port buffer and its gate-level runs. The RTL is frozen. The open items are
-listed below and in [signoff/pending](signoff/pending).
+places within the trial netlist's bound, meets hold, every electrical limit, its gate-level runs
+and its static drop, but still misses setup (-80.5 ps inside, -94.0 ps at the MAC outputs) and its
+clock insertion cap. The RTL is frozen. The open items are listed below and in
+[signoff/pending](signoff/pending).
 
 ## Targets and results
 
 Figures name their run (records in [runs/](runs/table.rst)) and the commit they come from. The
 partition figures are from run P16 (the scripts of commit 17ac2ea; a build on 8 threads, as CI
-builds, gives the same DEF), the top's from run R38 (the scripts of commit 415186e on P16's views),
-both on the RTL of commit 30e2cea, with sign-off 1.6d.
+builds, gives the same DEF; RTL of commit 30e2cea, with its RTL checks run again on commit 9eba1ca),
+the top's from run R42 (the scripts of commit 665824b on P16's views, RTL of commit 9eba1ca), with
+sign-off 1.6d.
 
 | Target (specification) | Limit | Partition `tfa_port` | Top `tfa_top` |
 |---|---|---|---|
-| Clock period, SS | 677.966 ps | final +19.9 ps (P16); sign-off setup +30.0 ps | sign-off -108.3 ps on 1,520 of 65,997 ends (R38; R26 -164.4 ps); MAC outputs -59.3 ps: **open** |
-| Hold | met | final +8.1 ps (P16); sign-off +12.4 ps at SS, +6.2 ps at FF | sign-off -12.3 ps at FF on 397 fabric inputs (R38): **open** |
-| Bank reads and writes (top) | met | | met on every macro in sign-off (R38; R34 missed by 166.1 ps in the router's extraction) |
-| Placed setup (trial netlist) | within 5% (-34 ps) | -14.2 ps on global route (P16; -206.9 ps on P15) | -27.0 ps by the placement's estimate (R36 and R38; -298.8 ps on global-route wires) |
+| Clock period, SS | 677.966 ps | final +19.9 ps (P16); sign-off setup +30.0 ps | sign-off -80.5 ps on 594 of 65,997 ends (R42; R38 -108.3 ps on 1,520); MAC outputs -94.0 ps (R38 -59.3 ps): **open** |
+| Hold | met | final +8.1 ps (P16); sign-off +12.4 ps at SS, +6.2 ps at FF | sign-off +17.1 ps at SS, +7.9 ps at FF, both modes (R42; R38 -12.3 ps at FF) |
+| Bank reads and writes (top) | met | | met on every macro in sign-off (R38, R42: hold +9.4 ps at FF; R34 missed by 166.1 ps in the router's extraction) |
+| Placed setup (trial netlist) | within 5% (-34 ps) | -14.2 ps on global route (P16; -206.9 ps on P15) | -27.0 ps by the placement's estimate (R36 to R42; -298.8 ps on global-route wires) |
 | Cells | 70,000 a partition, 38,000 the top (estimate) | 108,108 synthesized: **over** | 109,932 synthesized: **over** |
-| Utilization, placed | 64% / 62% | 63.0% (P16) | 61.5% (R38) |
+| Utilization, placed | 64% / 62% | 63.0% (P16) | 61.5% placed, 62.4% final (R42) |
 | Outline | about 1.6 times as tall as wide | 198.4 x 185.8 um | die 468.9 x 773.3 um (1.65) |
 | Routing layers | M1 to M6 / M1 to M7 | M6 | M7 |
-| Router DRC | 0 | 0 (P16); sign-off drc 3 of 3, routing 5 of 5 | 0 (R38); sign-off lvs 7 of 7; drc not run to the end (about seven hours) |
-| Static IR drop | 0.6% / 2.4% | 0.24% on VDD, 0.25% on VSS (P16 sign-off) | 1.77% on VDD and on VSS at bank macros (R38 sign-off ir passes; R34 4.08%); the two levels sum to about 2.0% |
-| Slew, capacitance, fanout (sign-off electrical) | limits met | every limit met (P16) | every limit met (R38; 242 slew misses on R26); port_buffers fails on cfg_req: **open** |
-| SLVT share | under 28% | 9.5% placed (P16) | 16.5% placed, 30.6% final (R38): **open** |
-| Clock insertion, core / divided flops | 645 / 765 ps | 404.3 / 392.0 ps at SS from the clk_core port (P16, partition alone) | top registers up to 1,001.9 ps, partitions' up to 967.4 ps, clk_cfg 1,011.8 ps (R38, flat): **open** |
-| Clock skew within a domain and between clocks | 60 ps / 120 ps | clk_core spread 50.6 ps, 40.3 ps between clocks at SS (P16) | partitions' registers 20 to 29 ps before the top's on the mean (R38, flat) |
+| Router DRC | 0 | 0 (P16); sign-off drc 3 of 3, routing 5 of 5 | 0 (R42); sign-off lvs 7 of 7 (R38); drc not run to the end |
+| Static IR drop | 0.6% / 2.4% | 0.24% on VDD, 0.25% on VSS (P16 sign-off) | 1.77% on VDD, 1.76% on VSS at bank macros (R42 sign-off ir passes; R34 4.08%); the two levels sum to about 2.0% |
+| Slew, capacitance, fanout, port buffers (sign-off electrical) | limits met | every limit met (P16) | every limit and every port buffer met (R42; R38 missed cfg_req's buffer) |
+| SLVT share | under 28% | 9.5% placed, 10.65% final (P16) | 16.5% placed, 26.34% final (R42; R38 30.6% final) |
+| Clock insertion, core / divided flops | 645 / 765 ps | 404.3 / 392.0 ps at SS from the clk_core port (P16, partition alone) | top registers up to 966.4 ps, partitions' up to 967.0 ps, clk_cfg 1,048.1 ps (R42, flat): **open** |
+| Clock skew within a domain and between clocks | 60 ps / 120 ps | clk_core spread 50.6 ps, 40.3 ps between clocks at SS (P16) | partitions' registers within 4.1 ps of the top's on the mean (R42, flat) |
 | Expired deadline to the first MAC beat | 16 core cycles | 14 from the TLP's arrival (port_tb) | 13 (tfa_tb deadline) |
 | Ingress beats a cycle, workload | at least 1.0 | | 0.9475 (tfa_tb workload): **open** |
-| Equivalence of the last netlist | proved | routed netlist proved in 42 s (P16); sign-off equiv 5 of 5 | routed netlist proved in 47 s (R38); sign-off equiv 6 of 6 |
-| Testbench | passes | 11 of 11 runs; sign-off bench 16 of 16, gatesim 22 of 22 (P16) | 12 of 12 runs (16 of 16 sign-off items); gate-level runs fail: **open** |
+| Equivalence of the last netlist | proved | routed netlist proved in 42 s (P16); sign-off equiv 5 of 5 | routed netlist proved in 58 s (R42); sign-off equiv 6 of 6 |
+| Testbench | passes | 11 of 11 runs; sign-off bench 16 of 16, gatesim 22 of 22 (P16, RTL of 9eba1ca) | 12 of 12 runs (16 of 16 sign-off items); gate-level runs 24 of 24 (R42) |
 | Coverage (sign-off) | 90% of lines and branches | passes (4 of 4 items) | passes (3 of 3 items) |
-| Mutants (sign-off) | 26 of 30, 14 of 20 control | passes (2 of 2 items, P16's run) | 26 of 30, 16 of 20 |
+| Mutants (sign-off) | 26 of 30, 14 of 20 control | passes (2 of 2 items) | passes (2 of 2 items, R42) |
 
 ## What is closed and what is open
 
 Closed: the specification, interface, integration notes and design review table; the ordering
 models; the reference model; the RTL of both levels at full size with LANES = 1 (see
 [runs/synthesis-size.rst](runs/synthesis-size.rst)), frozen at commit 30e2cea (later changes need a
-reason from a report, a review or a failing test); both benches with their coverage and mutant
-checks in CI; both levels routed to GDS from `make top` (the partition with its abstract and
-slow, typical and fast views, each written in a session of its own), with the final netlists
-proved equal to the RTL; both levels placed within the trial netlist's -34 ps; the bank macros
-clocked 80 ps ahead of their partitions' flops by the flow's own bank clock stage, so that every
-bank read and write meets timing; the floorplan check (with the SLVT share), the router DRC check,
-the equivalence rules and CI, which takes both levels to their final layout; the project's own
-checks that `make signoff` runs before the sign-off command, each seen to fail on a bad input and
-run again on P16 and R38 in this pass: scan shift through every chain of the routed partition (16
-chains) and top (72 chains), the requirement 9 clock arrival report of the partition (passes), the
-four-state no-unknown simulation of both levels (passes), the divider-edge simulation of both
-levels' RTL and netlists (passes), and flat timing across the hierarchy (open, below).
+reason from a report, a review or a failing test, and the specification lists them); both benches
+with their coverage and mutant checks in CI; both levels routed to GDS from `make top` (the
+partition with its abstract and slow, typical and fast views, each written in a session of its
+own), with the final netlists proved equal to the RTL; both levels placed within the trial
+netlist's -34 ps; the bank macros clocked 80 ps ahead of their partitions' flops by the flow's own
+bank clock stage, so that every bank read and write meets timing; the floorplan check (on the
+placed and, with the SLVT share, the final layouts), the router DRC check, the equivalence rules
+and CI, which takes both levels to their final layout; the project's own checks that `make
+signoff` runs before the sign-off command, each seen to fail on a bad input: scan shift through
+every chain of the routed partition (16 chains, P16) and top (72 chains, R42), the requirement 9
+clock arrival report of the partition (passes), the four-state no-unknown simulation of both levels
+(passes), the divider-edge simulation of both levels' RTL and netlists (passes), and flat timing
+across the hierarchy (open, below).
 
 The whole sign-off run of the partition (P16) passed lock, size, placement, design, structure,
 grid, crossings, equiv, lvs, bench, coverage, rtl, power, electrical, parasitics, slack, corners,
-routing, ir, gatesim, drc and mutants. The top's run on R38 passed lock, size, structure, design,
-grid, equiv, bench, crossings, placement, coverage, rtl, power, parasitics, macros, corners, lvs, ir
-(1.77% against 2.4%) and mutants, with slack, electrical and gatesim open
-([runs/signoff-runs.rst](runs/signoff-runs.rst)).
+routing, ir, gatesim, drc and mutants, and its RTL checks pass again on the RTL of commit 9eba1ca.
+The top's run on R42 passed lock, size, structure, design, equiv, placement, grid, rtl, bench,
+coverage, gatesim (24 of 24), power, macros, crossings, electrical (every limit and port buffer),
+parasitics, corners, mutants and ir (1.77% against 2.4%), with slack open on setup only
+([runs/signoff-runs.rst](runs/signoff-runs.rst), [runs/layout-r40-r42.rst](runs/layout-r40-r42.rst)).
+The top's fabric and scan port budgets now count from the mean clock arrival itself in sign-off's
+one-corner sessions (the SDC's `port_budget`), which took R38's hold miss at FF (-12.3 ps) to
++4.5 ps on the same layout.
 
 Open, each in [signoff/pending](signoff/pending) or below:
 
-- Top setup: -108.3 ps on 1,520 ends in sign-off (R38), led by the parser's lookahead keys from
-  the fabric inputs, which carry hold buffers at their ports, then the admission lookup, ingress
-  and tracker views; MAC outputs -59.3 ps. Hold at FF: -12.3 ps on 397 fabric inputs, since the
-  flow counts the inputs' budget from the reference register of the tree as it stood after the
-  tree stage and sign-off from that of the routed tree; a trial on a branch that reads the SDC
-  again after routing (R39) routed worse and left -10.3 ps, so it was not taken.
-- Top gate-level runs fail from all ones and one random start on both netlists, with a gearbox
-  assertion on the report ring early in the run, and reset_min on the synthesized netlist; the
-  likely cause (by reasoning, not yet confirmed) is the clk_mac side of the ring, whose clock comes
-  from the top's divider, not being cleared before the core side leaves reset.
-- Top electrical: every slew, load and fanout limit is met on R38, but the input cfg_req meets an
-  AND2 with no buffer (sign-off's port_buffers), since the placement repair took its buffer out.
-- The top's sign-off drc (about seven hours on this machine), routing (stopped after 82 minutes)
-  and timing audit (as slow as the partition's, `tool:` rows) have not run to the end.
-- Top SLVT share 30.6% of the final cell area against 28%.
-- Top clock insertion against the 645 ps cap (up to 1,001.9 ps to the top's registers on R38).
-- The partition's timing audit (sdc, constrained, exceptions, clocks) runs on one thread and did
-  not end within a session on P12 nor, with sign-off 1.6d, on P16 (616 of 4,748 ports in its port
-  pass after 40 minutes); it is a `tool:` row in the pending list, with the early run on each
-  placement (passing in CI) and the project's own flat-timing and clock-arrival scripts standing in.
+- Top setup: -80.5 ps on 594 ends in sign-off (R42), led by the partitions' admission reports into
+  u_admission, the admission lookup, the tracker views and the parser's route lookup. MAC outputs
+  -94.0 ps on 288 ends (R38 -59.3 ps), where 16 MAC outputs got back a BUFx2 from the port-buffer
+  step that later repairs may not size (mac3_data[910] spends 59 ps in one).
+- Top clock insertion against the 645 ps cap: up to 966.4 ps to the top's registers and 967.0 ps to
+  the partitions' (R42, flat), since the tree reaches the partitions' clock pins at about 590 ps (R38).
+- The top's sign-off drc and routing checks have not run to the end (drc was cut short on R41 and on
+  R42 when the disk filled, and routing did not report within the run), and lvs (7 of 7 on R38) has
+  not been run on R42. The top's and the partition's timing audit (sdc, constrained, exceptions,
+  clocks) runs on one thread and does not end within a session; it is a `tool:` row in the pending
+  list, with the early run on each placement (passing in CI) and the project's own flat-timing and
+  clock-arrival scripts standing in. Sign-off is still version 1.6d, on which those rows were last
+  tried (P16, R38).
 - The workload reaches 0.9475 ingress beats a cycle against 1.0; the 4 KB queues are too small for
   its skew at line rate ([runs/workload-throughput.rst](runs/workload-throughput.rst)). 256
   requesters reach 0.232 (the 32 requester slots that the architecture fixes).
