@@ -144,8 +144,11 @@ in func mode on 594 of 65,997 ends (R38 -108.3 ps on 1,520), MAC outputs
 corner (+7.9 ps at FF), every slew, load and fanout limit and every port
 buffer met, gate-level runs 24 of 24, static drop 1.77% (VDD) and 1.76% (VSS).
 The MAC outputs lost ground where the port-buffer step put back a BUFx2 and
-held it from sizing: mac3_data[910] spends 59 ps in one driving the output's
-10 fF. A stronger buffer there, or one the repair may size, is the next step.
+held it from sizing. Timed one corner a session on the router's SPEF, all 16
+MAC outputs that got one fail, by up to 92.0 ps (mac3_data[910] spends 59 ps in
+it driving the output's 10 fF), and the other 240 failing outputs by up to
+60.2 ps, as on R38. A stronger buffer there, or one that the repair may size,
+is the next step.
 
 Flat timing (``make flat-timing``) on R42 with P16: setup -91.5 ps at SS in
 func mode, on the same MAC output (TNS -21.2 ns); hold met in both modes at

@@ -83,8 +83,9 @@ Open, each in [signoff/pending](signoff/pending) or below:
 
 - Top setup: -80.5 ps on 594 ends in sign-off (R42), led by the partitions' admission reports into
   u_admission, the admission lookup, the tracker views and the parser's route lookup. MAC outputs
-  -94.0 ps on 288 ends (R38 -59.3 ps), where 16 MAC outputs got back a BUFx2 from the port-buffer
-  step that later repairs may not size (mac3_data[910] spends 59 ps in one).
+  -94.0 ps on 288 ends (R38 -59.3 ps). The 16 MAC outputs that got back a BUFx2 from the
+  port-buffer step, which later repairs may not size, all fail, by up to 92.0 ps on the router's
+  SPEF (mac3_data[910] spends 59 ps in it); the others by up to 60.2 ps, as on R38.
 - Top clock insertion against the 645 ps cap: up to 966.4 ps to the top's registers and 967.0 ps to
   the partitions' (R42, flat), since the tree reaches the partitions' clock pins at about 590 ps (R38).
 - The top's sign-off drc and routing checks have not run to the end (drc was cut short on R41 and on
