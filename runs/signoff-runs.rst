@@ -394,3 +394,13 @@ lock,design,bench,coverage,mutants,gatesim,rtl,equiv,crossings,structure -j 3``)
     PASS  gatesim      22 of 22 items passed, 701 s
     PASS  mutants      2 of 2 items passed, 920 s
     PASS  rtl          6 of 6 items passed, 1000 s
+
+lvs and routing then ran in a run of their own on R42 (``--only lvs,routing -j
+2``), beside drc::
+
+    PASS  lvs          7 of 7 items passed, 2007 s
+
+with the notes that the kit has no LVS deck (the GDS's metal and vias are
+traced to the cells' pins and no device is extracted), that the bank macros
+are black boxes taken as their LEF pins, and that the partition is traced to
+its pins.
