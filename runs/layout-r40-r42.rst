@@ -142,7 +142,9 @@ Sign-off 1.6d on R42 (records in runs/signoff-runs.rst): setup -80.5 ps at SS
 in func mode on 594 of 65,997 ends (R38 -108.3 ps on 1,520), MAC outputs
 -94.0 ps on 288 of 4,179 (R38 -59.3 ps on 188), hold met in both modes at every
 corner (+7.9 ps at FF), every slew, load and fanout limit and every port
-buffer met, gate-level runs 24 of 24, static drop 1.77% (VDD) and 1.76% (VSS).
+buffer met, gate-level runs 24 of 24, static drop 1.77% (VDD) and 1.76% (VSS),
+and in runs of their own drc (3 of 3, on the deck's sample of 734 of 3,666
+windows) and lvs (7 of 7).
 The MAC outputs lost ground where the port-buffer step put back a BUFx2 and
 held it from sizing. Timed one corner a session on the router's SPEF, all 16
 MAC outputs that got one fail, by up to 92.0 ps (mac3_data[910] spends 59 ps in

@@ -404,3 +404,14 @@ with the notes that the kit has no LVS deck (the GDS's metal and vias are
 traced to the cells' pins and no device is extracted), that the bank macros
 are black boxes taken as their LEF pins, and that the partition is traced to
 its pins.
+
+drc ran on R42 in a run of its own (``--only drc -j 12``, 73 minutes), after a
+first start on R41 and a second on R42 had stopped when the disk filled::
+
+    PASS  drc          3 of 3 items passed, 4362 s
+            note: black boxes with no layout, taken as their LEF pins: fakeram_256x128
+            note: the deck ran on 734 of the die's 3666 windows; --seed draws others
+            note: 1272382 markers lie in 15 rules that stock blocks break too, and are not judged
+
+routing, in the run beside it, had not reported after 75 minutes when the
+session ended.

@@ -36,7 +36,7 @@ sign-off 1.6d.
 | Utilization, placed | 64% / 62% | 63.0% (P16) | 61.5% placed, 62.4% final (R42) |
 | Outline | about 1.6 times as tall as wide | 198.4 x 185.8 um | die 468.9 x 773.3 um (1.65) |
 | Routing layers | M1 to M6 / M1 to M7 | M6 | M7 |
-| Router DRC | 0 | 0 (P16); sign-off drc 3 of 3, routing 5 of 5 | 0 (R42); sign-off lvs 7 of 7 (R42); drc not run to the end |
+| Router DRC | 0 | 0 (P16); sign-off drc 3 of 3, routing 5 of 5 | 0 (R42); sign-off drc 3 of 3 and lvs 7 of 7 (R42); routing not reported |
 | Static IR drop | 0.6% / 2.4% | 0.24% on VDD, 0.25% on VSS (P16 sign-off) | 1.77% on VDD, 1.76% on VSS at bank macros (R42 sign-off ir passes; R34 4.08%); the two levels sum to about 2.0% |
 | Slew, capacitance, fanout, port buffers (sign-off electrical) | limits met | every limit met (P16) | every limit and every port buffer met (R42; R38 missed cfg_req's buffer) |
 | SLVT share | under 28% | 9.5% placed, 10.65% final (P16) | 16.5% placed, 26.34% final (R42; R38 30.6% final) |
@@ -73,7 +73,8 @@ grid, crossings, equiv, lvs, bench, coverage, rtl, power, electrical, parasitics
 routing, ir, gatesim, drc and mutants, and its RTL checks pass again on the RTL of commit 9eba1ca.
 The top's run on R42 passed lock, size, structure, design, equiv, placement, grid, rtl, bench,
 coverage, gatesim (24 of 24), power, macros, crossings, electrical (every limit and port buffer),
-parasitics, corners, mutants and ir (1.77% against 2.4%), with slack open on setup only
+parasitics, corners, mutants, ir (1.77% against 2.4%), and in runs of their own drc and lvs, with
+slack open on setup only
 ([runs/signoff-runs.rst](runs/signoff-runs.rst), [runs/layout-r40-r42.rst](runs/layout-r40-r42.rst)).
 The top's fabric and scan port budgets now count from the mean clock arrival itself in sign-off's
 one-corner sessions (the SDC's `port_budget`), which took R38's hold miss at FF (-12.3 ps) to
@@ -88,9 +89,8 @@ Open, each in [signoff/pending](signoff/pending) or below:
   SPEF (mac3_data[910] spends 59 ps in it); the others by up to 60.2 ps, as on R38.
 - Top clock insertion against the 645 ps cap: up to 966.4 ps to the top's registers and 967.0 ps to
   the partitions' (R42, flat), since the tree reaches the partitions' clock pins at about 590 ps (R38).
-- The top's sign-off drc and routing checks have not run to the end (drc was cut short on R41 and on
-  R42 when the disk filled, and routing did not report within the run); lvs passes on R42 (7 of 7,
-  in a run of its own). The top's and the partition's timing audit (sdc, constrained, exceptions,
+- The top's sign-off routing check has not reported (over 70 minutes on R42 in a run of its own);
+  drc (3 of 3, on the deck's sample of 734 of 3,666 windows) and lvs (7 of 7) pass on R42. The top's and the partition's timing audit (sdc, constrained, exceptions,
   clocks) runs on one thread and does not end within a session; it is a `tool:` row in the pending
   list, with the early run on each placement (passing in CI) and the project's own flat-timing and
   clock-arrival scripts standing in. Sign-off is still version 1.6d, on which those rows were last
