@@ -413,5 +413,5 @@ first start on R41 and a second on R42 had stopped when the disk filled::
             note: the deck ran on 734 of the die's 3666 windows; --seed draws others
             note: 1272382 markers lie in 15 rules that stock blocks break too, and are not judged
 
-routing, in the run beside it, had not reported after 75 minutes when the
-session ended.
+routing, in the lvs run, had not reported after 86 minutes and was stopped, so
+the top's routing check has still not run to the end.

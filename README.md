@@ -89,7 +89,7 @@ Open, each in [signoff/pending](signoff/pending) or below:
   SPEF (mac3_data[910] spends 59 ps in it); the others by up to 60.2 ps, as on R38.
 - Top clock insertion against the 645 ps cap: up to 966.4 ps to the top's registers and 967.0 ps to
   the partitions' (R42, flat), since the tree reaches the partitions' clock pins at about 590 ps (R38).
-- The top's sign-off routing check has not reported (over 70 minutes on R42 in a run of its own);
+- The top's sign-off routing check has not reported (stopped after 86 minutes on R42);
   drc (3 of 3, on the deck's sample of 734 of 3,666 windows) and lvs (7 of 7) pass on R42. The top's and the partition's timing audit (sdc, constrained, exceptions,
   clocks) runs on one thread and does not end within a session; it is a `tool:` row in the pending
   list, with the early run on each placement (passing in CI) and the project's own flat-timing and
