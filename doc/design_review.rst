@@ -82,8 +82,10 @@ ordering models found are listed in the specification, section Posted-write orde
      - Clock arrival script on the routed databases in both modes, ``tfa_tb +test=phase`` on RTL
        and netlist. The partition passes (P16: 404.3 ps to core flops, 392.0 ps to divided flops,
        clk_core spread 50.6 ps) and the divider-edge simulations pass on both levels' RTL and
-       routed netlists (P16, R42). The top's tree reaches its registers up to 966.4 ps and the
-       partitions' up to 967.0 ps (R42, flat timing; R38 1,001.9 ps), so the finding stays open
+       routed netlists (P16, R42, R44). The top's tree reaches its registers up to 966.3 ps and
+       the partitions' up to 966.9 ps (R44, flat timing; R38 1,001.9 ps), so the finding stays
+       open. Every partition clock pin lies about 790 um of wire from the root, which bounds any
+       tree at about 800 ps (see the record of top runs R43 and R44)
    * - 9
      - The MAC bus and the outer bank wires need 160 to 190% of the M6 tracks over the innermost
        east macro.
@@ -109,7 +111,7 @@ ordering models found are listed in the specification, section Posted-write orde
        partition's flops (``flow/tfa_top/bank_clocks.tcl``). On the routed top R38 every path into
        and out of the bank macros meets setup and hold in sign-off (worst setup +23.1 ps at SS,
        worst hold +4.4 ps at FF, both into macro pins). On R42 sign-off reads +9.4 ps of hold into
-       a bank macro at FF, and flat timing 10.1 to 28.0 ps
+       a bank macro at FF, and flat timing 10.1 to 28.0 ps (R42 and R44)
    * - 12
      - The banks draw twice the density of the kit's reference, and the top reads about 2.7%
        against a 2.0% share.

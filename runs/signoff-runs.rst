@@ -415,3 +415,86 @@ first start on R41 and a second on R42 had stopped when the disk filled::
 
 routing, in the lvs run, had not reported after 86 minutes and was stopped, so
 the top's routing check has still not run to the end.
+
+The partition P16, recorded
+---------------------------
+
+P16 ran again with every check but the timing audit and with ``--record``
+(``--only ... --record -j 4``, 58 minutes), which wrote its main figures to
+``runs/signoff.csv``::
+
+    PASS  lock, size, design, placement, structure (7 of 7), grid (7 of 7)
+    PASS  crossings    3 of 3 items passed, 286 s
+    PASS  coverage     4 of 4 items passed, 424 s
+    PASS  equiv        5 of 5 items passed, 669 s
+    PASS  bench        16 of 16 items passed, 686 s
+    PASS  lvs          7 of 7 items passed, 729 s
+    PASS  parasitics, electrical (13 of 13)
+    PASS  slack        30 of 30 items passed, 1610 s
+    PASS  corners      11 of 11 items passed, 1610 s
+    PASS  rtl          6 of 6 items passed, 1989 s
+    PASS  power        5 of 5 items passed, 2235 s
+    PASS  ir           2 of 2 items passed, 2752 s
+    PASS  routing      5 of 5 items passed, 2811 s
+    PASS  gatesim      22 of 22 items passed, 2816 s
+    PASS  drc          3 of 3 items passed, 3420 s
+    PASS  mutants      2 of 2 items passed, 3504 s
+    N/A   levels, goals, faults (none listed); record (9 figures written)
+    figures: synth_cells=1.0811e+05 die_area_um2=36854 core_area_um2=36029 cell_area_um2=25031
+             wire_length_um=1.539e+06 power_mw=55.94 period_ns=0.67797 setup_slack_ns=0.030036
+             hold_slack_ns=0.006165
+
+The timing audit (sdc, constrained, exceptions, clocks) was tried again on P16
+in a run of its own (``--only sdc,constrained,exceptions,clocks -j 2``, sign-off
+still 1.6d): its port pass in func mode at SS had reached 582 of the 4,748
+ports after 50 minutes, about seven hours for that pass alone, and it was
+stopped.
+
+Runs on the top R44
+-------------------
+
+``signoff run signoff/tfa_top.toml -j 3 --record --only ...`` on R44 (the
+scripts of commit 4aecbce on P16's views, RTL of commit 9eba1ca), with every
+check but drc, routing and the timing audit, 117 minutes::
+
+    PASS  lock, size, structure (6 of 6), design (14 of 14)
+    PASS  equiv        6 of 6 items passed, 460 s
+    PASS  placement    4 of 4 items passed, 1743 s
+    PASS  grid         7 of 7 items passed, 1999 s
+    PASS  rtl          6 of 6 items passed, 2312 s
+    PASS  coverage     3 of 3 items passed, 2636 s
+    PASS  bench        16 of 16 items passed, 2731 s
+    PASS  gatesim      24 of 24 items passed, 3328 s
+    PASS  macros       11 of 11 items passed, 3964 s
+    PASS  crossings    4 of 4 items passed, 4106 s
+    PASS  electrical   13 of 13 items passed, 4726 s
+    PASS  parasitics   3 of 3 items passed, 4731 s
+    OPEN  slack        34 of 36 items passed, 4740 s
+            fail setup/func/SS: -0.059065 ns (at least 0), u_parser.la_key[3]$_DFF_P_/QN to u_parser.open_route_queue[7]$_DFFE_PP_/D; 534 of 65997 endpoints miss, by 9.867 ns in all
+            fail output_setup/func/SS: -0.067706 ns (at least 0), u_port3/mac_data[910] to mac3_data[910]; 288 of 4179 endpoints miss, by 4.002 ns in all
+    PASS  corners      11 of 11 items passed, 4740 s
+    PASS  mutants      2 of 2 items passed, 4958 s
+    PASS  power        4 of 4 items passed, 5043 s
+    PASS  lvs          7 of 7 items passed, 6134 s
+    PASS  ir           2 of 2 items passed, 6962 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail tfa_port: .../port_p16_rec/report.json says PARTIAL
+    OPEN  goals        0 of 1 items passed, 0 s
+            fail bench_ingress_beats_per_cycle: 0.9475 (at least 1)
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+
+Against R42 the ECO took the worst setup from -80.5 to -59.1 ps, the failing
+ends from 594 to 534 and their sum from 12.29 to 9.87 ns; the MAC outputs from
+-94.0 to -67.7 ps (288 ends, 4.44 to 4.00 ns). Hold is unchanged: +17.1 ps at
+SS and +7.9 ps at FF (shift mode), +9.4 ps into a bank macro at FF. The static
+drop is 12.4 mV (1.77%) on VDD and 12.3 mV (1.76%) on VSS. levels reads the
+partition's recorded run, which is PARTIAL since the audit does not run in it;
+that row is a ``tool:`` row in the pending list. drc started beside this run
+was stopped for memory as its geometry export reached the main run's peak
+(1.9 GB left), and ran again on its own afterwards. The routing check, started
+beside this run too, was stopped for memory after its first strip (its strip
+process held 16 GB next to the main run's 25 GB). On R42 a run on two jobs
+had covered 11 strips (the die's west 361 um) in 41 minutes before it was
+stopped for R44; OpenROAD's DRC check marked 15 to 138 places in each of the
+first four strips, as it had marked 509 in the partition's tiles in a run that
+passes routing.

@@ -80,6 +80,10 @@ work tree between commits, as named.
    "R40", "tfa_top", "3bd6c71 without the SLVT recovery: port budgets from the mean, port buffers put back", "final", "-92.0 (router)", "-21,133", "+10.1", "--", "0", "--", "layout-r40-r42.rst"
    "R41", "tfa_top", "3bd6c71, SLVT recovery timed without wires (not taken)", "final", "-124.9 (flat)", "-27,499", "+8.1 (flat FF)", "--", "0", "--", "layout-r40-r42.rst"
    "R42", "tfa_top", "665824b, SLVT recovery on extracted wires (RTL of 9eba1ca)", "final, sign-off", "-80.5 (sign-off; MAC outputs -94.0)", "-12,290", "+7.9 (sign-off FF)", "--", "0", "222,875", "layout-r40-r42.rst"
+   "R43a", "tfa_top", "R42 with BUFx4f output port buffers at placement (not taken)", "final", "-123.6 (flow)", "--", "--", "--", "--", "--", "layout-r43-r44.rst"
+   "R43b", "tfa_top", "divider registers beside their gate, output buffers after the tree, hold trim (not taken)", "final", "-87.3 (router)", "-24,352", "+1.4 (router FF)", "--", "--", "--", "layout-r43-r44.rst"
+   "R43c", "tfa_top", "output buffers after the tree, hold trim (not taken)", "final", "-105.1 (router)", "-7,807", "+1.2 (router FF)", "--", "--", "--", "layout-r43-r44.rst"
+   "R44", "tfa_top", "4aecbce: R42 with the routed ECO (RTL of 9eba1ca)", "final", "-65.8 (router)", "-18,542", "+10.1 (router FF)", "--", "0", "--", "layout-r43-r44.rst"
 
 Synthesis estimates of the top (flat, the flow's own synthesis script):
 
