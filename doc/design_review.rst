@@ -63,9 +63,9 @@ ordering models found are listed in the specification, section Posted-write orde
      - Top sign-off constraint checks in func mode on the partition's views, flat timing. The
        early top run passes sdc and constrained on the partition's views (the placement of R40 to
        R42: sdc 21 of 21, constrained 19 of 19), and flat timing on the routed top (R42) reads every
-       partition's SPEF and finds no unconstrained endpoint in the top; sign-off on R42 finds the MAC
-       output budgets missed by up to 94.0 ps (288 of 4,179 ends; R38 59.3 ps on 188), so the
-       finding's check stands open
+       partition's SPEF and finds no unconstrained endpoint in the top; sign-off on R44 finds the MAC
+       output budgets missed by up to 67.7 ps (288 of 4,179 ends; R42 94.0 ps), so the finding's
+       check stands open
    * - 7
      - A TLP whose fab_eop comes 109 DW before its header length cannot be dropped once its first
        rows have left, and keeping its length leaks queue space.
@@ -110,7 +110,7 @@ ordering models found are listed in the specification, section Posted-write orde
        flow now clocks each bank from its partition's clock path, 80 ps ahead of the
        partition's flops (``flow/tfa_top/bank_clocks.tcl``). On the routed top R38 every path into
        and out of the bank macros meets setup and hold in sign-off (worst setup +23.1 ps at SS,
-       worst hold +4.4 ps at FF, both into macro pins). On R42 sign-off reads +9.4 ps of hold into
+       worst hold +4.4 ps at FF, both into macro pins). On R42 and R44 sign-off reads +9.4 ps of hold into
        a bank macro at FF, and flat timing 10.1 to 28.0 ps (R42 and R44)
    * - 12
      - The banks draw twice the density of the kit's reference, and the top reads about 2.7%
@@ -122,7 +122,7 @@ ordering models found are listed in the specification, section Posted-write orde
        sign-off ir (0.24% on VDD and 0.25% on VSS on P16). The top passes on R38 with 1.77% on
        VDD and on VSS, at bank macros, after the rows between bank rows kept their outer rails
        where the grid reaches them and the macros' M6 straps came to every 20 um (R34: 4.08% and
-       2.84%), and on R42 with 1.77% on VDD and 1.76% on VSS, so the two levels sum to about 2.0%
+       2.84%), and on R42 and R44 with 1.77% on VDD and 1.76% on VSS, so the two levels sum to about 2.0%
        against 3%
    * - 13
      - A held beat holds the tail of the TLP that its waiting start needs to end, so the block

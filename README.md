@@ -8,14 +8,14 @@ hardened port partition (`tfa_port`, placed four times) inside a top (`tfa_top`)
 macros. The specification is [doc/specification.rst](doc/specification.rst), the ports and
 registers are in [doc/interface.rst](doc/interface.rst).
 
-![Routed port partition, run P16](doc/tfa_port_layout.png) ![Routed top, run R42](doc/tfa_top_layout.png)
+![Routed port partition, run P16](doc/tfa_port_layout.png) ![Routed top, run R44](doc/tfa_top_layout.png)
 
 **Not signed off.** Both levels are routed to GDS from one make target, with no router violation,
 and their last netlists are proved equal to the RTL. The partition passes every check of its whole
-sign-off run that ended (all but the timing audit, which does not end within a session). The top
-places within the trial netlist's bound, meets hold, every electrical limit, its gate-level runs
-and its static drop, but still misses setup (-80.5 ps inside, -94.0 ps at the MAC outputs) and its
-clock insertion cap. The RTL is frozen. The open items are listed below and in
+sign-off run (all but the timing audit, which does not end within a session). The top places
+within the trial netlist's bound, meets hold, every electrical limit, its gate-level runs and its
+static drop, but still misses setup (-59.1 ps inside, -67.7 ps at the MAC outputs) and its clock
+insertion cap. The RTL is frozen. The open items are listed below and in
 [signoff/pending](signoff/pending).
 
 ## Targets and results
@@ -23,31 +23,31 @@ clock insertion cap. The RTL is frozen. The open items are listed below and in
 Figures name their run (records in [runs/](runs/table.rst)) and the commit they come from. The
 partition figures are from run P16 (the scripts of commit 17ac2ea; a build on 8 threads, as CI
 builds, gives the same DEF; RTL of commit 30e2cea, with its RTL checks run again on commit 9eba1ca),
-the top's from run R42 (the scripts of commit 665824b on P16's views, RTL of commit 9eba1ca), with
+the top's from run R44 (the scripts of commit 4aecbce on P16's views, RTL of commit 9eba1ca), with
 sign-off 1.6d.
 
 | Target (specification) | Limit | Partition `tfa_port` | Top `tfa_top` |
 |---|---|---|---|
-| Clock period, SS | 677.966 ps | final +19.9 ps (P16); sign-off setup +30.0 ps | sign-off -80.5 ps on 594 of 65,997 ends (R42; R38 -108.3 ps on 1,520); MAC outputs -94.0 ps (R38 -59.3 ps): **open** |
-| Hold | met | final +8.1 ps (P16); sign-off +12.4 ps at SS, +6.2 ps at FF | sign-off +17.1 ps at SS, +7.9 ps at FF, both modes (R42; R38 -12.3 ps at FF) |
-| Bank reads and writes (top) | met | | met on every macro in sign-off (R38, R42: hold +9.4 ps at FF; R34 missed by 166.1 ps in the router's extraction) |
+| Clock period, SS | 677.966 ps | final +19.9 ps (P16); sign-off setup +30.0 ps | sign-off -59.1 ps on 534 of 65,997 ends (R44; R42 -80.5 ps on 594); MAC outputs -67.7 ps (R42 -94.0 ps): **open** |
+| Hold | met | final +8.1 ps (P16); sign-off +12.4 ps at SS, +6.2 ps at FF | sign-off +17.1 ps at SS, +7.9 ps at FF, both modes (R44, as R42; R38 -12.3 ps at FF) |
+| Bank reads and writes (top) | met | | met on every macro in sign-off (R38, R42, R44: hold +9.4 ps at FF; R34 missed by 166.1 ps in the router's extraction) |
 | Placed setup (trial netlist) | within 5% (-34 ps) | -14.2 ps on global route (P16; -206.9 ps on P15) | -27.0 ps by the placement's estimate (R36 to R42; -298.8 ps on global-route wires) |
 | Cells | 70,000 a partition, 38,000 the top (estimate) | 108,108 synthesized: **over** | 109,932 synthesized: **over** |
-| Utilization, placed | 64% / 62% | 63.0% (P16) | 61.5% placed, 62.4% final (R42) |
+| Utilization, placed | 64% / 62% | 63.0% (P16) | 61.5% placed, 62.4% final (R44) |
 | Outline | about 1.6 times as tall as wide | 198.4 x 185.8 um | die 468.9 x 773.3 um (1.65) |
 | Routing layers | M1 to M6 / M1 to M7 | M6 | M7 |
-| Router DRC | 0 | 0 (P16); sign-off drc 3 of 3, routing 5 of 5 | 0 (R42); sign-off drc 3 of 3 and lvs 7 of 7 (R42); routing not reported |
-| Static IR drop | 0.6% / 2.4% | 0.24% on VDD, 0.25% on VSS (P16 sign-off) | 1.77% on VDD, 1.76% on VSS at bank macros (R42 sign-off ir passes; R34 4.08%); the two levels sum to about 2.0% |
-| Slew, capacitance, fanout, port buffers (sign-off electrical) | limits met | every limit met (P16) | every limit and every port buffer met (R42; R38 missed cfg_req's buffer) |
-| SLVT share | under 28% | 9.5% placed, 10.65% final (P16) | 16.5% placed, 26.34% final (R42; R38 30.6% final) |
-| Clock insertion, core / divided flops | 645 / 765 ps | 404.3 / 392.0 ps at SS from the clk_core port (P16, partition alone) | top registers up to 966.4 ps, partitions' up to 967.0 ps, clk_cfg 1,048.1 ps (R42, flat): **open** |
-| Clock skew within a domain and between clocks | 60 ps / 120 ps | clk_core spread 50.6 ps, 40.3 ps between clocks at SS (P16) | partitions' registers within 4.1 ps of the top's on the mean (R42, flat) |
+| Router DRC | 0 | 0 (P16); sign-off drc 3 of 3, routing 5 of 5 | 0 (R44); sign-off drc and lvs: see below (R44; R42 drc 3 of 3, lvs 7 of 7); routing not reported |
+| Static IR drop | 0.6% / 2.4% | 0.24% on VDD, 0.25% on VSS (P16 sign-off) | 1.77% on VDD, 1.76% on VSS at bank macros (R44 sign-off ir passes; R34 4.08%); the two levels sum to about 2.0% |
+| Slew, capacitance, fanout, port buffers (sign-off electrical) | limits met | every limit met (P16) | every limit and every port buffer met (R44; R38 missed cfg_req's buffer) |
+| SLVT share | under 28% | 9.5% placed, 10.65% final (P16) | 16.5% placed, 26.35% final (R44; R38 30.6% final) |
+| Clock insertion, core / divided flops | 645 / 765 ps | 404.3 / 392.0 ps at SS from the clk_core port (P16, partition alone) | top registers up to 966.3 ps, partitions' up to 966.9 ps, clk_cfg 1,048.1 ps (R44, flat): **open** |
+| Clock skew within a domain and between clocks | 60 ps / 120 ps | clk_core spread 50.6 ps, 40.3 ps between clocks at SS (P16) | partitions' registers within 4.1 ps of the top's on the mean (R44, flat) |
 | Expired deadline to the first MAC beat | 16 core cycles | 14 from the TLP's arrival (port_tb) | 13 (tfa_tb deadline) |
 | Ingress beats a cycle, workload | at least 1.0 | | 0.9475 (tfa_tb workload): **open** |
-| Equivalence of the last netlist | proved | routed netlist proved in 42 s (P16); sign-off equiv 5 of 5 | routed netlist proved in 58 s (R42); sign-off equiv 6 of 6 |
-| Testbench | passes | 11 of 11 runs; sign-off bench 16 of 16, gatesim 22 of 22 (P16, RTL of 9eba1ca) | 12 of 12 runs (16 of 16 sign-off items); gate-level runs 24 of 24 (R42) |
+| Equivalence of the last netlist | proved | routed netlist proved in 42 s (P16); sign-off equiv 5 of 5 | routed netlist proved in 41 s (R44); sign-off equiv 6 of 6 (R44) |
+| Testbench | passes | 11 of 11 runs; sign-off bench 16 of 16, gatesim 22 of 22 (P16, RTL of 9eba1ca) | 12 of 12 runs (16 of 16 sign-off items); gate-level runs 24 of 24 (R44) |
 | Coverage (sign-off) | 90% of lines and branches | passes (4 of 4 items) | passes (3 of 3 items) |
-| Mutants (sign-off) | 26 of 30, 14 of 20 control | passes (2 of 2 items) | passes (2 of 2 items, R42) |
+| Mutants (sign-off) | 26 of 30, 14 of 20 control | passes (2 of 2 items) | passes (2 of 2 items, R44) |
 
 ## What is closed and what is open
 
@@ -63,38 +63,44 @@ bank clock stage, so that every bank read and write meets timing; the floorplan 
 placed and, with the SLVT share, the final layouts), the router DRC check, the equivalence rules
 and CI, which takes both levels to their final layout; the project's own checks that `make
 signoff` runs before the sign-off command, each seen to fail on a bad input: scan shift through
-every chain of the routed partition (16 chains, P16) and top (72 chains, R42), the requirement 9
+every chain of the routed partition (16 chains, P16) and top (72 chains, R44), the requirement 9
 clock arrival report of the partition (passes), the four-state no-unknown simulation of both levels
 (passes), the divider-edge simulation of both levels' RTL and netlists (passes), and flat timing
 across the hierarchy (open, below).
 
-The whole sign-off run of the partition (P16) passed lock, size, placement, design, structure,
-grid, crossings, equiv, lvs, bench, coverage, rtl, power, electrical, parasitics, slack, corners,
-routing, ir, gatesim, drc and mutants, and its RTL checks pass again on the RTL of commit 9eba1ca.
-The top's run on R42 passed lock, size, structure, design, equiv, placement, grid, rtl, bench,
-coverage, gatesim (24 of 24), power, macros, crossings, electrical (every limit and port buffer),
-parasitics, corners, mutants, ir (1.77% against 2.4%), and in runs of their own drc and lvs, with
-slack open on setup only
-([runs/signoff-runs.rst](runs/signoff-runs.rst), [runs/layout-r40-r42.rst](runs/layout-r40-r42.rst)).
-The top's fabric and scan port budgets now count from the mean clock arrival itself in sign-off's
-one-corner sessions (the SDC's `port_budget`), which took R38's hold miss at FF (-12.3 ps) to
-+4.5 ps on the same layout.
+The whole sign-off run of the partition (P16, recorded in `runs/signoff.csv`) passed lock, size,
+placement, design, structure, grid, crossings, equiv, lvs, bench, coverage, rtl, power,
+electrical, parasitics, slack, corners, routing, ir, gatesim, drc and mutants. The top's run on
+R44 passed lock, size, structure, design, equiv, placement, grid, rtl, bench, coverage, gatesim
+(24 of 24), power, macros, crossings, electrical (every limit and port buffer), parasitics,
+corners, mutants, lvs and ir, and drc in a run of its own (below), with slack open on setup only
+([runs/signoff-runs.rst](runs/signoff-runs.rst)). R44 is R42 with an ECO after the router's repair
+on routed wires, which takes needless hold buffers off failing paths and gives the output ports
+strong buffers ([runs/layout-r43-r44.rst](runs/layout-r43-r44.rst)). The top's fabric and scan port
+budgets count from the mean clock arrival itself in sign-off's one-corner sessions (the SDC's
+`port_budget`).
 
 Open, each in [signoff/pending](signoff/pending) or below:
 
-- Top setup: -80.5 ps on 594 ends in sign-off (R42), led by the partitions' admission reports into
-  u_admission, the admission lookup, the tracker views and the parser's route lookup. MAC outputs
-  -94.0 ps on 288 ends (R38 -59.3 ps). The 16 MAC outputs that got back a BUFx2 from the
-  port-buffer step, which later repairs may not size, all fail, by up to 92.0 ps on the router's
-  SPEF (mac3_data[910] spends 59 ps in it); the others by up to 60.2 ps, as on R38.
-- Top clock insertion against the 645 ps cap: up to 966.4 ps to the top's registers and 967.0 ps to
-  the partitions' (R42, flat), since the tree reaches the partitions' clock pins at about 590 ps (R38).
-- The top's sign-off routing check has not reported (stopped after 86 minutes on R42);
-  drc (3 of 3, on the deck's sample of 734 of 3,666 windows) and lvs (7 of 7) pass on R42. The top's and the partition's timing audit (sdc, constrained, exceptions,
-  clocks) runs on one thread and does not end within a session; it is a `tool:` row in the pending
-  list, with the early run on each placement (passing in CI) and the project's own flat-timing and
-  clock-arrival scripts standing in. Sign-off is still version 1.6d, on which those rows were last
-  tried (P16, R38).
+- Top setup: -59.1 ps on 534 ends in sign-off (R44; R42 -80.5 ps on 594), led by the parser's
+  route lookup, the tracker's views and the admission lookup, none of which carries hold buffers.
+  MAC outputs -67.7 ps on 288 ends (R42 -94.0 ps), where most of the path is the partition's own
+  arc from mac_clk_in to mac_data.
+- Top clock insertion against the 645 ps cap: up to 966.3 ps to the top's registers and 966.9 ps to
+  the partitions' (R44, flat). Every partition's clock pin lies about 790 um of wire from the root
+  multiplexer, which bounds any tree at about 800 ps to the partitions' registers; a hand-built
+  trunk on R42's placement reached 866 ps at most. Meeting the cap needs a partition pin plan and a
+  root placement that bring the clock in near the root.
+- The top's sign-off routing check has not reported. It checks the die in strips, one at a time,
+  each in a process of 12 to 16 GB, which did not fit beside the other sign-off runs: its runs on
+  R42 were stopped after 12 of the strips (the die's west 395 um) and after 11, and its run on R44
+  after one. The top's and the partition's timing audit (sdc, constrained, exceptions, clocks)
+  runs on one thread and does not end within a session (tried again on P16 with sign-off 1.6d: 582
+  of 4,748 ports in 50 minutes); it is a `tool:` row
+  in the pending list, with the early run on each placement (passing in CI) and the project's own
+  flat-timing and clock-arrival scripts standing in.
+- The top's levels check needs a whole partition run that says PASS, which the timing audit rows
+  keep open.
 - The workload reaches 0.9475 ingress beats a cycle against 1.0; the 4 KB queues are too small for
   its skew at line rate ([runs/workload-throughput.rst](runs/workload-throughput.rst)). 256
   requesters reach 0.232 (the 32 requester slots that the architecture fixes).
