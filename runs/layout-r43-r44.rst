@@ -103,14 +103,14 @@ The tree reaches the top's and the partitions' registers about 965 ps after
 the clk_core pin, against 645 ps. The studies below ran the tree builder
 alone on R42's placement, timed on placement wires.
 
-=====================================  ===============  ==================  =======
-Tree                                   Partition pins   Registers, mean     Max
-=====================================  ===============  ==================  =======
-Flow's settings (R42)                  560             861.8               931.7
-BUFx24 at root and in the tree         669             1,042.1             1,074.0
-Buffers 200 um apart, skew 100 ps      560             861.8               931.7
-Hand-built trunk to the partitions     511             797.9               865.5
-=====================================  ===============  ==================  =======
+==================================  ==============  ===============  =======
+Tree                                Partition pins  Registers, mean  Max
+==================================  ==============  ===============  =======
+Flow's settings (R42)               560             861.8            931.7
+BUFx24 at root and in the tree      669             1,042.1          1,074.0
+Buffers 200 um apart, skew 100 ps   560             861.8            931.7
+Hand-built trunk to the partitions  511             797.9            865.5
+==================================  ==============  ===============  =======
 
 The trunk ran from the root multiplexer up the west edge of the partitions'
 column (BUFx16f every 100 to 190 um, legalized among the bank macros) to a
