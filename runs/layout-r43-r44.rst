@@ -129,3 +129,23 @@ partitions' clock pins within about 270 ps of the port, that is a partition
 pin plan and root placement that bring the clock in near the root, which is
 a change to the partition and the floorplan. The trunk was not built into the
 flow.
+
+What is left on R44
+-------------------
+
+Flat timing of R44 (``make flat-timing``, the full paths read in a session of
+the same script at SS) shows what the remaining misses are made of.
+
+- MAC outputs (mac3_data[910], -65.0 ps flat): inside the partition the
+  gearbox register (SDFHx1) drives an INVx1 whose output carries 16.3 fF at a
+  272 ps slew (143 ps), then a BUFx3 (125 ps) to the pin; the register's
+  clock comes at 934 ps. The partition times mac_data against its own budget
+  with 113 ps to spare, so its repair leaves that stage weak; a tighter
+  budget for those outputs in the partition's SDC, and new views, are the
+  next step there.
+- The parser's route lookup (la_key[3] to open_route_queue[7], -65.8 ps) and
+  the tracker's views (h_ok[1] to t_view[99], -64.9 ps) are about 20 cells
+  deep, and their capture registers are clocked 116 and 127 ps before their
+  launch registers (812 against 929 ps, 806 against 932 ps), of which the
+  common path gives back 79 and 85 ps; about 40 ps of each miss is skew
+  inside the top's own tree.
