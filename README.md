@@ -83,9 +83,11 @@ budgets count from the mean clock arrival itself in sign-off's one-corner sessio
 Open, each in [signoff/pending](signoff/pending) or below:
 
 - Top setup: -59.1 ps on 534 ends in sign-off (R44; R42 -80.5 ps on 594), led by the parser's
-  route lookup, the tracker's views and the admission lookup, none of which carries hold buffers.
-  MAC outputs -67.7 ps on 288 ends (R42 -94.0 ps), where most of the path is the partition's own
-  arc from mac_clk_in to mac_data.
+  route lookup, the tracker's views and the admission lookup, none of which carries hold buffers;
+  about 40 ps of the worst of them is skew inside the top's tree (capture registers clocked 116 to
+  127 ps before launch, flat timing). MAC outputs -67.7 ps on 288 ends (R42 -94.0 ps), where the
+  partition's last stage before its mac_data pins is weak (an INVx1 at a 272 ps slew), since the
+  partition meets its own mac_data budget with 113 ps to spare.
 - Top clock insertion against the 645 ps cap: up to 966.3 ps to the top's registers and 966.9 ps to
   the partitions' (R44, flat). Every partition's clock pin lies about 790 um of wire from the root
   multiplexer, which bounds any tree at about 800 ps to the partitions' registers; a hand-built
