@@ -491,8 +491,15 @@ drop is 12.4 mV (1.77%) on VDD and 12.3 mV (1.76%) on VSS. levels reads the
 partition's recorded run, which is PARTIAL since the audit does not run in it;
 that row is a ``tool:`` row in the pending list. drc started beside this run
 was stopped for memory as its geometry export reached the main run's peak
-(1.9 GB left), and ran again on its own afterwards. The routing check, started
-beside this run too, was stopped for memory after its first strip (its strip
+(1.9 GB left), and ran again on its own afterwards (``--only drc -j 12``, 78
+minutes)::
+
+    PASS  drc          3 of 3 items passed, 4675 s
+            note: black boxes with no layout, taken as their LEF pins: fakeram_256x128
+            note: the deck ran on 734 of the die's 3666 windows; --seed draws others
+            note: 1273082 markers lie in 15 rules that stock blocks break too, and are not judged
+
+The routing check, started beside the main run too, was stopped for memory after its first strip (its strip
 process held 16 GB next to the main run's 25 GB). On R42 a run on two jobs
 had covered 11 strips (the die's west 361 um) in 41 minutes before it was
 stopped for R44; OpenROAD's DRC check marked 15 to 138 places in each of the

@@ -83,7 +83,7 @@ work tree between commits, as named.
    "R43a", "tfa_top", "R42 with BUFx4f output port buffers at placement (not taken)", "final", "-123.6 (flow)", "--", "--", "--", "--", "--", "layout-r43-r44.rst"
    "R43b", "tfa_top", "divider registers beside their gate, output buffers after the tree, hold trim (not taken)", "final", "-87.3 (router)", "-24,352", "+1.4 (router FF)", "--", "--", "--", "layout-r43-r44.rst"
    "R43c", "tfa_top", "output buffers after the tree, hold trim (not taken)", "final", "-105.1 (router)", "-7,807", "+1.2 (router FF)", "--", "--", "--", "layout-r43-r44.rst"
-   "R44", "tfa_top", "4aecbce: R42 with the routed ECO (RTL of 9eba1ca)", "final", "-65.8 (router)", "-18,542", "+10.1 (router FF)", "--", "0", "--", "layout-r43-r44.rst"
+   "R44", "tfa_top", "4aecbce: R42 with the routed ECO (RTL of 9eba1ca)", "final, sign-off", "-59.1 (sign-off; MAC outputs -67.7)", "-9,867", "+7.9 (sign-off FF)", "--", "0", "222,866", "layout-r43-r44.rst"
 
 Synthesis estimates of the top (flat, the flow's own synthesis script):
 

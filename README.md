@@ -36,7 +36,7 @@ sign-off 1.6d.
 | Utilization, placed | 64% / 62% | 63.0% (P16) | 61.5% placed, 62.4% final (R44) |
 | Outline | about 1.6 times as tall as wide | 198.4 x 185.8 um | die 468.9 x 773.3 um (1.65) |
 | Routing layers | M1 to M6 / M1 to M7 | M6 | M7 |
-| Router DRC | 0 | 0 (P16); sign-off drc 3 of 3, routing 5 of 5 | 0 (R44); sign-off drc and lvs: see below (R44; R42 drc 3 of 3, lvs 7 of 7); routing not reported |
+| Router DRC | 0 | 0 (P16); sign-off drc 3 of 3, routing 5 of 5 | 0 (R44); sign-off drc 3 of 3 and lvs 7 of 7 (R44); routing not reported |
 | Static IR drop | 0.6% / 2.4% | 0.24% on VDD, 0.25% on VSS (P16 sign-off) | 1.77% on VDD, 1.76% on VSS at bank macros (R44 sign-off ir passes; R34 4.08%); the two levels sum to about 2.0% |
 | Slew, capacitance, fanout, port buffers (sign-off electrical) | limits met | every limit met (P16) | every limit and every port buffer met (R44; R38 missed cfg_req's buffer) |
 | SLVT share | under 28% | 9.5% placed, 10.65% final (P16) | 16.5% placed, 26.35% final (R44; R38 30.6% final) |
@@ -73,7 +73,7 @@ placement, design, structure, grid, crossings, equiv, lvs, bench, coverage, rtl,
 electrical, parasitics, slack, corners, routing, ir, gatesim, drc and mutants. The top's run on
 R44 passed lock, size, structure, design, equiv, placement, grid, rtl, bench, coverage, gatesim
 (24 of 24), power, macros, crossings, electrical (every limit and port buffer), parasitics,
-corners, mutants, lvs and ir, and drc in a run of its own (below), with slack open on setup only
+corners, mutants, lvs and ir, and drc (3 of 3) in a run of its own, with slack open on setup only
 ([runs/signoff-runs.rst](runs/signoff-runs.rst)). R44 is R42 with an ECO after the router's repair
 on routed wires, which takes needless hold buffers off failing paths and gives the output ports
 strong buffers ([runs/layout-r43-r44.rst](runs/layout-r43-r44.rst)). The top's fabric and scan port
