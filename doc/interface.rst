@@ -873,8 +873,9 @@ These are the cases where two requests meet on one address or resource, with the
    * - deadline close racing an admission close on one queue
      - A close that finds the frame already closed by the deadline makes no frame and returns its
        FIFO credit and staging place at once. The deadline report gives the frame's end position,
-       so admission's view of the open frame stays exact and a later fenced write still starts
-       its frame.
+       so a later fenced write still starts its frame. Until the report reaches admission, a size
+       close still counts the closed frame's DWs, so the next frame can close before a TLP that
+       would fit. No frame exceeds FRAME_LIMIT and no TLP is lost.
    * - tracker close or close-all racing a TLP that is still arriving
      - The close takes effect when the queue's TLP has ended. Frames hold whole TLPs.
    * - two ports finishing runs of one requester

@@ -274,8 +274,8 @@ in the next while the beat behind it is checked:
   does not go whole, or whose queues a deadline report reaches in that cycle or the one before, is
   checked again in the next cycle and the beat behind it waits.
 
-Beats to one queue in consecutive cycles therefore go at one a cycle, and only a part that is
-held costs a cycle.
+Beats to one queue in consecutive cycles therefore go at one a cycle. A part that is held costs
+two cycles, one to decide it again and one to send it.
 
 Top pipeline
 ------------
@@ -1076,9 +1076,10 @@ share. A frame of one 1 KB TLP (1,036 bytes) still carries 382 Gb/s. The gearbox
 Gb/s (1,024 bits at 737.5 MHz), so the MAC's line rate is the limit.
 
 The rate holds when no port gets more TLP starts in a beat than it has lanes. With ``LANES = 1`` a
-port takes one start a beat, and a beat with two starts for one port leaves in two parts. This
-cuts the total by about a third for small TLPs. A part also completes at most one full row a port,
-so a beat that completes two rows of one port (two queues crossing row ends) takes two cycles.
+port takes one start a beat, and a beat with two starts for one port leaves in two parts and takes
+three cycles. While a port gets at most two starts in a beat, this cuts the total by about a third
+for small TLPs. A part also completes at most one full row a port, so a beat that completes two
+rows of one port (two queues crossing row ends) takes three cycles.
 
 A port writes a quarter of a beat a cycle, 8 DW, which is 0.25 rows a cycle. Each frame adds one
 partial row write at its close and one extra row read where it straddles rows, so a bank averages
@@ -1133,7 +1134,9 @@ from the eof of one frame through ``ord_sent``, the sent count, the retire, the 
 arbiter, the bank read and the builder to the eof of the next. The testbench measures 28 core
 cycles. The retire scan visits a slot every eight cycles, so the loop varies with its phase. A
 requester alternating 8 DW writes (44 bytes) thus gets about 44 bytes per 28 cycles, near
-19 Gb/s, and the other requesters are not slowed.
+19 Gb/s. Parts leave in beat order, so every TLP behind a waiting write waits too, and with such a
+write in every beat the whole ingress runs at the loop rate (0.042 beats a cycle in the table
+above).
 
 The 32 slots limit how many requesters can have posted writes in flight at once. A slot is held
 from a requester's first write until its last frame is sent, which at one beat a cycle with 2 KB
