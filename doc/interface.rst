@@ -262,7 +262,8 @@ Register port
 The host raises cfg_req with cfg_write, cfg_addr and cfg_wdata stable and holds them until
 cfg_ack. cfg_ack is high for one clk_cfg cycle, with cfg_rdata valid for a read. cfg_req must be
 low for at least one cycle between transfers. An unmapped address is acknowledged, reads as 0 and
-ignores writes. A write to a read-only register is ignored. No transfer is taken while the
+ignores writes. One in 0x1000 to 0x13FF is acknowledged after 4 edges, as a port register, and any
+other after 1. A write to a read-only register is ignored. No transfer is taken while the
 configuration logic is in reset.
 
 .. list-table::
@@ -311,7 +312,7 @@ Global registers, 0x0000 to 0x00FF:
      - FRAME_LIMIT_P0 to P3
      - RW
      - 512
-     - frame payload limit in DW, writes clamp to 16 to 512
+     - frame payload limit in DW, writes clamp to 16 to 512, a longer TLP goes alone in its frame
    * - 0x0010
      - DROP_UNROUTED
      - RO
@@ -363,7 +364,8 @@ Port N registers at 0x1000 + 0x100 x N + offset:
      - DEADLINE
      - RW
      - 1024
-     - flush deadline in core cycles, 16 bits, writes below 64 clamp to 64
+     - flush deadline in core cycles, bits 15:0, bits 31:16 of a write are ignored, and a value
+       below 64 is written as 64
    * - 0x01
      - MAC_DA_LO
      - RW
@@ -394,7 +396,7 @@ Port N registers at 0x1000 + 0x100 x N + offset:
      - RW
      - 0
      - bit 0 flips data bit 0, bit 1 flips data bits 0 and 1, of the next row written to the
-       bank, then clears. Reads return the armed value
+       bank, then clears. With both bits set, data bits 0 and 1 flip. Reads return the armed value
    * - 0x10
      - FRAMES_SENT
      - RO
@@ -450,8 +452,8 @@ clk_cfg edge, so a read returns their value at the clk_cfg edge before the one t
    * - DROP_UNROUTED
      - every TLP that matches no valid route entry, dropped whole
    * - DROP_MALFORMED
-     - every TLP dropped whole as malformed (payload over 256 DW, an end inside its header, or an
-       early end seen while its first beat is in the parser)
+     - every TLP dropped whole as malformed (payload over 256 DW, an end before its last header
+       DW, or an early end in its start beat)
    * - TRUNCATED
      - every TLP that ends before its header length in a later beat than its start
    * - LONG
@@ -472,6 +474,9 @@ clk_cfg edge, so a read returns their value at the clk_cfg edge before the one t
      - every frame sent with the TRUNC flag
    * - MAC_RESET_DROPS
      - every frame dropped by a MAC reset
+
+A TLP dropped as malformed or unrouted is counted in that counter alone, not in TRUNCATED or
+LONG.
 
 Only words that carry frame data up to the frame's last DW are counted and flag a frame. Words of
 the frame's last row after the word that holds its last DW are left out. Words before a mid-row
@@ -853,7 +858,8 @@ These are the cases where two requests meet on one address or resource, with the
    * - register write racing traffic that reads it (FRAME_LIMIT, DEADLINE)
      - A frame opened after the write has reached the core domain uses the new value throughout. A
        frame open at the time may close by either value. A deadline compare in the cycles of the
-       write uses either. No frame is ever larger than the larger of the two limits.
+       write uses either. No frame of two or more TLPs is ever larger than the larger of the two
+       limits.
    * - register write racing a frame's header (MAC addresses, ETHERTYPE)
      - The builder samples the header registers once for each frame. A frame whose header is built
        after the write lands carries the new value, one built before carries the old. Each

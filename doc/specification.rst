@@ -173,7 +173,7 @@ The parser applies these rules to each TLP:
   adds ``d = td`` DWs. The header length is ``L = h + p + d``.
 * The TLP ends at the first of DW ``L-1``, a DW with fab_eop, and the DW before a new fab_sop.
 * The TLP is malformed, dropped whole and counted in DROP_MALFORMED when ``p > 256``, when it ends
-  inside its header DWs, or when it ends early while its first beat is still in the parser.
+  before its last header DW, or when it ends early in the beat it starts in.
 * A TLP that ends early in a later beat than its start is truncated. Its last segment carries
   ``in_seg_trunc``, its frame closes right after it and carries the TRUNC flag, and it still
   counts as one TLP for the sent counts and its run. macN_err is not asserted. TRUNCATED counts it.
@@ -457,8 +457,8 @@ rules:
   write.
 * Every queue keeps ``admitted_count`` (TLPs admitted, all kinds) and ``sent_count`` (the sum of
   ``ord_sent_tlps``), both modulo 4096.
-* A posted write from a requester with no slot takes a free slot. With none free, the write is held
-  and close-all is raised.
+* A posted write from a requester with no slot takes a free slot and opens its first run,
+  unfenced. With none free, the write is held and close-all is raised.
 * A write to the queue of the slot's newest run extends that run's ``end_count`` and is not fenced.
 * A write to another queue opens a new run. It is fenced with tag ``{slot, run}``, and the tracker
   asks the previous newest run's queue to close its open frame. With the run FIFO full, the write
