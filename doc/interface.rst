@@ -155,9 +155,9 @@ Fabric port
 
 A beat holds up to four TLP starts, each at a DW with fab_sop set, and the tail of at most one TLP
 that started in an earlier beat. fab_eop marks last DWs. The parser ends a TLP at the first of its
-header length, its fab_eop and the DW before the next fab_sop. fab_ready is low while the ingress
-ring of five beats is full and while the core logic is in reset. A beat leaves the ring when its
-last part has gone to the ports. Whole TLPs are
+header length, its fab_eop and the DW before the next fab_sop. A beat is held in the ingress from
+its input register until its last part has gone to the ports. fab_ready is low when a beat taken in
+the next cycle would find six beats held, and while the core logic is in reset. Whole TLPs are
 dropped only for the faults listed under Counters.
 
 MAC ports
@@ -241,20 +241,22 @@ MAC reset
 ---------
 
 rst_macN_n reaches port N's clk_mac logic through a two-stage synchronizer. While the synchronized
-reset is high, macN_valid is low. The frame in flight is dropped, counted as sent and counted in
-MAC_RESET_DROPS. A frame whose eof beat was driven before the synchronized reset rose is sent, even
-if rst_macN_n had already fallen. The beat driven in the cycle in which rst_macN_n falls is a
-transfer, and the MAC must take it before it enters its own reset.
+reset is high, macN_valid is low. The frame in flight, the one whose beat waits in the port's
+output flops or whose sof the MAC has taken without its eof, is dropped, counted as sent and
+counted in MAC_RESET_DROPS. A MAC reset drops at most that one frame. A frame whose eof beat was
+driven before the synchronized reset rose is sent, even if rst_macN_n had already fallen. The beat
+driven in the cycle in which rst_macN_n falls is a transfer, and the MAC must take it before it
+enters its own reset.
 
 If the sof beat of the dropped frame had been driven, the first beat after the reset ends is a
 single closing beat with macN_eof 1, macN_err 1, macN_empty 127, data byte 0 equal to 0 and
-macN_sof 0. It obeys the same ready latency. A frame whose first beat was still held inside the
-partition (macN_ready low) is dropped without a closing beat, because the MAC never saw its sof.
+macN_sof 0. It obeys the same ready latency. A frame whose first beat waited in the output flops
+(macN_ready low) is dropped without a closing beat, because the MAC never saw its sof.
 Frames behind it then go out normally.
 
-A core reset cuts a frame in flight without an eof beat. The partition keeps driving beats until
-the core reset reaches its clk_mac logic (see Resets), then macN_valid stays low. The MAC should
-be reset with the core.
+A core reset cuts a frame in flight without an eof beat. It also cancels a closing beat that a MAC
+reset owes. The partition keeps driving beats until the core reset reaches its clk_mac logic (see
+Resets), then macN_valid stays low. The MAC should be reset with the core.
 
 Register port
 =============
@@ -722,9 +724,11 @@ counters have no reset, so the divided clocks are not defined until the first sy
 core reset leaves them running. In shift mode (scan_mode 1) the divided clocks follow scan_clk
 and the counters hold.
 
-macN_phase toggles on every rising clk_macN edge. It is 0 while port N's MAC reset is in force and
-on the first edge after it. cfg_phase toggles on every rising clk_cfg edge and is 0 while the
-configuration reset is in force. A core reset leaves both toggling.
+macN_phase toggles on every rising clk_macN edge. It goes to 0 on the second clk_macN edge after
+the one that samples rst_macN_n low and toggles again first on edge 3 of the release (edge 0
+samples rst_macN_n high). cfg_phase toggles on every rising clk_cfg edge. It goes to 0 on the third
+clk_cfg edge after the one that samples rst_cfg_n low and toggles again first on edge 3 of the
+release. A core reset leaves both toggling.
 
 Resets
 ======
@@ -861,10 +865,12 @@ These are the cases where two requests meet on one address or resource, with the
        write uses either. No frame of two or more TLPs is ever larger than the larger of the two
        limits.
    * - register write racing a frame's header (MAC addresses, ETHERTYPE)
-     - The builder samples the header registers once for each frame. A frame whose header is built
-       after the write lands carries the new value, one built before carries the old. Each
-       register is taken whole, but a MAC address spans two registers, so a frame built between
-       the two writes carries a mixed address. Change addresses while the port is idle.
+     - A port register write lands on the third clk_cfg edge after the top samples the request,
+       one edge before cfg_ack. The builder samples the header registers once for each frame. A
+       frame whose header is built after the write lands carries the new value, one built before
+       carries the old. Each register is taken whole, but a MAC address spans two registers, so a
+       frame built between the two writes carries a mixed address. Change addresses while the
+       port is idle.
    * - ECC_INJECT racing row writes
      - The flip goes into the first row written at or after the core cycle in which the register
        is seen set, and the register clears in that cycle.

@@ -36,7 +36,7 @@ We harden one partition, ``tfa_port``, and place it four times in ``tfa_top`` as
      - Function
    * - tfa_top
      - ingress
-     - input register and a ring of five beats, each held until its last part has left, so that
+     - input register and a ring of six beats, each held until its last part has left, so that
        fab_ready leaves a flop
    * - tfa_top
      - parser
@@ -207,9 +207,9 @@ write of a requester waits for the next part, which sees the first in the tracke
 raises no close-all. Because a part is always a prefix, a beat that holds the tail of the TLP a
 later segment waits for still advances, and the tail frees what the rest needs.
 
-A beat keeps its place in the ingress ring from the input register until its last part has gone
-to the distribution registers. fab_ready is a flop and is low when a beat taken in the next cycle
-would find the ring of five beats full.
+A beat keeps its place in the ingress ring of six beats from the input register until its last
+part has gone to the distribution registers. fab_ready is a flop (see the interface specification,
+Fabric port, for when it is low).
 
 Admission
 ---------
@@ -697,9 +697,8 @@ delay. The divider counters have no reset, and only the sync pulse sets their ph
 Until the first sync pulse the phase flops and counters hold unknown values, so clk_mac and clk_cfg
 are not defined. At power-up all three resets must be asserted and a sync pulse must be applied
 before either clock is relied on, and the configuration and MAC resets are counted in edges of
-their own clock after that pulse. macN_phase toggles on every rising clk_mac edge and is held at 0
-during a MAC reset and for one edge after it. cfg_phase toggles on every rising clk_cfg edge and is
-held at 0 during a configuration reset. A core reset leaves both toggling.
+their own clock after that pulse. macN_phase and cfg_phase are given in the interface
+specification, Clocks.
 
 The clk_mac gate output leaves the partition on ``mac_clk_out``, and the partition's clk_mac tree
 is driven from ``mac_clk_in``. The top joins the two pins beside the partition and defines
@@ -1058,6 +1057,10 @@ read) or a frame that ends in its first row. A frame starting past DW 6 that cro
 row needs the second row for its first beat, one read later, and macN_valid rises on core edge 12
 or 13. Both are within the bound. The plan's separate gearbox holding register is the beat buffer
 entry itself, which the clk_mac output flops read directly.
+
+At the ports, the MAC takes the first beat of a frame closed by its deadline DEADLINE + 22 to
+DEADLINE + 25 core cycles after the edge that takes the beat of the frame's first TLP, when no part
+waits and nothing else uses the bank or the MAC.
 
 The partition testbench measures at most 14 core cycles from the TLP's arrival at the partition to
 macN_valid (``port_tb +test=deadline``), and the top testbench measures 12 cycles from the expiry
