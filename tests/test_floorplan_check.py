@@ -113,3 +113,37 @@ def test_final_layout_is_judged_without_utilization():
     assert "utilization 8.3% is not within" not in result.stdout
     assert "pin in_valid lies on the E edge, not the W edge" in result.stdout
     assert "tfa_port utilization_pct" in result.stdout
+
+
+def test_slvt_share_counts_cells_not_area():
+    check = load_check()
+    sizes = {"BUFx2_ASAP7_75t_SL": (0.324, 0.27), "BUFx16f_ASAP7_75t_L": (2.7, 0.27)}
+    classes = {name: "CORE" for name in sizes}
+    masters = ["BUFx2_ASAP7_75t_SL"] + ["BUFx16f_ASAP7_75t_L"] * 2
+    design = {"components": {"u_%d" % index: (master, 0, 0, "N") for index, master in enumerate(masters)}}
+    problems = []
+    figures = {}
+    check.check_slvt(design, sizes, classes, problems, figures)
+    assert figures["slvt_share_pct"] == 33.33
+    assert figures["slvt_area_share_pct"] < 28.0
+    assert [category for category, _ in problems] == ["slvt-share"]
+
+
+def test_top_orientations_follow_the_floorplan():
+    check = load_check()
+    rules = check.TARGETS["tfa_top"]["orientations"]
+    delivered = {"u_port0": "FS", "u_port1": "N", "u_port2": "FS", "u_port3": "N"}
+    for bank in range(4):
+        for word in range(9):
+            delivered["u_bank%d.g_macro\\[%d\\].u_sram.u_ram" % (bank, word)] = "FN" if word in (1, 3, 4, 6) else "N"
+    design = {"components": {name: ("m", 0, 0, orient) for name, orient in delivered.items()}}
+    problems = []
+    check.check_orientations(design, rules, problems)
+    assert problems == []
+    for name, turned in (("u_port1", "FS"), ("u_bank2.g_macro\\[5\\].u_sram.u_ram", "FN"),
+                         ("u_bank0.g_macro\\[3\\].u_sram.u_ram", "N")):
+        design["components"][name] = ("m", 0, 0, turned)
+        problems = []
+        check.check_orientations(design, rules, problems)
+        assert [category for category, _ in problems] == ["orientation"], name
+        design["components"][name] = ("m", 0, 0, delivered[name])

@@ -1,7 +1,7 @@
 # SLVT RECOVERY
 # The repairs after placement reach for SLVT cells, and on run R38 they took
-# the routed top from 16.5% of its cell area in SLVT (placed) to 30.6%,
-# over the requirements' 28%. An SLVT cell and its LVT twin have the same
+# the routed top from 16.5% of its cell area in SLVT (placed) to 30.6%. The
+# requirements hold SLVT under 28% of the cells, counted by instance. An SLVT cell and its LVT twin have the same
 # footprint and pins, so swapping one for the other on the routed database
 # needs no new wiring. Cells whose worst setup slack is large go back to
 # LVT, the largest slack first, in passes with a falling threshold, timed
@@ -30,18 +30,20 @@ set_propagated_clock [all_clocks]
 
 set vt_block [ord::get_db_block]
 
-proc vt_share {block} {
+# Share of standard cells in SLVT, by count as the requirements count it, or
+# by area.
+proc vt_share {block {measure count}} {
   set total 0.0
   set slvt 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] ne "CORE" || [string match FILLER* [$master getName]]} {
+    if {[$master getType] ne "CORE" || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
       continue
     }
-    set area [expr {[$master getWidth] * [$master getHeight]}]
-    set total [expr {$total + $area}]
+    set weight [expr {$measure eq "area" ? [$master getWidth] * [$master getHeight] : 1}]
+    set total [expr {$total + $weight}]
     if {[string match *_SL [$master getName]]} {
-      set slvt [expr {$slvt + $area}]
+      set slvt [expr {$slvt + $weight}]
     }
   }
   expr {$total > 0 ? 100.0 * $slvt / $total : 0.0}
@@ -106,7 +108,7 @@ set vt_start [vt_share $vt_block]
 set vt_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set vt_over [vt_limits]
 set vt_slew_max 160.0
-utl::info FLW 970 [format "SLVT share %.2f%%, worst setup slack %.1f ps, %d pins over a slew or capacitance limit before recovery" \
+utl::info FLW 970 [format "SLVT share %.2f%% of cells, worst setup slack %.1f ps, %d pins over a slew or capacitance limit before recovery" \
   $vt_start $vt_wns $vt_over]
 foreach threshold $vt_thresholds {
   if {[vt_share $vt_block] < $vt_target_pct} {
@@ -135,4 +137,5 @@ foreach threshold $vt_thresholds {
   utl::info FLW 972 [format "threshold %s ps: %d cells to LVT, SLVT share %.2f%%, worst setup slack %.1f ps" \
     $threshold [llength $swapped] [vt_share $vt_block] $wns]
 }
-utl::info FLW 973 [format "SLVT share %.2f%% after recovery (%.2f%% before)" [vt_share $vt_block] $vt_start]
+utl::info FLW 973 [format "SLVT share %.2f%% of cells after recovery (%.2f%% before), %.2f%% of cell area" \
+  [vt_share $vt_block] $vt_start [vt_share $vt_block area]]
