@@ -136,12 +136,25 @@ ci: ci-bench ci-top
 # project's own checks: scan shift, clock arrival, four-state and divider-edge
 # simulations. The partition runs first, since the top's check of its levels
 # reads that run.
-.PHONY: signoff
+# A miss in one check does not stop the others, and fails the target at the end.
+.PHONY: signoff arrival-top
 signoff: port top
-	$(MAKE) --no-print-directory scan-port arrival-port xcheck-port xcheck-top phase-port scan-top phase-top
-	$(MAKE) --no-print-directory flat-timing
-	signoff run signoff/tfa_port.toml -j 4
-	signoff run signoff/tfa_top.toml -j 4
+	status=0; \
+	$(MAKE) --no-print-directory -k scan-port arrival-port xcheck-port xcheck-top phase-port scan-top phase-top || status=1; \
+	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory arrival-top || status=1; \
+	signoff run signoff/tfa_port.toml -j 4 || status=1; \
+	signoff run signoff/tfa_top.toml -j 4 || status=1; \
+	exit $$status
+
+# Requirement 9 on the routed top: clock arrival at both ends of every path
+# between clocks, from the flat sessions of the last flat-timing run, 60 ps
+# inside a partition and 120 ps across the hierarchy.
+arrival-top:
+	python3 flow/clock_arrival.py --partitions '(u_port[0-3])/' --skew 60 --hierarchy-skew 120 \
+	  --pending signoff/pending --key tfa_top-clock \
+	  $(foreach mode,$(FLAT_TIMING_MODES),$(FLAT_TIMING)/flat.$(mode).slow.arrival.txt $(FLAT_TIMING)/flat.$(mode).fast.arrival.txt) \
+	  | tee $(FLAT_TIMING)/arrival.rpt; exit $${PIPESTATUS[0]}
 
 .PHONY: clean-port
 clean-port:

@@ -269,7 +269,7 @@ def main():
     parser.add_argument("folder", type=Path, help="the sessions' reports, VIEW.MODE.CORNER.txt and .log")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
-    parser.add_argument("--cap", type=float, default=120.0, help="mean arrival between the levels, reported only")
+    parser.add_argument("--cap", type=float, default=120.0, help="mean arrival between the levels, reported here and judged path by path by the clock arrival check")
     parser.add_argument("--pending", help="the pending list; a slack miss listed there under --key is reported, not failed")
     parser.add_argument("--key", default="flat-timing")
     args = parser.parse_args()

@@ -271,6 +271,7 @@ if {$view ne "port"} {
 # CLOCK ARRIVAL
 # Late and early arrival at every register clock pin, from the clock's edge at
 # its source port, so the divided clocks count the path through their gates.
+# Both ends of every path between clocks go to a report of their own.
 if {$view eq "flat"} {
   foreach clock [all_clocks] {
     set name [get_name $clock]
@@ -278,6 +279,11 @@ if {$view eq "flat"} {
       puts $out "register $name [get_full_name $pin] [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]"
     }
   }
+  source [file join [file dirname [file normalize [info script]]] arrival_report.tcl]
+  set arrival_out [open $work.arrival.txt w]
+  puts $arrival_out "mode $::env(FLAT_MODE) corner $::env(FLAT_CORNER)"
+  write_arrival $arrival_out [all_clocks]
+  close $arrival_out
 }
 
 puts $out "end"
