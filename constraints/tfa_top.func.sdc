@@ -111,19 +111,45 @@ set_input_delay {*}[port_budget clk_core 340 input max] -max [get_ports sync_pul
 set_input_delay {*}[port_budget clk_core 0 input min] -min [get_ports sync_pulse]
 
 # MAC PORTS
-# No register of the top is clocked by clk_macN, so there is no mean arrival
-# to count the MAC budgets from, and the ideal edge would leave out the whole
-# tree. They count from clk_macN at the partition's mac_clk_in pin instead,
-# the last point of the tree ahead of the partition's MAC registers. Outputs
-# are then judged with the partition's own tree (about 240 ps at the slow
-# corner) in hand, and hold at macN_ready is judged that much too strictly.
+# MAC budgets count from the mean arrival at the partition's clk_mac
+# registers. No register of the top is clocked by clk_macN, so that mean is
+# clk_macN at the partition's mac_clk_in pin plus the partition's own tree
+# behind it, whose mean arrival from the pin each corner's timing view gives
+# (in ps, run P17). In a flat session, with the partition's registers in
+# hand, the budgets count from their own mean, as the fabric's do. The layout
+# flow holds both corners in one session, so setup takes the slow corner's
+# tree and hold the fast corner's. Before the top's tree is built every clock
+# is ideal and the budgets count from the edge, as the fabric's do.
+set mac_tree {slow 249.2 typical 181.3 fast 143.3}
+set mac_role [expr {[info exists ::env(SIGNOFF_ROLE)] ? $::env(SIGNOFF_ROLE) : ""}]
+set mac_late 0.0
+set mac_early 0.0
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  if {[dict exists $mac_tree $mac_role]} {
+    set mac_late [dict get $mac_tree $mac_role]
+    set mac_early $mac_late
+  } else {
+    set mac_late [dict get $mac_tree slow]
+    set mac_early [dict get $mac_tree fast]
+  }
+}
 for {set port 0} {$port < 4} {incr port} {
-  set mac_clock [list -clock clk_mac$port -reference_pin [get_pins u_port$port/mac_clk_in]]
   set mac_outputs [get_ports "mac${port}_valid mac${port}_sof mac${port}_eof mac${port}_err mac${port}_phase mac${port}_data* mac${port}_empty*"]
-  set_output_delay {*}$mac_clock -max 610 $mac_outputs
-  set_output_delay {*}$mac_clock -min 0 $mac_outputs
-  set_input_delay {*}$mac_clock -max 745 [get_ports mac${port}_ready]
-  set_input_delay {*}$mac_clock -min 0 [get_ports mac${port}_ready]
+  set mac_ready [get_ports mac${port}_ready]
+  set mac_mean 0.0
+  catch {set mac_mean [mean_clock_arrival clk_mac$port]}
+  if {$mac_mean != 0.0} {
+    set_output_delay -clock clk_mac$port -max [expr {610 - $mac_mean}] $mac_outputs
+    set_output_delay -clock clk_mac$port -min [expr {0 - $mac_mean}] $mac_outputs
+    set_input_delay -clock clk_mac$port -max [expr {745 + $mac_mean}] $mac_ready
+    set_input_delay -clock clk_mac$port -min [expr {0 + $mac_mean}] $mac_ready
+  } else {
+    set mac_clock [list -clock clk_mac$port -reference_pin [get_pins u_port$port/mac_clk_in]]
+    set_output_delay {*}$mac_clock -max [expr {610 - $mac_late}] $mac_outputs
+    set_output_delay {*}$mac_clock -min [expr {0 - $mac_early}] $mac_outputs
+    set_input_delay {*}$mac_clock -max [expr {745 + $mac_late}] $mac_ready
+    set_input_delay {*}$mac_clock -min [expr {0 + $mac_early}] $mac_ready
+  }
 
   # The MAC reset is asynchronous and synchronized inside the partition on
   # clk_mac. The bound keeps its wire within a core period, and hold has no

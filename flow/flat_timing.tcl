@@ -91,10 +91,10 @@ foreach key [dict keys $before] {
 set ::clock_tree_built 1
 set ::env(SIGNOFF_ROLE) $::env(FLAT_CORNER)
 
-# The timer takes no module pin as the reference of a port delay, and the
-# top's SDC counts the MAC budgets from u_portN/mac_clk_in. In the flat view
-# the reference moves to the cell input that the port drives inside the
-# partition, one short wire further on.
+# The timer takes no module pin as the reference of a port delay. In the flat
+# view a reference on a partition's pin moves to the cell input that the pin
+# drives inside the partition, one short wire further on. The top's MAC
+# budgets count from the partition's registers themselves there.
 proc leaf_reference {arguments} {
   set at [lsearch -exact $arguments -reference_pin]
   if {$at < 0} {

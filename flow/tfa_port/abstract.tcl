@@ -13,3 +13,25 @@ write_timing_model -library_name tfa_port_$corner $::env(PORT_ABSTRACT)/tfa_port
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(PORT_ABSTRACT)/tfa_port.lef
 }
+
+# CLOCK LATENCY
+# Mean arrival at each clock's registers from its own pin, midway of early
+# and late, with the lowest and highest beside it. The top counts its MAC
+# budgets from the clk_mac figure, and the integration notes list them all.
+set latency [open $::env(PORT_ABSTRACT)/tfa_port_$corner.latency w]
+foreach clock [all_clocks] {
+  set sources [get_property $clock sources]
+  if {![llength $sources] || ![get_property [lindex $sources 0] is_port]} {
+    continue
+  }
+  set times {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    lappend times [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+  }
+  if {[llength $times]} {
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts $latency [format "%s %s %d %.1f %.1f %.1f" [get_name $clock] [get_full_name [lindex $sources 0]] \
+      [llength $times] $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+  }
+}
+close $latency

@@ -53,7 +53,7 @@ top_config_section = sed -n '/^\# $(1)$$/,/^\# [A-Z]*$$/p' $(TOP_CONFIG)
 top_config_head = sed -n '1,/^\# PLACE$$/p' $(TOP_CONFIG)
 
 $(TOP_STAMPS)/synth.key: FORCE
-	$(call content_key,$(TOP_RTL) $(TOP_FUNC_SDC) tools/synth.tcl $(TOP_PORT_LEF) $(PORT_VIEWS)/tfa_port_slow.lib,echo '$(PORT_SYNTH_VERSION) $(PORT_SYNTH_LIBS) $(PORT_SYNTH_DONT_USE)')
+	$(call content_key,$(TOP_RTL) $(TOP_FUNC_SDC) tools/synth.tcl $(TOP_PORT_LEF) $(PORT_VIEWS)/tfa_port_slow.lib $(wildcard $(PORT_VIEWS)/*.latency),echo '$(PORT_SYNTH_VERSION) $(PORT_SYNTH_LIBS) $(PORT_SYNTH_DONT_USE)')
 
 $(TOP_STAMPS)/floorplan.key: $(TOP_NETLIST) FORCE
 	$(call content_key,$(TOP_NETLIST) $(TOP_FUNC_SDC) $(TOP_LAYOUT_SCRIPTS) $(TOP_PORT_LEF),echo '$(PORT_ROUTER_VERSION) $(PORT_DONT_USE)'; $(top_config_head))
@@ -77,7 +77,9 @@ $(TOP_STAMPS)/final.key: $(TOP_BUILD)/route.def FORCE
 # The partitions and the bank macros are black boxes, known by their Liberty
 # views, which come after the kit's since the first sets the time unit.
 
+# The SDC's MAC budgets rest on the partition's clock tree as its views give it.
 $(TOP_NETLIST): $(TOP_STAMPS)/synth.key
+	python3 flow/check_views.py --sdc $(TOP_FUNC_SDC) --views $(PORT_VIEWS)
 	mkdir -p $(TOP_SYNTH)
 	SYNTH_OUT=$(TOP_SYNTH) SYNTH_TOP=tfa_top SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=medium \
 	SYNTH_LIBS="$(PORT_SYNTH_LIBS) $(PORT_VIEWS)/tfa_port_slow.lib" SYNTH_LEFS="$(PORT_SYNTH_LEFS)" \
