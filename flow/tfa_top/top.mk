@@ -20,7 +20,7 @@ PORT_VIEWS = $(PORT_BUILD)/abstract
 TOP_PORT_LEF = $(if $(wildcard $(PORT_VIEWS)/tfa_port.lef),$(abspath $(PORT_VIEWS)/tfa_port.lef),$(PORT_VIEWS)/tfa_port.lef)
 
 # TOP TARGETS
-.PHONY: synth-top floorplan-top place-top cts-top route-top top final-top early-top sizes-top clean-top
+.PHONY: synth-top floorplan-top place-top cts-top route-top top final-top views-top early-top sizes-top clean-top
 
 synth-top: $(TOP_NETLIST)
 
@@ -32,9 +32,11 @@ cts-top: $(TOP_BUILD)/cts.def
 
 route-top: $(TOP_BUILD)/route.def
 
-top: $(TOP_BUILD)/final.def
+top: $(TOP_BUILD)/final.def $(TOP_VIEWS)/tfa_top.lef
 
 final-top: top
+
+views-top: $(TOP_VIEWS)/tfa_top.lef
 
 early-top: $(TOP_BUILD)/place.def
 	signoff run signoff/tfa_top.toml --early $<
@@ -141,6 +143,27 @@ $(TOP_BUILD)/final.def: $(TOP_STAMPS)/final.key
 	$(call top_stage,5_route,finish,$(TOP_BUILD)/final.log)
 	cp $(TOP_RESULTS)/6_final.def $@
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
+
+# HAND-OFF VIEWS
+# The top's LEF and a timing view at each corner, one session a corner as for
+# the partition, and the clock latency table of its ports. They are written
+# aside and moved in together.
+TOP_VIEWS = $(TOP_BUILD)/abstract
+TOP_VIEWS_NEXT = $(TOP_BUILD)/abstract.next
+TOP_RUN_NAME ?= this build
+
+$(TOP_VIEWS)/tfa_top.lef: $(TOP_BUILD)/final.def flow/tfa_top/views.tcl flow/tfa_top/latency_table.py
+	rm -rf $(TOP_VIEWS_NEXT)
+	mkdir -p $(@D) $(TOP_VIEWS_NEXT)
+	for corner in slow fast; do \
+	  $(TOP_FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/tfa_top/views.tcl) RUN_LOG_NAME_STEM=6_views_$$corner \
+	    CORNERS=$$corner TOP_SDC=$(abspath $(TOP_FUNC_SDC)) TOP_VIEWS=$(abspath $(TOP_VIEWS_NEXT)) \
+	    > $(TOP_VIEWS_NEXT)/$$corner.log 2>&1 || { tail -20 $(TOP_VIEWS_NEXT)/$$corner.log; exit 1; }; \
+	done
+	python3 flow/tfa_top/latency_table.py --slow $(TOP_VIEWS_NEXT)/tfa_top_slow.latency \
+	  --fast $(TOP_VIEWS_NEXT)/tfa_top_fast.latency --run "$(TOP_RUN_NAME)" > $(TOP_VIEWS_NEXT)/clock_latency.rst
+	mv $(TOP_VIEWS_NEXT)/* $(@D)/
+	rmdir $(TOP_VIEWS_NEXT)
 
 # PICTURES
 # Drawn by OpenROAD from the DEF, since the router draws none.
