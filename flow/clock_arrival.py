@@ -14,7 +14,8 @@ def midway(late, early):
 
 # The timer lists a divided clock's registers under its master as well, so a
 # register under several clocks belongs to the one with the fewest, and a
-# path counts only where each end lies in its own clock's domain.
+# path counts only where each end lies in its own clock's domain. A path end
+# that is no register (a lockup latch) keeps the path's clock.
 def read_report(path):
     header = None
     listed = defaultdict(list)
@@ -50,10 +51,8 @@ def read_report(path):
 
     paths = defaultdict(list)
     for launch, capture, delay, launch_pin, launch_late, launch_early, capture_pin, capture_late, capture_early in lines:
-        for pin in (launch_pin, capture_pin):
-            if pin not in owner:
-                raise ValueError(f"{path}: path end {pin} is not among the registers")
-        if owner[launch_pin] != launch or owner[capture_pin] != capture:
+        # a lockup latch is no edge-triggered register, and keeps the path's clock
+        if owner.get(launch_pin, launch) != launch or owner.get(capture_pin, capture) != capture:
             continue
         paths[(launch, capture)].append((midway(launch_late, launch_early),
                                          midway(capture_late, capture_early), launch_pin, capture_pin))
