@@ -1108,6 +1108,8 @@ module tfa_tb;
     case (test_name)
       "workload": run_workload();
       "deadline": run_deadline();
+      "length_end_start": run_length_end_start();
+      "length_end_continuation": run_length_end_continuation();
       "ordering": run_ordering();
       "errors": run_errors();
       "ecc": run_ecc();
@@ -1206,6 +1208,148 @@ module tfa_tb;
         worst = flush;
     end
     $display("FIGURE deadline_flush_cycles %0d", worst);
+
+    // Sign-off takes at most twelve bench runs, so the cases of TLPs ending by length run here too.
+    drain();
+    case_length_end_start();
+    drain();
+    case_length_end_continuation();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // TLPS ENDING BY LENGTH WITH NO LATER BEAT
+  // ---------------------------------------------------------------------------
+
+  // Entry e takes key 0x1000 + e alone to global queue e. Only the entries that a case uses are
+  // written, because register writes take most of its run.
+  task automatic program_exact_routes(bit [31:0] used);
+    for (int e = 0; e < 32; e++) begin
+      if (used[e]) begin
+        reg_write(REG_ROUTE_KEY + 16'(e), {16'hffff, 16'h1000 + 16'(e)});
+        reg_write(REG_ROUTE_DEST + 16'(e), 32'h100 | 32'(e));
+      end
+    end
+  endtask
+
+  function automatic void put_tlp(Tlp t);
+    for (int i = 0; i < t.dw.size(); i++)
+      stim.put(t.dw[i], i == 0, i == t.eop_at);
+  endfunction
+
+  // zero DWs without flags up to the end of the beat
+  function automatic void zero_fill();
+    while (stim.position != 0)
+      stim.put(32'h0, 1'b0, 1'b0);
+  endfunction
+
+  // Each queue holds one TLP, and their frames must leave on the port in the given order. A
+  // frame's first MAC beat comes no earlier than its deadline and at most FLUSH_BOUND core cycles
+  // after its expiry, plus two for each MAC beat of the frames ahead of it.
+  task automatic expect_deadline_frames(int port, int queues[$], int deadline, string what);
+    int accept[$];
+    int beats[$];
+    int sofs[$];
+    int order[$];
+    int frames[GLOBAL_QUEUES];
+    int seen_sof;
+    int start;
+    int ahead;
+    int expiry;
+    int flush;
+    foreach (queues[k]) begin
+      if (sb.expected[queues[k]].size() != 1)
+        fail($sformatf("%s: queue %0d holds %0d TLPs", what, queues[k], sb.expected[queues[k]].size()));
+      accept.push_back(sb.expected[queues[k]][0].accept_cycle);
+      beats.push_back((24 + 4 * sb.expected[queues[k]][0].dw.size() + 127) / 128);
+    end
+    for (int g = 0; g < GLOBAL_QUEUES; g++)
+      frames[g] = sb.queue_frames[g];
+    seen_sof = sof_launch[port];
+    start = cycle;
+    while (order.size() < queues.size()) begin
+      if (cycle - start > deadline + 400)
+        fail($sformatf("%s: %0d of %0d frames on port %0d after %0d cycles", what, order.size(), queues.size(),
+                       port, cycle - start));
+      tick();
+      if (sof_launch[port] != seen_sof) begin
+        seen_sof = sof_launch[port];
+        sofs.push_back(seen_sof);
+      end
+      for (int g = 0; g < GLOBAL_QUEUES; g++)
+        if (sb.queue_frames[g] != frames[g]) begin
+          frames[g] = sb.queue_frames[g];
+          order.push_back(g);
+        end
+    end
+
+    ahead = 0;
+    foreach (queues[k]) begin
+      if (order[k] != queues[k] || k >= sofs.size())
+        fail($sformatf("%s: frame %0d of port %0d is from queue %0d, expected %0d", what, k, port, order[k],
+                       queues[k]));
+      expiry = accept[k] + INGRESS_DELAY + deadline;
+      flush = sofs[k] - expiry;
+      note($sformatf("%s: queue %0d accepted at %0d, expiry at %0d, first MAC beat at %0d (%0d after expiry)",
+                     what, queues[k], accept[k], expiry, sofs[k], flush));
+      if (sofs[k] < accept[k] + deadline)
+        fail($sformatf("%s: frame of queue %0d left %0d cycles after its TLP, before the deadline of %0d", what,
+                       queues[k], sofs[k] - accept[k], deadline));
+      if (flush > FLUSH_BOUND + 2 * ahead)
+        fail($sformatf("%s: first MAC beat of queue %0d %0d core cycles after the deadline expired, bound %0d",
+                       what, queues[k], flush, FLUSH_BOUND + 2 * ahead));
+      ahead += beats[k];
+    end
+  endtask
+
+  // One beat: an 8-DW completion with data ending at fab_eop, then a read whose 3-DW header
+  // ends it at DW 10 without fab_eop. No beat follows.
+  task automatic case_length_end_start();
+    Tlp t;
+    int queues[$];
+    program_exact_routes(32'h0000_0006);
+    set_deadlines(100);
+    set_macs(MAC_READY);
+    tick(40);
+
+    t = build_tlp(32'h0e01_0001, 16'h0e01, 16'h1001, K_CPLD, 5, 0, 0, 0);
+    put_tlp(t);
+    t = build_tlp(32'h0e01_0002, 16'h0e01, 16'h1002, K_MRD, 1, 0, 0, 0);
+    t.eop_at = -1;
+    put_tlp(t);
+    zero_fill();
+    wait_fabric(100, "last start ending by its length");
+    queues.push_back(1);
+    queues.push_back(2);
+    expect_deadline_frames(0, queues, 100, "last start ending by its length");
+  endtask
+
+  // A 43-DW write from DW 0 that ends by its length at DW 10 of the second beat, which has no
+  // start and no fab_eop. No beat follows.
+  task automatic case_length_end_continuation();
+    Tlp t;
+    int queues[$];
+    program_exact_routes(32'h0000_0008);
+    set_deadlines(100);
+    set_macs(MAC_READY);
+    tick(40);
+
+    t = build_tlp(32'h0e02_0001, 16'h0e02, 16'h1003, K_MWR, 40, 0, 0, 0);
+    t.eop_at = -1;
+    put_tlp(t);
+    zero_fill();
+    wait_fabric(100, "continuation ending by its length");
+    queues.push_back(3);
+    expect_deadline_frames(0, queues, 100, "continuation ending by its length");
+  endtask
+
+  task automatic run_length_end_start();
+    start_up(0);
+    case_length_end_start();
+  endtask
+
+  task automatic run_length_end_continuation();
+    start_up(0);
+    case_length_end_continuation();
   endtask
 
   // ---------------------------------------------------------------------------

@@ -73,6 +73,7 @@ module tfa_parser
   logic [31:0]       pos_hdr4;
   logic [31:0]       pos_bad_len;
   logic [31:0]       pos_posted;
+  logic [31:0]       pos_in_beat;   // the header length ends by DW 31
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
@@ -91,6 +92,15 @@ module tfa_parser
       pos_bad_len[i] = payload > 11'd256;
       pos_len_end[i] = {1'b0, payload} + {6'd0, offset};
       pos_posted[i] = (fmt[1] && kind == 5'd0) || (kind[4:3] == 2'b10);
+
+      // The end inside the beat is compared against a constant instead of
+      // taken from pos_len_end, so the lookahead flag does not wait for the sum.
+      if (fmt[1]) begin
+        pos_in_beat[i] = (i <= 29) && (beat_dw[i][9:5] == 5'd0) && (beat_dw[i][4:0] != 5'd0)
+                         && ({1'b0, beat_dw[i][4:0]} + {5'd0, fmt[0]} + {5'd0, beat_dw[i][15]} <= 6'(29 - i));
+      end else begin
+        pos_in_beat[i] = offset <= 6'd31;
+      end
     end
   end
 
@@ -192,8 +202,9 @@ module tfa_parser
     end
   end
 
-  // A beat waits for its successor unless an eop follows its last sop,
-  // because only then is no TLP open at DW 31.
+  // A beat waits for its successor unless an eop follows its last sop or the
+  // last sop's header length ends inside the beat, because only then is no
+  // TLP open at DW 31.
   logic a_no_lookahead;
 
   always_comb begin
@@ -202,6 +213,9 @@ module tfa_parser
     a_no_lookahead = 1'b0;
     for (int i = 31; i >= 0; i--) begin
       if (beat_eop[i] && !sop_after) begin
+        a_no_lookahead = 1'b1;
+      end
+      if (beat_sop[i] && !sop_after && pos_in_beat[i]) begin
         a_no_lookahead = 1'b1;
       end
       sop_after = sop_after | beat_sop[i];
@@ -377,7 +391,6 @@ module tfa_parser
 
   assign b_valid = b_count != 3'd0;
   assign la_present = la_ring || beat_valid;
-  assign b_wait = !b.no_lookahead && !la_present;
 
   always_comb begin
     if (la_ring) begin
@@ -410,6 +423,13 @@ module tfa_parser
   logic        cs_drop_next;
   logic        cs_tail_next;
   logic [11:0] cs_last_next;
+
+  // A beat with no start whose open TLP ends by its length inside it does not
+  // wait either. The term comes from flops only, away from the route lookup.
+  logic        cs_ends;
+
+  assign cs_ends = cs_active && (cs_last[11:5] == 7'd0);
+  assign b_wait = !b.no_lookahead && !(cs_ends && !b.start[0]) && !la_present;
 
   // segment results
   logic [4:0]       n_valid;
