@@ -11,6 +11,7 @@ TOP_LAYOUT_SCRIPTS = flow/tfa_top/floorplan.tcl flow/tfa_top/macros.tcl flow/tfa
 SRAM_LEF = $(ASAP7)/lef/fakeram_256x128.lef
 TOP_SYNTH = $(TOP_BUILD)/synth
 TOP_NETLIST = $(TOP_SYNTH)/tfa_top.v
+TOP_VIEWS = $(TOP_BUILD)/abstract
 
 # PARTITION VIEWS
 # The top is built around the partition's abstract and its timing views. Once
@@ -148,7 +149,6 @@ $(TOP_BUILD)/final.def: $(TOP_STAMPS)/final.key
 # The top's LEF and a timing view at each corner, one session a corner as for
 # the partition, and the clock latency table of its ports. They are written
 # aside and moved in together.
-TOP_VIEWS = $(TOP_BUILD)/abstract
 TOP_VIEWS_NEXT = $(TOP_BUILD)/abstract.next
 TOP_RUN_NAME ?= this build
 
