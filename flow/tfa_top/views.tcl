@@ -39,9 +39,9 @@ proc register_clock_pins {ports} {
   set found {}
   foreach port $ports {
     if {[get_property $port direction] eq "input"} {
-      set ends [all_fanout -from $port -endpoints_only -flat]
+      set ends [get_fanout -from $port -endpoints_only -flat]
     } else {
-      set ends [all_fanin -to $port -startpoints_only -flat]
+      set ends [get_fanin -to $port -startpoints_only -flat]
     }
     foreach end $ends {
       if {[get_property $end is_port]} {
