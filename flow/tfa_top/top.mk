@@ -147,7 +147,9 @@ $(TOP_BUILD)/final.def: $(TOP_STAMPS)/final.key
 
 # HAND-OFF VIEWS
 # The top's LEF and a timing view at each corner, one session a corner as for
-# the partition, and the clock latency table of its ports. They are written
+# the partition, and the clock latency table of its ports. The flow's SDC
+# names the slow library in its driving cells, so the sessions load the
+# database with a copy that leaves them out. They are written
 # aside and moved in together.
 TOP_VIEWS_NEXT = $(TOP_BUILD)/abstract.next
 TOP_RUN_NAME ?= this build
@@ -155,6 +157,7 @@ TOP_RUN_NAME ?= this build
 $(TOP_VIEWS)/tfa_top.lef: $(TOP_BUILD)/final.def flow/tfa_top/views.tcl flow/tfa_top/latency_table.py
 	rm -rf $(TOP_VIEWS_NEXT)
 	mkdir -p $(@D) $(TOP_VIEWS_NEXT)
+	grep -v '^set_driving_cell' $(TOP_RESULTS)/6_final.sdc > $(TOP_RESULTS)/6_views.sdc
 	for corner in slow fast; do \
 	  $(TOP_FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/tfa_top/views.tcl) RUN_LOG_NAME_STEM=6_views_$$corner \
 	    CORNERS=$$corner TOP_SDC=$(abspath $(TOP_FUNC_SDC)) TOP_VIEWS=$(abspath $(TOP_VIEWS_NEXT)) \

@@ -1,7 +1,7 @@
 # Timing view of one corner, the LEF, and the clock latency at the ports, of
 # the finished top.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+load_design 6_final.odb 6_views.sdc
 read_spef $::env(RESULTS_DIR)/6_final.spef
 
 # CONSTRAINTS
