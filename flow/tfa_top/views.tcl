@@ -11,8 +11,9 @@ set corner $::env(CORNERS)
 set ::clock_tree_built 1
 set ::env(SIGNOFF_ROLE) $corner
 set sdc [open $::env(TOP_SDC)]
-set text [regsub -all -line {^set_driving_cell .*$} [read $sdc] ""]
+set source_text [read $sdc]
 close $sdc
+set text [regsub -all -line {^set_driving_cell .*$} $source_text ""]
 set stripped $::env(TOP_VIEWS)/tfa_top_$corner.sdc
 set handle [open $stripped w]
 puts $handle $text
@@ -28,9 +29,16 @@ if {$corner eq "slow"} {
 # CLOCK LATENCY AT THE PORTS
 # For each group of ports: the lowest and highest clock arrival at the
 # registers next to them, from the clk_core pin and midway of early and late,
-# and the mean that the group's budgets count from. The MAC registers lie inside the partitions,
-# behind mac_clk_in and the partition's own tree, which its view session
-# measured.
+# and the mean that the group's budgets count from. The MAC registers lie
+# inside the partitions, behind mac_clk_in and the partition's own tree,
+# which its view session measured. The arrivals are taken with the SDC's
+# drivers on the ports, as sign-off times them.
+foreach line [split $source_text "\n"] {
+  if {[string match "set_driving_cell *" $line]} {
+    eval $line
+  }
+}
+
 proc midway {pin} {
   expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}
 }
