@@ -101,7 +101,10 @@
       "+test=reset_sweep",
       "+test=review_a",
       "+test=review_b",
-      "+test=corners"
+      "+test=corners",
+      "+test=lanes_deadline",
+      "+test=lanes_rate",
+      "+test=lanes_closes"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1120,6 +1120,9 @@ module tfa_tb;
       "review_a": run_review_a();
       "review_b": run_review_b();
       "corners": run_corners();
+      "lanes_deadline": run_lanes_deadline();
+      "lanes_rate": run_lanes_rate();
+      "lanes_closes": run_lanes_closes();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -2157,6 +2160,115 @@ module tfa_tb;
     configure(64, 512, 0);
     stim.mode = GEN_WORKLOAD;
     tick(200);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // START LANES
+  // ---------------------------------------------------------------------------
+
+  // One 8-DW completion for port 1 queue 0 (route key 0x1008) alone in a beat, then no beat.
+  // Its frame must leave on mac1 at its deadline.
+  task automatic run_lanes_deadline();
+    int deadline;
+    int frames;
+    int accept;
+    int expiry;
+    int flush;
+    int start;
+    Tlp t;
+    deadline = 100;
+    start_up(0);
+    configure(deadline, 512, 0, 32'h0000_0100);
+    set_macs(MAC_READY);
+    frames = sb.mac_frames[1];
+    t = build_tlp(stim.next_id, 16'h0e30, 16'h1008, K_CPLD, 5, 0, 0, 0);
+    stim.next_id++;
+    t.port = 1;
+    stim.send(t, 0, 1);
+    wait_fabric(100, "completion for port 1");
+    accept = last_accept;
+    start = cycle;
+    while (sb.mac_frames[1] == frames) begin
+      if (cycle - start > deadline + 400)
+        fail($sformatf("no frame on port 1 %0d cycles after its TLP was taken", cycle - accept));
+      tick();
+    end
+    expiry = accept + INGRESS_DELAY + deadline;
+    flush = sof_launch[1] - expiry;
+    note($sformatf("completion for port 1 taken at %0d, deadline %0d, first mac1 beat at %0d (%0d after expiry)",
+                   accept, deadline, sof_launch[1], flush));
+    if (sof_launch[1] < accept + deadline)
+      fail($sformatf("frame left %0d cycles after its TLP, before the deadline of %0d", sof_launch[1] - accept,
+                     deadline));
+    if (flush > FLUSH_BOUND)
+      fail($sformatf("first mac1 beat %0d core cycles after the deadline expired, bound %0d", flush, FLUSH_BOUND));
+  endtask
+
+  // Beats of four 8-DW completions at DW 0, 8, 16 and 24, for queues 0 to 3 of port 0, with
+  // fab_valid held high and every MAC ready. The queues start 8 DW apart in their rows, so one
+  // row of the port fills in each beat. The port takes the four starts in ceil(4 / LANES) parts,
+  // and a part that leaves starts behind costs a second cycle. The rate is taken over the second
+  // half of a burst of 12 beats: by then the ingress ring is full, so each beat waits for its
+  // parts, and the eight staging places of port 0 with their first returns still cover it.
+  task automatic run_lanes_rate();
+    localparam int BEATS = 12;
+    int accept[$];
+    int taken;
+    int start;
+    int parts;
+    real expected;
+    real rate;
+    start_up(0);
+    configure(64, 512, 0, 32'h0000_000f);
+    set_macs(MAC_READY);
+    for (int q = 0; q < 4; q++)
+      align_queue(q, 8 * q);
+    drain();
+    for (int q = 0; q < 4; q++)
+      if (sb.fill_dw[q] % 32 != 8 * q)
+        fail($sformatf("queue %0d starts at DW %0d of its row, expected %0d", q, sb.fill_dw[q] % 32, 8 * q));
+
+    for (int b = 0; b < BEATS; b++)
+      for (int q = 0; q < 4; q++)
+        stim.send(stim.make(16'h0e40, q, K_CPLD, 5));
+    taken = beats_accepted;
+    start = cycle;
+    while (accept.size() < BEATS) begin
+      if (cycle - start > 40 * BEATS)
+        fail($sformatf("four starts a beat for port 0: %0d of %0d beats taken in %0d cycles", accept.size(), BEATS,
+                       cycle - start));
+      tick();
+      if (beats_accepted != taken) begin
+        taken = beats_accepted;
+        accept.push_back(last_accept);
+      end
+    end
+
+    parts = (4 + tfa_pkg::LANES - 1) / tfa_pkg::LANES;
+    expected = 1.0 / real'(2 * parts - 1);
+    rate = real'(BEATS / 2 - 1) / real'(accept[BEATS - 1] - accept[BEATS / 2]);
+    $display("FIGURE lanes_beats_per_cycle %0.4f", rate);
+    note($sformatf("four starts a beat for port 0 with %0d lanes: beats taken at %0d to %0d, %0.4f beats a cycle over the last %0d, %0.4f expected",
+                   tfa_pkg::LANES, accept[0], accept[BEATS - 1], rate, BEATS / 2, expected));
+    if (rate < 0.95 * expected || rate > 1.05 * expected)
+      fail($sformatf("four starts a beat for port 0 at %0.4f beats a cycle, %0d lanes give %0.4f", rate,
+                     tfa_pkg::LANES, expected));
+  endtask
+
+  // Beats of four 7-DW posted writes for queues 0 to 3 of port 0 at FRAME_LIMIT 16, so that in
+  // every third beat each of the four starts closes its queue's open frame. The port's scheduler
+  // takes three close points a beat, so even with four lanes such a beat leaves in two parts.
+  task automatic run_lanes_closes();
+    start_up(0);
+    configure(64, 512, 0, 32'h0000_000f);
+    set_macs(MAC_READY);
+    reg_write(REG_FRAME_LIMIT, 32'd16);
+    for (int b = 0; b < 24; b++)
+      for (int q = 0; q < 4; q++)
+        stim.send(stim.write(16'h0e50 + 16'(q), q, 4), 0, q == 0);
+    wait_fabric(2000, "four closes a beat for port 0");
+    drain();
+    reg_write(REG_FRAME_LIMIT, 32'd512);
   endtask
 
   // ---------------------------------------------------------------------------

@@ -1,6 +1,6 @@
 // Admission: queue space, frame FIFO and staging credit, frame closes and beat parts.
 module tfa_admission
-  import tfa_pkg::PORTS, tfa_pkg::QUEUES, tfa_pkg::TAG_W;
+  import tfa_pkg::LANES, tfa_pkg::PORTS, tfa_pkg::QUEUES, tfa_pkg::TAG_W;
 (
   input  logic                          clk,
   input  logic                          reset,
@@ -61,17 +61,17 @@ module tfa_admission
   output logic                          release_beat,
   output logic [7:0][2:0]               read_index,     // one copy for each 128-bit slice of the ring
 
-  // PARTS TO THE DISTRIBUTION STAGES (slot 0 continuation, slot 1 the start)
+  // PARTS TO THE DISTRIBUTION STAGES (slot 0 continuation, slots 1 to LANES the starts)
   output logic [PORTS-1:0]              part_valid,
-  output logic [PORTS-1:0][1:0]         part_seg_valid,
-  output logic [PORTS-1:0][1:0][4:0]    part_seg_first,
-  output logic [PORTS-1:0][1:0][4:0]    part_seg_last,
-  output logic [PORTS-1:0][1:0][2:0]    part_seg_queue,
-  output logic [PORTS-1:0][1:0]         part_seg_end,
-  output logic [PORTS-1:0][1:0]         part_seg_close,
-  output logic [PORTS-1:0][1:0]         part_seg_fence,
-  output logic [PORTS-1:0][1:0][TAG_W-1:0] part_seg_tag,
-  output logic [PORTS-1:0][1:0]         part_seg_trunc,
+  output logic [PORTS-1:0][LANES:0]     part_seg_valid,
+  output logic [PORTS-1:0][LANES:0][4:0] part_seg_first,
+  output logic [PORTS-1:0][LANES:0][4:0] part_seg_last,
+  output logic [PORTS-1:0][LANES:0][2:0] part_seg_queue,
+  output logic [PORTS-1:0][LANES:0]     part_seg_end,
+  output logic [PORTS-1:0][LANES:0]     part_seg_close,
+  output logic [PORTS-1:0][LANES:0]     part_seg_fence,
+  output logic [PORTS-1:0][LANES:0][TAG_W-1:0] part_seg_tag,
+  output logic [PORTS-1:0][LANES:0]     part_seg_trunc,
   output logic [PORTS-1:0][7:0]         part_close,
 
   output logic [2:0]                    event_admitted,
@@ -320,20 +320,36 @@ module tfa_admission
     return value;
   endfunction
 
-  // A port takes one start a part, so the part can reach only to the first
-  // start of a port that already has an earlier one.
+  // A port takes LANES starts a part, so the part can reach only to the first
+  // start of a port that already has LANES earlier ones. With more lanes a
+  // queue still takes one start a part, because the tracker counts one
+  // admitted TLP a queue for each part that reaches it.
   logic [4:0] t_range;
   logic [4:0] t_last_queue;
 
   always_comb begin
-    logic stop;
+    logic       stop;
+    logic [2:0] ahead;
     stop = 1'b0;
     t_range[0] = t_remain[0];
     for (int k = 0; k < 4; k++) begin
+      ahead = '0;
       for (int j = 0; j < k; j++) begin
-        if (t_remain[j+1] && t_remain[k+1] && t_same_port[j+1][k+1]) begin
-          stop = 1'b1;
+        if (LANES == 1) begin
+          if (t_remain[j+1] && t_remain[k+1] && t_same_port[j+1][k+1]) begin
+            stop = 1'b1;
+          end
+        end else begin
+          if (t_remain[j+1] && t_remain[k+1] && t_same_queue[j+1][k+1]) begin
+            stop = 1'b1;
+          end
+          if (t_remain[j+1] && t_same_port[j+1][k+1]) begin
+            ahead = ahead + 3'd1;
+          end
         end
+      end
+      if ((LANES > 1) && t_remain[k+1] && (int'(ahead) >= LANES)) begin
+        stop = 1'b1;
       end
       t_range[k+1] = t_remain[k+1] && !stop;
     end
@@ -555,6 +571,12 @@ module tfa_admission
   logic [3:0]        s_row;
 
   always_comb begin
+    logic [PORTS-1:0][3:0] port_stage;      // staging places of the part's starts so far
+    logic [PORTS-1:0]      port_row;        // a start so far completes a row
+    logic [PORTS-1:0][2:0] port_points;     // close points of the part's starts so far
+    port_stage = '0;
+    port_row = '0;
+    port_points = '0;
     for (int k = 0; k < 4; k++) begin
       logic [3:0]  port_room;
       logic        after_cont;
@@ -582,6 +604,11 @@ module tfa_admission
       logic [1:0]  extra_fenced;
       logic        fit_plain;
       logic        fit_fenced;
+      logic [3:0]  stage_ahead;
+      logic        row_ahead;
+      logic [2:0]  points_ahead;
+      logic        points_fit;
+      logic        closes;
       logic        close_plain;
       logic [9:0]  open_plain;
       logic [9:0]  open_sum;
@@ -606,26 +633,45 @@ module tfa_admission
       space_fit = need <= base_space[k+1];
       fill_sum = fill_in + t_width[k][4:0];
 
+      // The earlier starts of the part at the same port take staging places
+      // and close points ahead of this one. The port's scheduler takes three
+      // close points a beat (two closes and the in_close), so with more lanes
+      // a part ends before a fourth.
+      early = same_port && c_trunc;
+      stage_ahead = '0;
+      row_ahead = 1'b0;
+      points_ahead = {2'd0, early};
+      if (LANES > 1) begin
+        for (int p = 0; p < PORTS; p++) begin
+          if (t_port[k+1][p]) begin
+            stage_ahead = port_stage[p];
+            row_ahead = port_row[p];
+            points_ahead = points_ahead + port_points[p];
+          end
+        end
+      end
+      points_fit = (LANES == 1) || (points_ahead < 3'd3);
+
       // row completion, with the continuation's own fill taken in one add
       row_own = ({1'b0, base_fill[k+1]} + t_width[k]) > 6'd31;
       cont_sum = {2'd0, base_fill[0]} + t_cont_width[k];
       cont_row = c_row ? (cont_sum > 7'd63) : (cont_sum > 7'd31);
       row = after_cont ? cont_row : row_own;
-      row_fit = !(row && same_port && c_row);
+      row_fit = !(row && same_port && c_row) && !(row && row_ahead);
 
       // staging check, thresholds first and the late terms as a count
-      early = same_port && c_trunc;
       for (int v = 0; v < 4; v++) begin
-        stage_ok[v] = ({3'd0, early} + 4'(v)) <= port_room;
+        stage_ok[v] = ({3'd0, early} + 4'(v) + stage_ahead) <= port_room;
       end
       extra_plain = {1'b0, same_port && c_row} + {1'b0, row} + {1'b0, close_plain};
       extra_fenced = {1'b0, same_port && c_row} + {1'b0, row} + {1'b0, nonempty};
-      fit_plain = (!close_plain || (fifo_in != 2'd3)) && stage_ok[extra_plain];
-      fit_fenced = (!nonempty || (fifo_in != 2'd3)) && stage_ok[extra_fenced];
+      fit_plain = (!close_plain || ((fifo_in != 2'd3) && points_fit)) && stage_ok[extra_plain];
+      fit_fenced = (!nonempty || ((fifo_in != 2'd3) && points_fit)) && stage_ok[extra_fenced];
 
       // A fenced start always opens a frame of its own length, so the fence
       // selects between finished sums.
-      s_close[k] = target_fence[k] ? nonempty : close_plain;
+      closes = target_fence[k] ? nonempty : close_plain;
+      s_close[k] = closes;
       s_adm_fit[k] = space_fit && row_fit && (target_fence[k] ? fit_fenced : fit_plain);
       s_fit[k] = s_adm_fit[k] && target_ok[k];
       open_sum = open_in + {1'b0, t_length[k]};
@@ -637,6 +683,16 @@ module tfa_admission
       s_fifo[k] = fifo_part + {1'b0, s_close[k]};
       s_row[k] = row;
       s_stage[k] = {1'b0, row} + {1'b0, s_close[k]};
+
+      if (LANES > 1) begin
+        for (int p = 0; p < PORTS; p++) begin
+          if (t_range[k+1] && t_port[k+1][p]) begin
+            port_stage[p] = port_stage[p] + {2'd0, row} + {3'd0, closes};
+            port_row[p] = port_row[p] | row;
+            port_points[p] = port_points[p] + {2'd0, closes};
+          end
+        end
+      end
     end
   end
 
@@ -693,8 +749,8 @@ module tfa_admission
   end
 
   // Staging the held part takes at each port, summed after the edge to keep
-  // the adders off the decision. A port has at most the continuation and one
-  // start in a part, and which they are is registered with the part.
+  // the adders off the decision. A port has the continuation and up to LANES
+  // starts in a part, and which they are is registered with the part.
   logic [PORTS-1:0]        h_port_cont;
   logic [PORTS-1:0][3:0]   h_port_start;
 
@@ -709,12 +765,16 @@ module tfa_admission
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      logic [1:0] start_stage;
+      logic [2:0] start_stage;
       start_stage = '0;
       for (int k = 0; k < 4; k++) begin
-        start_stage = start_stage | (h_stage[k+1] & {2{h_port_start[p][k]}});
+        if (LANES == 1) begin
+          start_stage = start_stage | {1'b0, h_stage[k+1] & {2{h_port_start[p][k]}}};
+        end else begin
+          start_stage = start_stage + {1'b0, h_stage[k+1] & {2{h_port_start[p][k]}}};
+        end
       end
-      h_stage_total[p] = {1'b0, start_stage} + {1'b0, h_stage[0] & {2{h_port_cont[p]}}};
+      h_stage_total[p] = start_stage + {1'b0, h_stage[0] & {2{h_port_cont[p]}}};
     end
   end
 
@@ -888,17 +948,26 @@ module tfa_admission
     end
   end
 
+  // The in_close is the third close point of a beat, so it also waits while
+  // the held part brings three to its port.
   always_comb begin
     close_now = '0;
     close_port = '0;
     for (int p = 0; p < PORTS; p++) begin
       logic [4:0] room;
+      logic [2:0] points;
+      logic       point_free;
       room = {1'b0, stage_free[p]};
       if (overlay) begin
         room = room - {2'd0, h_stage_total[p]};
       end
+      points = {2'd0, h_port_cont[p] && h_fifo[0][0]};
+      for (int k = 0; k < 4; k++) begin
+        points = points + {2'd0, h_port_start[p][k] && h_close[k]};
+      end
+      point_free = (LANES == 1) || !overlay || (points < 3'd3);
       for (int q = p * QUEUES; q < (p + 1) * QUEUES; q++) begin
-        if (close_ready[q] && !room[4] && (room != 5'd0) && !close_port[p]) begin
+        if (close_ready[q] && !room[4] && (room != 5'd0) && !close_port[p] && point_free) begin
           close_now[q] = 1'b1;
           close_port[p] = 1'b1;
         end
@@ -1071,6 +1140,7 @@ module tfa_admission
     part_seg_trunc = '0;
     part_close = '0;
     for (int p = 0; p < PORTS; p++) begin
+      int lane;
       if (d_queue[0][4:3] == 2'(p)) begin
         part_seg_valid[p][0] = go[0];
         part_seg_first[p][0] = d_first[0];
@@ -1079,16 +1149,21 @@ module tfa_admission
         part_seg_end[p][0] = d_end[0];
         part_seg_trunc[p][0] = d_trunc;
       end
+      // starts of the port in DW order, one lane each
+      lane = 1;
       for (int k = 0; k < 4; k++) begin
         if (h_range[k+1] && (d_queue[k+1][4:3] == 2'(p))) begin
-          part_seg_valid[p][1] = go[k+1];
-          part_seg_first[p][1] = d_first[k+1];
-          part_seg_last[p][1] = d_last[k+1];
-          part_seg_queue[p][1] = d_queue[k+1][2:0];
-          part_seg_end[p][1] = d_end[k+1];
-          part_seg_close[p][1] = h_close[k];
-          part_seg_fence[p][1] = held_fence[k];
-          part_seg_tag[p][1] = held_tag[k];
+          part_seg_valid[p][lane] = go[k+1];
+          part_seg_first[p][lane] = d_first[k+1];
+          part_seg_last[p][lane] = d_last[k+1];
+          part_seg_queue[p][lane] = d_queue[k+1][2:0];
+          part_seg_end[p][lane] = d_end[k+1];
+          part_seg_close[p][lane] = h_close[k];
+          part_seg_fence[p][lane] = held_fence[k];
+          part_seg_tag[p][lane] = held_tag[k];
+          if (lane < LANES) begin
+            lane = lane + 1;
+          end
         end
       end
       part_close[p] = close_now[p*QUEUES +: QUEUES];
@@ -1123,12 +1198,33 @@ module tfa_admission
   end
 
   logic [PORTS-1:0][1:0] rows_now;
+  logic [PORTS-1:0][2:0] starts_now;
+  logic [PORTS-1:0][2:0] points_now;
 
   always_comb begin
     rows_now = '0;
     for (int s = 0; s < 5; s++) begin
       if (go[s] && h_row[s]) begin
         rows_now[d_queue[s][4:3]] = rows_now[d_queue[s][4:3]] + 2'd1;
+      end
+    end
+  end
+
+  // starts and close points that reach each port this cycle
+  always_comb begin
+    starts_now = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      points_now[p] = {2'd0, close_port[p]};
+    end
+    if (go[0] && d_trunc && d_end[0]) begin
+      points_now[d_queue[0][4:3]] = points_now[d_queue[0][4:3]] + 3'd1;
+    end
+    for (int k = 0; k < 4; k++) begin
+      if (go[k+1]) begin
+        starts_now[d_queue[k+1][4:3]] = starts_now[d_queue[k+1][4:3]] + 3'd1;
+        if (h_close[k]) begin
+          points_now[d_queue[k+1][4:3]] = points_now[d_queue[k+1][4:3]] + 3'd1;
+        end
       end
     end
   end
@@ -1260,6 +1356,10 @@ module tfa_admission
           else $error("staging credit of port %0d above eight", p);
         assert (rows_now[p] <= 2'd1)
           else $error("part completes more than one row at port %0d", p);
+        assert (int'(starts_now[p]) <= LANES)
+          else $error("part takes %0d starts at port %0d, more than its lanes", starts_now[p], p);
+        assert (points_now[p] <= 3'd3)
+          else $error("part brings %0d close points to port %0d, more than three", points_now[p], p);
       end
       for (int q = 0; q < GQ; q++) begin
         assert (!evaluate || ($countones(h_range[4:1] & {d_queue[4] == 5'(q), d_queue[3] == 5'(q),
