@@ -102,6 +102,7 @@ test:
 	python3 -m pytest -q model tests
 	signoff run signoff/tfa_port.toml --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_CI)/port_bench
 	signoff run signoff/tfa_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_CI)/top_bench
+	$(MAKE) --no-print-directory bench-lanes4
 
 # The ordering models run outside CI.
 model:
