@@ -116,7 +116,9 @@ set_input_delay {*}[port_budget clk_core 0 input min] -min [get_ports sync_pulse
 # clk_macN at the partition's mac_clk_in pin plus the partition's own tree
 # behind it, whose mean arrival from the pin each corner's timing view gives
 # (in ps, run P17). In a flat session, with the partition's registers in
-# hand, the budgets count from their own mean, as the fabric's do. The layout
+# hand, the budgets count from the register nearest their mean, since
+# clk_macN is a generated clock whose source latency already counts at the
+# port, as for clk_cfg. The layout
 # flow holds both corners in one session, so setup takes the slow corner's
 # tree and hold the fast corner's. Before the top's tree is built every clock
 # is ideal and the budgets count from the edge, as the fabric's do.
@@ -139,10 +141,11 @@ for {set port 0} {$port < 4} {incr port} {
   set mac_mean 0.0
   catch {set mac_mean [mean_clock_arrival clk_mac$port]}
   if {$mac_mean != 0.0} {
-    set_output_delay -clock clk_mac$port -max [expr {610 - $mac_mean}] $mac_outputs
-    set_output_delay -clock clk_mac$port -min [expr {0 - $mac_mean}] $mac_outputs
-    set_input_delay -clock clk_mac$port -max [expr {745 + $mac_mean}] $mac_ready
-    set_input_delay -clock clk_mac$port -min [expr {0 + $mac_mean}] $mac_ready
+    set mac_clock [at_mean_arrival clk_mac$port]
+    set_output_delay {*}$mac_clock -max 610 $mac_outputs
+    set_output_delay {*}$mac_clock -min 0 $mac_outputs
+    set_input_delay {*}$mac_clock -max 745 $mac_ready
+    set_input_delay {*}$mac_clock -min 0 $mac_ready
   } else {
     set mac_clock [list -clock clk_mac$port -reference_pin [get_pins u_port$port/mac_clk_in]]
     set_output_delay {*}$mac_clock -max [expr {610 - $mac_late}] $mac_outputs
