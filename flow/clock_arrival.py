@@ -99,17 +99,21 @@ def check(path, args):
         for region, members, limit in rows:
             mid = [midway(pin[0], pin[1]) for pin in members]
             spread = max(mid) - min(mid)
+            lowest = members[mid.index(min(mid))][2]
+            highest = members[mid.index(max(mid))][2]
             print(f"{clock:<14}{region:<10}{len(members):>10}{max(pin[0] for pin in members):>10.1f}{cap:>6.0f}"
                   f"{min(mid):>9.1f}{max(mid):>9.1f}{spread:>8.1f}{limit:>7.0f}")
             if spread > limit:
                 name = clock if region in ("partition", "all") else f"{clock} in {region}"
-                failures.append(("skew", f"{header}: {name} spread {spread:.1f} ps is over {limit:.0f}"))
+                failures.append(("skew", f"{header}: {name} spread {spread:.1f} ps ({lowest} {min(mid):.1f} to "
+                                         f"{highest} {max(mid):.1f}) is over {limit:.0f}"))
 
     print(f"{'launch':<14}{'capture':<14}{'paths':>7}{'launch ps':>16}{'capture ps':>16}{'skew':>8}{'misses':>8}")
     for (launch, capture), ends in sorted(paths.items()):
         worst = max(ends, key=lambda end: abs(end[1] - end[0]))
         skew = worst[1] - worst[0]
-        misses = [end for end in ends if abs(end[1] - end[0]) > skew_limit(end[2], end[3], args)]
+        misses = {(end[2], end[3]): end for end in ends if abs(end[1] - end[0]) > skew_limit(end[2], end[3], args)}
+        misses = list(misses.values())
         launch_range = f"{min(e[0] for e in ends):.1f}-{max(e[0] for e in ends):.1f}"
         capture_range = f"{min(e[1] for e in ends):.1f}-{max(e[1] for e in ends):.1f}"
         print(f"{launch:<14}{capture:<14}{len(ends):>7}{launch_range:>16}{capture_range:>16}{skew:>8.1f}{len(misses):>8}")

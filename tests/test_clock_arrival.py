@@ -71,7 +71,8 @@ def test_hierarchy_limits_by_region():
 def test_hierarchy_spread_over_limit_fails():
     result = run_hierarchy("--hierarchy-skew", "50")
     assert result.returncode == 1
-    assert "FAIL func slow: clk_core spread 80.0 ps is over 50" in result.stdout
+    assert ("FAIL func slow: clk_core spread 80.0 ps (u_port0/u_lanes.fill[1]/CLK 540.0 to "
+            "u_port1/u_lanes.fill[0]/CLK 620.0) is over 50") in result.stdout
 
 
 def test_hierarchy_listed_skew_is_open():
