@@ -311,8 +311,8 @@ phase-port: $(XCHECK)/cells_L.v $(XCHECK)/cells_SL.v
 # MACs at a random ready, so the beat can wait for ready wherever the traffic
 # puts the reset, and it fails that way at LANES = 1 too with other seeds.
 LANES4 = $(BUILD)/lanes4
-LANES4_TESTS = lanes_deadline lanes_rate lanes_closes workload deadline ordering errors ecc phase resets \
-  reset_sweep review_a review_b corners
+LANES4_TESTS = lanes_deadline lanes_rate lanes_closes workload deadline length_end_start length_end_continuation \
+  ordering errors ecc phase resets reset_sweep review_a review_b corners
 LANES4_FILES = $(LANES4)/tfa_pkg.sv $(filter-out rtl/common/tfa_pkg.sv,$(shell cat tb/tfa_tb.f)) $(CELL_MODELS)
 
 .PHONY: bench-lanes4
