@@ -313,6 +313,9 @@ phase-port: $(XCHECK)/cells_L.v $(XCHECK)/cells_SL.v
 LANES4 = $(BUILD)/lanes4
 LANES4_TESTS = lanes_deadline lanes_rate lanes_closes workload deadline length_end_start length_end_continuation \
   ordering errors ecc phase resets reset_sweep review_a review_b corners
+# The lane tests also run at the delivered LANES = 1 here, since sign-off's
+# bench holds twelve runs.
+LANES1_TESTS = lanes_deadline lanes_rate lanes_closes
 LANES4_FILES = $(LANES4)/tfa_pkg.sv $(filter-out rtl/common/tfa_pkg.sv,$(shell cat tb/tfa_tb.f)) $(CELL_MODELS)
 
 .PHONY: bench-lanes4
@@ -327,6 +330,11 @@ bench-lanes4:
 	  echo "tfa_tb +test=$$test, LANES = 4"; \
 	  ( $(call simulate,$(LANES4)/$$test,tfa_tb,$(LANES4_FILES),--timescale 1ns/1ps --x-initial 0 $(SIMULATOR_THREADS) +test=$$test,BENCH) ) \
 	    || { echo "tfa_tb +test=$$test failed at LANES = 4 ($(LANES4)/$$test/sim.log)"; status=1; }; \
+	done; \
+	for test in $(LANES1_TESTS); do \
+	  echo "tfa_tb +test=$$test, LANES = 1"; \
+	  ( $(call simulate,$(LANES4)/lanes1_$$test,tfa_tb,$(shell cat tb/tfa_tb.f) $(CELL_MODELS),--timescale 1ns/1ps --x-initial 0 $(SIMULATOR_THREADS) +test=$$test,BENCH) ) \
+	    || { echo "tfa_tb +test=$$test failed at LANES = 1 ($(LANES4)/lanes1_$$test/sim.log)"; status=1; }; \
 	done; \
 	exit $$status
 
