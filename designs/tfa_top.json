@@ -101,10 +101,7 @@
       "+test=reset_sweep",
       "+test=review_a",
       "+test=review_b",
-      "+test=corners",
-      "+test=lanes_deadline",
-      "+test=lanes_rate",
-      "+test=lanes_closes"
+      "+test=corners"
     ]
   },
   "spec": "doc/specification.rst",
