@@ -20,6 +20,14 @@ timing report, a review finding or a failing test, named in its commit. Changes 
   top on run R38 failed the report-ring assertion 1 ns into runs from a random start
   (``port_gearbox.sv:396: Assertion failed in tfa_tb.dut.u_u_port3.u_gearbox``), where the top's
   reset synchronizer gave the partition a one-cycle reset pulse that no clk_mac edge saw.
+- The parser holds a beat for its successor only where the successor can decide the beat's last
+  TLP: a beat whose last TLP ends by its header length inside it, or that holds the end of the TLP
+  it continues, goes on at once. Such a beat without a later one left both TLPs on their queues
+  past their deadline (tfa_tb ``length_end_start`` and ``length_end_continuation``).
+- Admission drives ``LANES + 1`` slots a port to the distribution stages and lets a part take up to
+  ``LANES`` starts of a port. At ``LANES = 4`` port 1's slots landed on port 0's and ports 1 to 3
+  got no frame (tfa_tb ``lanes_deadline``, run at ``LANES = 4``). At ``LANES = 1`` the synthesized
+  admission is unchanged.
 
 Levels and units
 ================
@@ -200,7 +208,10 @@ A part ends before the first segment that lacks one of these:
 * a staging credit,
 * a requester slot or run entry,
 * a second full-row completion at the same port (staging copies one full row a cycle),
-* a second posted write of the same requester.
+* a second posted write of the same requester,
+* with ``LANES`` above 1, a second start for one queue (the tracker counts one admitted TLP a
+  queue for each part) or a fourth close at one port (the port's scheduler takes three close
+  points a beat).
 
 Every segment ahead of that one goes. Closes are not limited by the row rule. A later posted
 write of a requester waits for the next part, which sees the first in the tracker's table, and it
