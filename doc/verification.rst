@@ -139,7 +139,10 @@ taken at the edge given in the interface specification, section Resets.
      - sustained traffic on all ports, MACs at line rate, ingress rate against the goal of 1.0
      - pass (0.9475)
    * - ``+test=deadline``
-     - expiry to the first MAC beat on each port, bound 16 core cycles
+     - expiry to the first MAC beat on each port, bound 16 core cycles, and the two cases of a
+       beat that must go without a later beat (its last TLP ends by its header length without
+       fab_eop, or it ends by its length the TLP that it continues), also run alone as
+       ``length_end_start`` and ``length_end_continuation``
      - pass (13)
    * - ``+test=ordering``
      - six fenced requesters with a long deadline, round robin and alternating requesters, and the
@@ -160,7 +163,9 @@ taken at the edge given in the interface specification, section Resets.
      - pass
    * - ``+test=reset_min``
      - resets of minimum length from a random start
-     - pass
+     - pass with the listed seed; fails with seeds 2, 3 and 5 and at ``LANES`` 2 to 4, where the
+       MACs' random ready holds the closing beat after a MAC reset past the edge that the run
+       expects
    * - ``+test=reset_sweep``
      - resets in each cycle of a transfer between clocks
      - pass
@@ -182,6 +187,14 @@ taken at the edge given in the interface specification, section Resets.
 
 The rates in the table come from the sign-off bench run on the RTL with the two-stage admission
 check and the four-stage retire scan.
+
+``make bench-lanes4`` runs the bench on a copy of the package with ``LANES = 4``: every run above
+but ``reset_min``, and three lane runs, which also run there at ``LANES = 1``, since sign-off's list
+holds twelve runs. ``lanes_deadline`` sends one TLP to port 1 and wants its frame on mac1 by the
+deadline, ``lanes_rate`` sends four 8 DW completions for port 0 in every beat and wants one beat a
+cycle at ``LANES = 4`` (1/(2 ceil(4/LANES) - 1) in general), and ``lanes_closes`` closes a frame
+with every start of such beats. Admission also asserts at most ``LANES`` starts of a port in a part
+and three closes a port in a beat.
 
 Pipeline assertions
 -------------------
