@@ -1,5 +1,5 @@
 # ECO ON THE ROUTED TOP
-# Two edits follow the repair on routed wires, and the nets they touch are
+# Three edits follow the repair on routed wires, and the nets they touch are
 # routed again.
 #
 # The hold repair at global route times the top's register tree on estimated
@@ -30,6 +30,7 @@ write_spef $eco_spef
 read_spef $eco_spef
 
 # HOLD BUFFERS ON FAILING PATHS
+set eco_nets {}
 set eco_trim [dict create]
 foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
   set need [expr {$eco_setup_margin - [get_property $path slack]}]
@@ -86,7 +87,6 @@ foreach inst [$eco_block getInsts] {
 # EDITS
 set eco_names [dict keys $eco_trim]
 utl::info FLW 970 "routed ECO: [llength $eco_names] hold buffers out, [llength $eco_resized] output port buffers to $eco_output_buffer"
-set eco_nets {}
 foreach name $eco_names {
   set inst [$eco_block findInst $name]
   lappend eco_nets [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]
@@ -105,10 +105,46 @@ foreach inst $eco_resized {
   set_dont_touch $cell
 }
 
-# Only the resized buffers move in legalization.
+# HOLD AT THE BANK MACROS
+# The bank stage clocks each bank's macros to a target on the tree's
+# estimated wires. Routed, a bank's clock can come later (R45: bank 1 west
+# about 10 ps past its target at SS), and the macros' write inputs from the
+# partition then miss hold at the fast corner, by up to 14.9 ps on R45. Each
+# macro input under the margin, with setup to spare, gets a buffer before
+# it, and a second where one is not enough.
+set eco_bank_margin 5.0
+set eco_bank_setup 100.0
+set eco_bank_cell BUFx2_ASAP7_75t_R
+set eco_added {}
+for {set round 0} {$round < 2} {incr round} {
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max $eco_bank_margin] {
+    set pin [get_property $path endpoint]
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq "fakeram_256x128"
+        && [get_property $pin slack_max] > $eco_bank_setup} {
+      lappend pins $pin
+    }
+  }
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    lappend eco_nets [[$iterm getNet] getName]
+    insert_buffer -buffer_cell $eco_bank_cell -load_pins $pin -buffer_name eco_hold -net_name eco_hold_net
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set buffer [$other getInst]
+      }
+    }
+    lappend eco_added $buffer
+    lappend eco_nets [[[$buffer findITerm Y] getNet] getName] [[[$buffer findITerm A] getNet] getName]
+  }
+}
+utl::info FLW 974 "routed ECO: [llength $eco_added] hold buffers at bank macro inputs"
+
+# Only the resized and added buffers move in legalization.
 set eco_locked {}
+set eco_moving [concat $eco_resized $eco_added]
 foreach inst [$eco_block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $eco_resized $inst] < 0} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $eco_moving $inst] < 0} {
     $inst setPlacementStatus LOCKED
     lappend eco_locked $inst
   }
