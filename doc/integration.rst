@@ -48,63 +48,67 @@ Clock latency for the fabric and MAC owners
 -------------------------------------------
 
 The fabric and the MACs are built to the same clock latency as this block, and the port budgets
-count from the mean clock arrival at the block's port registers. The figures below are the
-arrivals at those registers, measured from the clk_core pin, which the fabric and MAC owners match
-in their own trees. The insertion limits are 645 ps to core flops and 765 ps to divided-clock
-flops, and the skew within a group must stay within 120 ps across the hierarchy.
+count from the mean clock arrival at the block's registers. The table gives, for each group of
+ports, the lowest and highest arrival at the registers next to those ports and the mean that the
+group's budgets count from, in ps from the clk_core pin, midway of early and late arrival, with
+the SDC's drivers on the ports. The MAC registers lie inside the partitions, behind mac_clk_in and
+the partition's own tree. The insertion limits are 645 ps to core flops and 765 ps to
+divided-clock flops, and the skew within a group must stay within 120 ps across the hierarchy.
+``make top`` writes the table from the routed database (``build/tfa_top/abstract/clock_latency.rst``,
+by ``flow/tfa_top/latency_table.py``), and the one below is that file of run R46.
 
-.. list-table::
+.. list-table:: Clock arrival at the port registers, run R46
    :header-rows: 1
    :widths: 30 12 15 15 14 14
 
    * - Ports
      - Clock
-     - Slow, min to max (ps)
-     - Fast, min to max (ps)
+     - Slow, lowest to highest (ps)
+     - Fast, lowest to highest (ps)
      - Mean, slow (ps)
      - Mean, fast (ps)
    * - fab_valid, fab_data, fab_sop, fab_eop, fab_ready
      - clk_core
-     - from the routed database, to be filled
-     - from the routed database, to be filled
-     - to be filled
-     - to be filled
+     - 899.7 to 931.8
+     - 571.7 to 600.2
+     - 921.1
+     - 586.3
    * - sync_pulse
      - clk_core
-     - from the routed database, to be filled
-     - from the routed database, to be filled
-     - to be filled
-     - to be filled
+     - 935.0 to 935.0
+     - 607.0 to 607.0
+     - 921.1
+     - 586.3
    * - mac0_*
      - clk_mac0
-     - from the routed database, to be filled
-     - from the routed database, to be filled
-     - to be filled
-     - to be filled
+     - 859.1 to 870.6
+     - 537.2 to 551.8
+     - 861.9
+     - 540.1
    * - mac1_*
      - clk_mac1
-     - from the routed database, to be filled
-     - from the routed database, to be filled
-     - to be filled
-     - to be filled
+     - 855.7 to 867.2
+     - 535.0 to 549.6
+     - 858.5
+     - 537.9
    * - mac2_*
      - clk_mac2
-     - from the routed database, to be filled
-     - from the routed database, to be filled
-     - to be filled
-     - to be filled
+     - 856.7 to 868.2
+     - 535.4 to 550.0
+     - 859.5
+     - 538.3
    * - mac3_*
      - clk_mac3
-     - from the routed database, to be filled
-     - from the routed database, to be filled
-     - to be filled
-     - to be filled
+     - 861.1 to 872.6
+     - 538.2 to 552.8
+     - 863.9
+     - 541.1
    * - cfg_*
      - clk_cfg
-     - from the routed database, to be filled
-     - from the routed database, to be filled
-     - to be filled
-     - to be filled
+     - 884.0 to 916.5
+     - 573.5 to 598.6
+     - 902.6
+     - 589.2
 
 Resets
 ======
@@ -166,9 +170,9 @@ Partition abstract
 
 The top is built on a timing and physical view of ``tfa_port``.
 
-* The LEF gives the outline (191.3 x 179.0 um in run P5, to be confirmed by the final run), the
-  pins on the west and east edges on M4 and M6, and obstructions on M1 to M6. Partitions 1 and 3
-  are placed mirrored north to south (MX).
+* The LEF gives the outline (198.4 x 185.8 um, run P17), the pins on the west and east edges on M4
+  and M6, and obstructions on M1 to M6. Partitions 0 and 2 are placed mirrored north to south (MX),
+  because the partition's bank pins run opposite to the plan's order.
 * The Liberty views, one at the slow and one at the fast corner, carry arcs against clk_core,
   clk_cfg and mac_clk_in, and mac_clk_out as a clock output timed from clk_core. Each clock starts
   at its own port with no source latency, because the top's timing holds the path to each port.
