@@ -150,10 +150,10 @@ signoff: port top
 
 # Requirement 9 on the routed top: clock arrival at both ends of every path
 # between clocks, from the flat sessions of the last flat-timing run, 60 ps
-# inside a partition and 120 ps across the hierarchy.
+# inside a partition and 120 ps across the hierarchy. It reads no pending
+# list, so every miss fails it.
 arrival-top:
 	python3 flow/clock_arrival.py --partitions '(u_port[0-3])/' --skew 60 --hierarchy-skew 120 \
-	  --pending signoff/pending --key tfa_top-clock \
 	  $(foreach mode,$(FLAT_TIMING_MODES),$(FLAT_TIMING)/flat.$(mode).slow.arrival.txt $(FLAT_TIMING)/flat.$(mode).fast.arrival.txt) \
 	  | tee $(FLAT_TIMING)/arrival.rpt; exit $${PIPESTATUS[0]}
 
