@@ -505,3 +505,35 @@ had covered 11 strips (the die's west 361 um) in 41 minutes before it was
 stopped for R44; OpenROAD's DRC check marked 15 to 138 places in each of the
 first four strips, as it had marked 509 in the partition's tiles in a run that
 passes routing.
+
+Run on partition P17
+--------------------
+
+``signoff run signoff/tfa_port.toml -j 4 --record --only ...`` on P17 (P16's
+layout, rebuilt from the scripts of commit 17ac2ea on 8 threads), with every
+check but the timing audit, 92 minutes beside the top's trial layout::
+
+    PASS  lock, design, size, placement (4 of 4), structure (7 of 7), grid (7 of 7)
+    PASS  crossings    3 of 3 items passed, 459 s
+    PASS  equiv        5 of 5 items passed, 1315 s
+    PASS  lvs          7 of 7 items passed, 1374 s
+    PASS  bench        16 of 16 items passed, 1826 s
+    PASS  electrical   13 of 13 items passed, 2611 s
+    PASS  parasitics   3 of 3 items passed, 2616 s
+    PASS  slack        30 of 30 items passed, 2627 s
+    PASS  corners      11 of 11 items passed, 2628 s
+    PASS  coverage     4 of 4 items passed, 2793 s
+    PASS  power        5 of 5 items passed, 2967 s
+    PASS  ir           2 of 2 items passed, 3642 s
+    PASS  rtl          6 of 6 items passed, 4042 s
+    PASS  routing      5 of 5 items passed, 4458 s
+    PASS  gatesim      22 of 22 items passed, 4695 s
+    PASS  drc          3 of 3 items passed, 5423 s
+    PASS  mutants      2 of 2 items passed, 5512 s
+    SIGNOFF PARTIAL tfa_port (not signed off): 22 passed; not applicable: record
+
+Its figures equal P16's (setup +30.0 ps at SS, hold +6.2 ps at FF, 0.25% of
+static drop), so record wrote nothing new. The audit alone
+(``--only sdc,constrained,exceptions,clocks``) was started again after it:
+its port pass reached 411 of 4,748 ports in func mode and 450 in shift mode in
+about an hour, and it was stopped for the top's sign-off.
