@@ -110,6 +110,11 @@ by ``flow/tfa_top/latency_table.py``), and the one below is that file of run R46
      - 902.6
      - 589.2
 
+The clk_core and clk_cfg means are those of the top's own registers, as sign-off reads the
+partitions by their timing views. Over every register of the block, the partitions' included, the
+clk_core mean is 875.1 ps at SS and 552.2 ps at FF (R46, flat timing), because the partitions'
+registers are clocked about 55 ps before the top's.
+
 Resets
 ======
 
