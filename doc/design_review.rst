@@ -63,9 +63,11 @@ ordering models found are listed in the specification, section Posted-write orde
      - Top sign-off constraint checks in func mode on the partition's views, flat timing. The
        early top run passes sdc and constrained on the partition's views (the placement of R40 to
        R42: sdc 21 of 21, constrained 19 of 19), and flat timing on the routed top (R42) reads every
-       partition's SPEF and finds no unconstrained endpoint in the top; sign-off on R44 finds the MAC
-       output budgets missed by up to 67.7 ps (288 of 4,179 ends; R42 94.0 ps), so the finding's
-       check stands open
+       partition's SPEF and finds no unconstrained endpoint in the top. The MAC budgets now count
+       from the mean arrival at the partition's clk_mac registers (mac_clk_in plus the partition's
+       own tree, as its views measure it); flat timing on R46 meets the MAC outputs by 115.7 ps
+       and macN_ready by 98.5 ps at the worst partition, and sign-off on R46 by 105.6 ps at the
+       outputs and 207.9 ps at macN_ready
    * - 7
      - A TLP whose fab_eop comes 109 DW before its header length cannot be dropped once its first
        rows have left, and keeping its length leaks queue space.
@@ -82,10 +84,13 @@ ordering models found are listed in the specification, section Posted-write orde
      - Clock arrival script on the routed databases in both modes, ``tfa_tb +test=phase`` on RTL
        and netlist. The partition passes (P16: 404.3 ps to core flops, 392.0 ps to divided flops,
        clk_core spread 50.6 ps) and the divider-edge simulations pass on both levels' RTL and
-       routed netlists (P16, R42, R44). The top's tree reaches its registers up to 966.3 ps and
-       the partitions' up to 966.9 ps (R44, flat timing; R38 1,001.9 ps), so the finding stays
-       open. Every partition clock pin lies about 790 um of wire from the root, which bounds any
-       tree at about 800 ps (see the record of top runs R43 and R44)
+       routed netlists (P16, R42, R44, R46). The top's tree reaches its registers up to 1,021.5 ps
+       and the partitions' up to 964.3 ps (R46, flat timing; R44 966.3 ps), and the top's clock
+       arrival check (``make arrival-top``) fails on R46: clk_cfg reaches the partitions about
+       55 ps after their clk_core registers (paths between the two up to 80.9 ps against 60 ps) and
+       the top's clk_core registers spread 185.8 ps, so the finding stays open. Every partition
+       clock pin lies about 790 um of wire from the root, which bounds any tree at about 800 ps (see
+       the record of top runs R43 and R44)
    * - 9
      - The MAC bus and the outer bank wires need 160 to 190% of the M6 tracks over the innermost
        east macro.
@@ -111,7 +116,9 @@ ordering models found are listed in the specification, section Posted-write orde
        partition's flops (``flow/tfa_top/bank_clocks.tcl``). On the routed top R38 every path into
        and out of the bank macros meets setup and hold in sign-off (worst setup +23.1 ps at SS,
        worst hold +4.4 ps at FF, both into macro pins). On R42 and R44 sign-off reads +9.4 ps of hold into
-       a bank macro at FF, and flat timing 10.1 to 28.0 ps (R42 and R44)
+       a bank macro at FF, and flat timing 10.1 to 28.0 ps (R42 and R44). On R45 bank 1's western
+       macros came late once routed and missed hold by 14.9 ps at FF; the routed ECO now buffers
+       every macro input under 5 ps of hold, and on R46 flat timing reads 3.2 to 16.5 ps
    * - 12
      - The banks draw twice the density of the kit's reference, and the top reads about 2.7%
        against a 2.0% share.

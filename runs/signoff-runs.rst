@@ -537,3 +537,40 @@ static drop), so record wrote nothing new. The audit alone
 (``--only sdc,constrained,exceptions,clocks``) was started again after it:
 its port pass reached 411 of 4,748 ports in func mode and 450 in shift mode in
 about an hour, and it was stopped for the top's sign-off.
+
+Runs on the top R46
+-------------------
+
+``signoff run signoff/tfa_top.toml -j 4 --record --only ...`` on R46 (the
+scripts of commit 39aed52 on P17's views, RTL of commit 50482ed), with every
+check but drc, routing and the timing audit. At 6,155 s, after power, the
+machine's memory ran out when a CI test run was started beside it, and the
+kernel stopped the run's main process (21.7 GB), so slack, electrical,
+parasitics, corners, lvs, ir, levels, goals and record did not report in it::
+
+    PASS  lock, size (2 of 2), design (14 of 14), structure (6 of 6)
+    PASS  equiv        6 of 6 items passed, 752 s
+    PASS  crossings    4 of 4 items passed, 1300 s
+    PASS  grid         7 of 7 items passed, 1952 s
+    PASS  bench        16 of 16 items passed, 2235 s
+    PASS  placement    4 of 4 items passed, 2354 s
+    PASS  rtl          6 of 6 items passed, 2599 s
+    PASS  coverage     3 of 3 items passed, 2644 s
+    PASS  gatesim      24 of 24 items passed, 3678 s
+    PASS  mutants      2 of 2 items passed, 4518 s
+    PASS  macros       11 of 11 items passed, 5511 s
+    PASS  power        4 of 4 items passed, 6155 s
+
+Those checks then ran again on their own
+(``--only slack,electrical,parasitics,corners,lvs,ir,levels,goals -j 4``),
+without record. The session ended before it reported any verdict. Its func
+mode sessions at SS and FF had written their timing tables, from which:
+setup -91.8 ps at SS on 212 of 70,176 ends (TNS -7.39 ns, u_admission.d_length[9]
+to u_admission.lookup[52]), the MAC outputs +105.6 ps and macN_ready +207.9 ps
+with the budgets counted from the partition's MAC registers, hold +13.3 ps at
+SS and -0.6 ps at FF on four write data inputs of bank 0 (TNS -1.2 ps). The
+shift mode at FF, electrical, lvs and ir did not report.
+
+drc and the routing check were not run on R46. drc takes about 16 GB beside
+the main run's 22 to 25 GB, and 78 minutes alone (R44: 3 of 3), which did not
+fit the session.

@@ -84,6 +84,9 @@ work tree between commits, as named.
    "R43b", "tfa_top", "divider registers beside their gate, output buffers after the tree, hold trim (not taken)", "final", "-87.3 (router)", "-24,352", "+1.4 (router FF)", "--", "--", "--", "layout-r43-r44.rst"
    "R43c", "tfa_top", "output buffers after the tree, hold trim (not taken)", "final", "-105.1 (router)", "-7,807", "+1.2 (router FF)", "--", "--", "--", "layout-r43-r44.rst"
    "R44", "tfa_top", "4aecbce: R42 with the routed ECO (RTL of 9eba1ca)", "final, sign-off", "-59.1 (sign-off; MAC outputs -67.7)", "-9,867", "+7.9 (sign-off FF)", "--", "0", "222,866", "layout-r43-r44.rst"
+   "T1", "tfa_top", "R44's RTL on the new MAC budgets and views (trial, not delivered)", "final", "-75.3 (router)", "--", "--", "--", "0", "--", "layout-r45-r46.rst"
+   "R45", "tfa_top", "1443330 (RTL of 50482ed: parser and lane mends)", "final", "-100.5 (router)", "-9,783", "-14.9 (FF, bank 1 macros)", "--", "0", "--", "layout-r45-r46.rst"
+   "R46", "tfa_top", "39aed52: R45 with hold buffers at the bank macros", "final, sign-off", "-91.8 (sign-off; flat -100.5)", "-7,390", "-0.6 (sign-off FF, 4 bank inputs)", "--", "0", "222,947", "layout-r45-r46.rst"
 
 Synthesis estimates of the top (flat, the flow's own synthesis script):
 
