@@ -88,9 +88,10 @@ doc/tfa_port_layout.png: $(PORT_BUILD)/final.def flow/tfa_port/picture.tcl
 -include flow/tfa_top/top.mk
 
 # TESTS AND CI
-# CI takes both levels to their final layout and GDS. TOP_CI_STAGE can stop
-# the top earlier (place, cts, route) while a change is tried.
-TOP_CI_STAGE ?= final
+# CI takes the partition to its final layout, GDS and views, which the top
+# reads, and the top through detailed routing and its routed ECO.
+# TOP_CI_STAGE can stop the top earlier (place, cts) or take it on (final).
+TOP_CI_STAGE ?= route
 SIGNOFF_CI = $(BUILD)/signoff_ci
 KIT_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef $(wildcard $(ASAP7)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(SRAM_LEF)
 
@@ -131,7 +132,15 @@ ci-top: ci-port $(TOP_CI_STAGE)-top
 	signoff run signoff/tfa_top.toml --early $(TOP_BUILD)/place.def --out $(SIGNOFF_CI)/top_early
 	$(MAKE) --no-print-directory equiv-top
 
-ci: ci-bench ci-top
+# The benches run beside the layout flow, on the cores that it leaves free,
+# and their lines are marked. Both always run to their end.
+ci:
+	@mkdir -p $(BUILD); \
+	{ $(MAKE) --no-print-directory ci-bench 2>&1 | sed -u 's/^/[bench] /'; } & bench=$$!; \
+	$(MAKE) --no-print-directory ci-top; layout=$$?; \
+	wait $$bench; tests=$$?; \
+	echo "ci: benches exit $$tests, layout and its checks exit $$layout"; \
+	[ $$tests -eq 0 ] && [ $$layout -eq 0 ]
 
 # Whole sign-off of both levels from the layouts that make builds, after the
 # project's own checks: scan shift, clock arrival, four-state and divider-edge

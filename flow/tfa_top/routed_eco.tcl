@@ -111,8 +111,9 @@ foreach inst $eco_resized {
 # about 10 ps past its target at SS), and the macros' write inputs from the
 # partition then miss hold at the fast corner, by up to 14.9 ps on R45. Each
 # macro input under the margin, with setup to spare, gets a buffer before
-# it, and a second where one is not enough.
-set eco_bank_margin 5.0
+# it, and a second where one is not enough. Sign-off's extraction read four
+# inputs left at 3.7 ps here 4.3 ps worse (R46), so the margin is 10 ps.
+set eco_bank_margin 10.0
 set eco_bank_setup 100.0
 set eco_bank_cell BUFx2_ASAP7_75t_R
 set eco_added {}

@@ -62,7 +62,8 @@ LEF, slow and fast Liberty and port clock latency table (in the integration note
 written in a session of its own; the final netlists proved equal to the RTL; the floorplan check
 (utilization, pin sides, the delivered orientation of every partition and bank macro, channels,
 layers, the SLVT share by cell count, scan chains), the router DRC check, the equivalence rules and
-CI, which takes both levels to their final layout; the project's own checks that `make signoff`
+CI, which takes the partition to its final layout and the top through detailed routing and its
+routed ECO, with the benches running beside the flow; the project's own checks that `make signoff`
 runs before the sign-off command, each seen to fail on a bad input: scan shift through every chain
 of the routed partition (16 chains) and top (72 chains, R46), the requirement 9 clock arrival check
 of the partition (passes) and of the flat top (fails, below), the four-state no-unknown simulation
@@ -124,6 +125,9 @@ The test command, which CI runs through `.ci/run`:
 
     make ci THREADS=8
 
+It runs `make test` beside the layout flow, which takes the partition to its final layout and
+views and the top through detailed routing and the routed ECO (`TOP_CI_STAGE=final` goes on to the
+top's GDS), with the floorplan, router DRC, early sign-off and equivalence checks of each level.
 `make test` runs the fast part alone (reference model, the project's own checks, the
 sign-off command's lock, design, bench, coverage and mutant checks of both levels, and the top's
 bench at LANES = 4, `make bench-lanes4`). `make port` takes
