@@ -95,7 +95,7 @@ TOP_CI_STAGE ?= route
 SIGNOFF_CI = $(BUILD)/signoff_ci
 KIT_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef $(wildcard $(ASAP7)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(SRAM_LEF)
 
-.PHONY: test model ci ci-bench ci-port ci-top ci-checks
+.PHONY: test model ci ci-bench ci-port ci-port-checks ci-top
 
 # Fast checks: the reference model, the project's own checks, the benches,
 # their coverage and mutants.
@@ -112,6 +112,11 @@ model:
 ci-bench: test
 
 ci-port: port
+	$(MAKE) --no-print-directory ci-port-checks
+
+# The partition's checks read only what its build left, so that they can run
+# beside the top's flow.
+ci-port-checks:
 	python3 flow/check_floorplan.py --level tfa_port --def $(PORT_BUILD)/place.def \
 	  --config $(PORT_CONFIG) $(addprefix --lef ,$(KIT_LEFS)) --pending signoff/pending
 	python3 flow/check_floorplan.py --level tfa_port --final --def $(PORT_BUILD)/final.def \
@@ -122,7 +127,7 @@ ci-port: port
 	signoff run signoff/tfa_port.toml --only placement,macros,grid,routing,slack --out $(SIGNOFF_CI)/port_layout
 	$(MAKE) --no-print-directory equiv-port
 
-ci-top: ci-port $(TOP_CI_STAGE)-top
+ci-top: $(TOP_CI_STAGE)-top
 	python3 flow/check_floorplan.py --level tfa_top --def $(TOP_BUILD)/place.def \
 	  --config $(TOP_CONFIG) $(addprefix --lef ,$(KIT_LEFS) $(PORT_VIEWS)/tfa_port.lef) --pending signoff/pending
 	$(if $(filter final,$(TOP_CI_STAGE)),python3 flow/check_floorplan.py --level tfa_top --final --def $(TOP_BUILD)/final.def \
@@ -133,14 +138,21 @@ ci-top: ci-port $(TOP_CI_STAGE)-top
 	$(MAKE) --no-print-directory equiv-top
 
 # The benches run beside the layout flow, on the cores that it leaves free,
-# and their lines are marked. Both always run to their end.
+# and so do the partition's checks once it is built, since the top reads only
+# its views. Their lines are marked, and every part runs to its end.
 ci:
 	@mkdir -p $(BUILD); \
 	{ $(MAKE) --no-print-directory ci-bench 2>&1 | sed -u 's/^/[bench] /'; } & bench=$$!; \
-	$(MAKE) --no-print-directory ci-top; layout=$$?; \
+	if $(MAKE) --no-print-directory port; then \
+	  { $(MAKE) --no-print-directory ci-port-checks 2>&1 | sed -u 's/^/[port] /'; } & port=$$!; \
+	  $(MAKE) --no-print-directory ci-top; top=$$?; \
+	  wait $$port; partition=$$?; \
+	else \
+	  top=1; partition=1; \
+	fi; \
 	wait $$bench; tests=$$?; \
-	echo "ci: benches exit $$tests, layout and its checks exit $$layout"; \
-	[ $$tests -eq 0 ] && [ $$layout -eq 0 ]
+	echo "ci: benches exit $$tests, partition checks exit $$partition, top exit $$top"; \
+	[ $$tests -eq 0 ] && [ $$partition -eq 0 ] && [ $$top -eq 0 ]
 
 # Whole sign-off of both levels from the layouts that make builds, after the
 # project's own checks: scan shift, clock arrival, four-state and divider-edge

@@ -128,6 +128,7 @@ The test command, which CI runs through `.ci/run`:
 It runs `make test` beside the layout flow, which takes the partition to its final layout and
 views and the top through detailed routing and the routed ECO (`TOP_CI_STAGE=final` goes on to the
 top's GDS), with the floorplan, router DRC, early sign-off and equivalence checks of each level.
+The partition's checks run beside the top's flow.
 `make test` runs the fast part alone (reference model, the project's own checks, the
 sign-off command's lock, design, bench, coverage and mutant checks of both levels, and the top's
 bench at LANES = 4, `make bench-lanes4`). `make port` takes
