@@ -55,9 +55,9 @@ the SDC's drivers on the ports. The MAC registers lie inside the partitions, beh
 the partition's own tree. The insertion limits are 645 ps to core flops and 765 ps to
 divided-clock flops, and the skew within a group must stay within 120 ps across the hierarchy.
 ``make top`` writes the table from the routed database (``build/tfa_top/abstract/clock_latency.rst``,
-by ``flow/tfa_top/latency_table.py``), and the one below is that file of run R46.
+by ``flow/tfa_top/latency_table.py``), and the one below is that file of run R47.
 
-.. list-table:: Clock arrival at the port registers, run R46
+.. list-table:: Clock arrival at the port registers, run R47
    :header-rows: 1
    :widths: 30 12 15 15 14 14
 

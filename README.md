@@ -106,6 +106,12 @@ Open, each in [signoff/pending](signoff/pending) or below:
   `tool:` row in the pending list, with the early run on each placement (in CI) and the project's
   own flat-timing and clock-arrival scripts standing in. The top's levels check needs a whole
   partition run that says PASS, which the audit keeps open.
+- The early sign-off run takes port delays as written and counts no register inside a hardened
+  block, so it reads the MAC budgets, which count from the partition's clk_mac registers, as
+  [249.2, 994.2] ps at macN_ready and [-249.2, 360.8] ps at the MAC outputs. Its two func-mode
+  port-delay items are `tool:` rows (`early/tfa_top:sdc:*`), which also leave the top's other
+  func-mode port budgets unjudged in CI; the whole run's slack and `make flat-timing` time the MAC
+  ports from that reference, and `flow/check_views.py` holds the SDC's tree figures to the views.
 - The workload reaches 0.9475 ingress beats a cycle against 1.0; the 4 KB queues are too small for
   its skew at line rate ([runs/workload-throughput.rst](runs/workload-throughput.rst)). 256
   requesters reach 0.232 (the 32 requester slots that the architecture fixes).
