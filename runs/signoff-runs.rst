@@ -574,3 +574,50 @@ shift mode at FF, electrical, lvs and ir did not report.
 drc and the routing check were not run on R46. drc takes about 16 GB beside
 the main run's 22 to 25 GB, and 78 minutes alone (R44: 3 of 3), which did not
 fit the session.
+
+Run on the top R47
+------------------
+
+``signoff run signoff/tfa_top.toml -j 4 --record --only ...`` on R47 (the
+scripts of commit 2991660 on P17's views, RTL of commit 50482ed), with every
+check but drc, routing, the timing audit and the RTL checks (design, bench,
+coverage, mutants, rtl), which passed in the run on R46 with the same RTL. It
+ran alone on the machine but for the flat timing and scan scripts::
+
+    N/A   rebuilt, frozen, antenna, faults
+    PASS  lock, size (2 of 2), structure (6 of 6), placement (4 of 4)
+    PASS  equiv        6 of 6 items passed, 549 s
+    PASS  grid         7 of 7 items passed, 2182 s
+    PASS  gatesim      24 of 24 items passed, 2820 s
+    PASS  power        4 of 4 items passed, 5989 s
+    PASS  crossings    4 of 4 items passed, 6249 s
+    PASS  macros       11 of 11 items passed, 6250 s
+    FAIL  electrical   11 of 13 items passed, 7052 s
+            fail slew/func/SS: 2 pins over; worst rebuffer197956/A 0.331 ns (at most 0.32), rebuffer289242/A 0.3223 ns (at most 0.32)
+            fail slew/shift/SS: 2 pins over; worst rebuffer197956/A 0.331 ns (at most 0.32), rebuffer289242/A 0.3223 ns (at most 0.32)
+    PASS  parasitics   3 of 3 items passed, 7061 s
+    OPEN  slack        35 of 36 items passed, 7070 s
+            fail setup/func/SS: -0.091815 ns (at least 0), u_admission.d_length[9]$_DFFE_PP_/QN to u_admission.lookup[52]$_DFF_P_/D; 212 of 65997 endpoints miss, by 7.396 ns in all
+    PASS  corners      11 of 11 items passed, 7072 s
+    PASS  ir           2 of 2 items passed, 7544 s
+    PASS  lvs          7 of 7 items passed, 9402 s
+    OPEN  levels       0 of 1 items passed, 0 s
+            fail tfa_port: no run of its own has judged this GDS; see 'signoff help levels'
+    OPEN  goals        0 of 1 items passed, 0 s
+    N/A   record       8 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL tfa_top (not signed off): 14 passed; failed: electrical; open: slack, levels, goals
+
+From its timing tables: setup -91.8 ps at SS in func mode on 212 of 70,176
+ends (TNS -7.40 ns, u_admission.d_length[9] to u_admission.lookup[52]), as on
+R46; the MAC outputs +105.6 ps and macN_ready +207.9 ps; hold +13.3 ps at SS
+and +3.5 ps at FF in both modes (u_port0/bank_wdata[175] to
+u_bank0.g_macro[1].u_sram.u_macro/wd_in[47]), where R46 missed by 0.6 ps.
+
+The static drop is 1.75% on VDD and on VSS. The slew misses sit at the inputs
+of two buffers from the repair on routed wires; R46's timing tables had the
+first at 324.7 ps, so the routed ECO's reroute made it worse rather than
+causing it. levels found no partition run on this GDS: the partition's
+recorded run (P17) judged the GDS of an earlier build of the same DEF, and
+would say PARTIAL in any case (its timing audit, a ``tool:`` row). drc and the
+routing check were not run on R47: drc takes about 16 GB beside the main run
+and 78 minutes alone, which did not fit the session.

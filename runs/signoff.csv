@@ -16,11 +16,11 @@ tfa_top,bench_manyreq_beats_per_cycle,0.232
 tfa_top,bench_onequeue_beats_per_cycle,0.947
 tfa_top,bench_ordering_loop_cycles,28
 tfa_top,bench_roundrobin_beats_per_cycle,0.148
-tfa_top,cell_area_um2,24888.5
-tfa_top,core_area_um2,357021
-tfa_top,die_area_um2,362515
-tfa_top,hold_slack_ns,0.007854
+tfa_top,cell_area_um2,24981.1
+tfa_top,core_area_um2,357188
+tfa_top,die_area_um2,362551
+tfa_top,hold_slack_ns,0.003523
 tfa_top,period_ns,0.677966
-tfa_top,power_mw,674.447
-tfa_top,setup_slack_ns,-0.067706
-tfa_top,synth_cells,109338
+tfa_top,power_mw,451.959
+tfa_top,setup_slack_ns,-0.091815
+tfa_top,synth_cells,109729

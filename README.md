@@ -13,9 +13,9 @@ registers are in [doc/interface.rst](doc/interface.rst).
 **Not signed off.** Both levels are routed to GDS from one make target, with no router violation,
 and their last netlists are proved equal to the RTL. The partition passes every check of its
 sign-off run but the timing audit, which does not end within a session. The top (R47) passes its
-gate-level runs, equivalence, grid, placement, power and hold at every corner in sign-off, but
-misses setup (-91.8 ps), its clock insertion cap and the skew limits of requirement 6; its drc and
-routing checks were not run on R47. The open items are listed below and in
+gate-level runs, equivalence, grid, placement, power, ir, corners and hold at every corner in
+sign-off, but misses setup (-91.8 ps), the slew limit at two buffer inputs, its clock insertion cap
+and the skew limits of requirement 6; lvs passes (7 of 7); its drc and routing checks were not run on R47. The open items are listed below and in
 [signoff/pending](signoff/pending).
 
 ## Targets and results
@@ -40,8 +40,8 @@ top's sign-off (design, bench, coverage, mutants, rtl) are from the run on R46, 
 | Outline | about 1.6 times as tall as wide | 198.4 x 185.8 um | die 468.8 x 773.3 um (1.65) |
 | Routing layers | M1 to M6 / M1 to M7 | M6 | M7 |
 | Router DRC | 0 | 0; sign-off drc 3 of 3, routing 5 of 5 | 0; sign-off drc not run on R47 (R44: 3 of 3); sign-off routing not run |
-| Static IR drop | 0.6% / 2.4% | 0.25% (sign-off) | not reported on R46 (R44 1.77%) |
-| Slew, capacitance, fanout, port buffers (sign-off electrical) | limits met | every limit met | not reported on R46 (R44: every limit and port buffer met) |
+| Static IR drop | 0.6% / 2.4% | 0.25% (sign-off) | 1.75% on VDD and on VSS (sign-off ir 2 of 2, R47) |
+| Slew, capacitance, fanout, port buffers (sign-off electrical) | limits met | every limit met | 11 of 13 items: the slew at two repair buffers' inputs is 331.0 and 322.3 ps at SS against 320 ps (R47; R46's timing tables had the first at 324.7 ps): **open** |
 | SLVT share, by cell count | under 28% | 15.61% placed, 14.66% final (10.65% of the cell area) | 18.49% placed, 24.89% final (24.22% of the cell area) |
 | Clock insertion, core / divided flops | 645 / 765 ps | 404.3 / 392.0 ps at SS from the clk_core port (partition alone) | top registers up to 1,021.5 ps, partitions' up to 964.3 ps, clk_cfg 1,021.2 ps, clk_macN up to 933.4 ps at SS (flat): **open** |
 | Clock skew within a domain and between clocks | 60 ps in a partition / 120 ps across the hierarchy | clk_core spread 50.6 ps, 40.3 ps between clocks at SS (partition alone) | clock arrival check fails: in the flat top clk_cfg to clk_core paths inside the partitions reach -77.1 and +80.9 ps (615 paths over 60 ps at SS), clk_core spreads 536.4 ps over the die (185.8 ps without the divider registers at the root), scan_clk 76.3 to 83.4 ps inside the partitions; paths across the hierarchy at most 52.8 ps: **open** |
@@ -93,6 +93,8 @@ Open, each in [signoff/pending](signoff/pending) or below:
   ps at FF, against 586.3 ps for the top's own) and those registers are clocked after it.
   Sign-off, which reads the partitions by their views, meets hold at every corner on R47 (+3.5 ps
   at FF into bank 0, after the routed ECO buffered bank inputs under 10 ps of hold).
+- Slew: two repair buffers' inputs (rebuffer197956/A 331.0 ps, rebuffer289242/A 322.3 ps) exceed
+  320 ps at SS in sign-off on R47; their drivers need a larger cell in the routed ECO.
 - Top clock insertion against the 645 ps cap: up to 1,021.5 ps to the top's registers and 964.3 ps
   to the partitions' (flat). Every partition's clock pin lies about 790 um of wire from the root
   multiplexer, which bounds any tree at about 800 ps to the partitions' registers (record of runs
