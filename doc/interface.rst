@@ -726,7 +726,8 @@ and the counters hold.
 
 macN_phase toggles on every rising clk_macN edge. It goes to 0 on the second clk_macN edge after
 the one that samples rst_macN_n low and toggles again first on edge 3 of the release (edge 0
-samples rst_macN_n high). cfg_phase toggles on every rising clk_cfg edge. It goes to 0 on the third
+samples rst_macN_n high), or on edge 2 when a core reset still holds port N's clk_mac logic at
+edge 1. cfg_phase toggles on every rising clk_cfg edge. It goes to 0 on the third
 clk_cfg edge after the one that samples rst_cfg_n low and toggles again first on edge 3 of the
 release. A core reset leaves both toggling.
 

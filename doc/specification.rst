@@ -22,12 +22,10 @@ timing report, a review finding or a failing test, named in its commit. Changes 
   reset synchronizer gave the partition a one-cycle reset pulse that no clk_mac edge saw.
 - The parser holds a beat for its successor only where the successor can decide the beat's last
   TLP: a beat whose last TLP ends by its header length inside it, or that holds the end of the TLP
-  it continues, goes on at once. Such a beat without a later one left both TLPs on their queues
-  past their deadline (tfa_tb ``length_end_start`` and ``length_end_continuation``).
-- Admission drives ``LANES + 1`` slots a port to the distribution stages and lets a part take up to
-  ``LANES`` starts of a port. At ``LANES = 4`` port 1's slots landed on port 0's and ports 1 to 3
-  got no frame (tfa_tb ``lanes_deadline``, run at ``LANES = 4``). At ``LANES = 1`` the synthesized
-  admission is unchanged.
+  it continues, goes on at once (tfa_tb ``length_end_start`` and ``length_end_continuation``).
+- Admission drives ``LANES + 1`` slots a port to the distribution stages, each port on its own
+  slots, and lets a part take up to ``LANES`` starts of a port (tfa_tb ``lanes_deadline``, run at
+  ``LANES = 4``). At ``LANES = 1`` the synthesized admission is unchanged.
 
 Levels and units
 ================
