@@ -112,29 +112,46 @@ set_input_delay {*}[port_budget clk_core 0 input min] -min [get_ports sync_pulse
 
 # MAC PORTS
 # MAC budgets count from the mean arrival at the partition's clk_mac
-# registers. No register of the top is clocked by clk_macN, so that mean is
-# clk_macN at the partition's mac_clk_in pin plus the partition's own tree
-# behind it, whose mean arrival from the pin each corner's timing view gives
-# (in ps, run P17). In a flat session, with the partition's registers in
-# hand, the budgets count from the register nearest their mean, since
-# clk_macN is a generated clock whose source latency already counts at the
-# port, as for clk_cfg. The layout
-# flow holds both corners in one session, so setup takes the slow corner's
-# tree and hold the fast corner's. Before the top's tree is built every clock
-# is ideal and the budgets count from the edge, as the fabric's do.
-set mac_tree {slow 249.2 typical 181.3 fast 143.3}
-set mac_role [expr {[info exists ::env(SIGNOFF_ROLE)] ? $::env(SIGNOFF_ROLE) : ""}]
-set mac_late 0.0
-set mac_early 0.0
-if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-  if {[dict exists $mac_tree $mac_role]} {
-    set mac_late [dict get $mac_tree $mac_role]
-    set mac_early $mac_late
-  } else {
-    set mac_late [dict get $mac_tree slow]
-    set mac_early [dict get $mac_tree fast]
+# registers. Those sit inside the hardened partition, behind its mac_clk_in
+# pin, so where the session sees only the partition's timing view each MAC
+# gets a virtual clock that stands for them: clk_macN's arrival at mac_clk_in,
+# midway of early and late, plus the partition's mean tree from that pin,
+# which the clock latency file written beside each view gives. With both
+# corners loaded (the layout flow) setup takes the slow corner's latest
+# arrival and hold the fast corner's earliest. Before the top's tree the
+# clocks are ideal and the budgets count from the edge. In a flat session
+# the registers are in hand and the budgets count from the one nearest their
+# mean, since clk_macN is a generated clock whose source latency already
+# counts at the port, as for clk_cfg.
+proc partition_mac_tree {library} {
+  set path [file rootname [get_property $library filename]].latency
+  set file [open $path]
+  set lines [split [read $file] "\n"]
+  close $file
+  foreach line $lines {
+    if {[lindex $line 0] eq "clk_mac"} {
+      return [lindex $line 3]
+    }
   }
+  error "$path gives no clk_mac latency"
 }
+
+proc partition_mac_latency {port bound} {
+  if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    return 0.0
+  }
+  set_propagated_clock [get_clocks "clk_core clk_mac$port"]
+  set pin [get_pins u_port$port/mac_clk_in]
+  set libraries [get_libs tfa_port_*]
+  if {[llength $libraries] == 1} {
+    set arrival [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+    return [expr {$arrival + [partition_mac_tree $libraries]}]
+  }
+  set corner [expr {$bound eq "max" ? "slow" : "fast"}]
+  set arrival [get_property $pin arrival_${bound}_rise]
+  return [expr {$arrival + [partition_mac_tree [get_libs tfa_port_$corner]]}]
+}
+
 for {set port 0} {$port < 4} {incr port} {
   set mac_outputs [get_ports "mac${port}_valid mac${port}_sof mac${port}_eof mac${port}_err mac${port}_phase mac${port}_data* mac${port}_empty*"]
   set mac_ready [get_ports mac${port}_ready]
@@ -142,17 +159,18 @@ for {set port 0} {$port < 4} {incr port} {
   catch {set mac_mean [mean_clock_arrival clk_mac$port]}
   if {$mac_mean != 0.0} {
     set mac_clock [at_mean_arrival clk_mac$port]
-    set_output_delay {*}$mac_clock -max 610 $mac_outputs
-    set_output_delay {*}$mac_clock -min 0 $mac_outputs
-    set_input_delay {*}$mac_clock -max 745 $mac_ready
-    set_input_delay {*}$mac_clock -min 0 $mac_ready
   } else {
-    set mac_clock [list -clock clk_mac$port -reference_pin [get_pins u_port$port/mac_clk_in]]
-    set_output_delay {*}$mac_clock -max [expr {610 - $mac_late}] $mac_outputs
-    set_output_delay {*}$mac_clock -min [expr {0 - $mac_early}] $mac_outputs
-    set_input_delay {*}$mac_clock -max [expr {745 + $mac_late}] $mac_ready
-    set_input_delay {*}$mac_clock -min [expr {0 + $mac_early}] $mac_ready
+    create_clock -name clk_mac${port}_registers -period [expr {2 * $core_period}] -waveform [list 0 [expr {$core_period / 2}]]
+    set_clock_uncertainty -setup 40.68 [get_clocks clk_mac${port}_registers]
+    set_clock_uncertainty -hold 8 [get_clocks clk_mac${port}_registers]
+    set_clock_latency -source -max [partition_mac_latency $port max] [get_clocks clk_mac${port}_registers]
+    set_clock_latency -source -min [partition_mac_latency $port min] [get_clocks clk_mac${port}_registers]
+    set mac_clock [list -clock clk_mac${port}_registers]
   }
+  set_output_delay {*}$mac_clock -max 610 $mac_outputs
+  set_output_delay {*}$mac_clock -min 0 $mac_outputs
+  set_input_delay {*}$mac_clock -max 745 $mac_ready
+  set_input_delay {*}$mac_clock -min 0 $mac_ready
 
   # The MAC reset is asynchronous and synchronized inside the partition on
   # clk_mac. The bound keeps its wire within a core period, and hold has no

@@ -80,9 +80,7 @@ $(TOP_STAMPS)/final.key: $(TOP_BUILD)/route.def FORCE
 # The partitions and the bank macros are black boxes, known by their Liberty
 # views, which come after the kit's since the first sets the time unit.
 
-# The SDC's MAC budgets rest on the partition's clock tree as its views give it.
 $(TOP_NETLIST): $(TOP_STAMPS)/synth.key
-	python3 flow/check_views.py --sdc $(TOP_FUNC_SDC) --views $(PORT_VIEWS)
 	mkdir -p $(TOP_SYNTH)
 	SYNTH_OUT=$(TOP_SYNTH) SYNTH_TOP=tfa_top SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=medium \
 	SYNTH_LIBS="$(PORT_SYNTH_LIBS) $(PORT_VIEWS)/tfa_port_slow.lib" SYNTH_LEFS="$(PORT_SYNTH_LEFS)" \

@@ -5,11 +5,10 @@ load_design 6_final.odb 6_views.sdc
 read_spef $::env(RESULTS_DIR)/6_final.spef
 
 # CONSTRAINTS
-# The source SDC with this corner's figures, and with neither driving cell,
-# which the timing model would fold into every arc.
+# The source SDC with neither driving cell, which the timing model would
+# fold into every arc.
 set corner $::env(CORNERS)
 set ::clock_tree_built 1
-set ::env(SIGNOFF_ROLE) $corner
 set sdc [open $::env(TOP_SDC)]
 set source_text [read $sdc]
 close $sdc
