@@ -114,15 +114,17 @@ set_input_delay {*}[port_budget clk_core 0 input min] -min [get_ports sync_pulse
 # MAC budgets count from the mean arrival at the partition's clk_mac
 # registers. Those sit inside the hardened partition, behind its mac_clk_in
 # pin, so where the session sees only the partition's timing view each MAC
-# gets a virtual clock that stands for them: clk_macN's arrival at mac_clk_in,
-# midway of early and late, plus the partition's mean tree from that pin,
-# which the clock latency file written beside each view gives. With both
-# corners loaded (the layout flow) setup takes the slow corner's latest
-# arrival and hold the fast corner's earliest. Before the top's tree the
-# clocks are ideal and the budgets count from the edge. In a flat session
-# the registers are in hand and the budgets count from the one nearest their
-# mean, since clk_macN is a generated clock whose source latency already
-# counts at the port, as for clk_cfg.
+# gets a virtual clock that stands for them: clk_macN's arrival at
+# mac_clk_in, midway of early and late, plus the partition's mean tree from
+# that pin, which the clock latency file beside the view gives. Before the
+# top's tree the clocks are ideal and the budgets count from the edge.
+# In a flat session the registers are in hand and the budgets count from the
+# one nearest their mean, since clk_macN is a generated clock whose source
+# latency already counts at the port, as for clk_cfg.
+# The layout flow holds both corners in one session, where one latency
+# cannot serve both: there the budgets count from mac_clk_in itself, with
+# the tree of the slow corner taken off the setup budgets and that of the
+# fast corner off the hold budgets.
 proc partition_mac_tree {library} {
   set path [file rootname [get_property $library filename]].latency
   set file [open $path]
@@ -136,41 +138,39 @@ proc partition_mac_tree {library} {
   error "$path gives no clk_mac latency"
 }
 
-proc partition_mac_latency {port bound} {
-  if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
-    return 0.0
-  }
-  set_propagated_clock [get_clocks "clk_core clk_mac$port"]
-  set pin [get_pins u_port$port/mac_clk_in]
-  set libraries [get_libs tfa_port_*]
-  if {[llength $libraries] == 1} {
-    set arrival [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
-    return [expr {$arrival + [partition_mac_tree $libraries]}]
-  }
-  set corner [expr {$bound eq "max" ? "slow" : "fast"}]
-  set arrival [get_property $pin arrival_${bound}_rise]
-  return [expr {$arrival + [partition_mac_tree [get_libs tfa_port_$corner]]}]
-}
-
+set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+set partition_views [get_libs -quiet tfa_port_*]
 for {set port 0} {$port < 4} {incr port} {
   set mac_outputs [get_ports "mac${port}_valid mac${port}_sof mac${port}_eof mac${port}_err mac${port}_phase mac${port}_data* mac${port}_empty*"]
   set mac_ready [get_ports mac${port}_ready]
   set mac_mean 0.0
   catch {set mac_mean [mean_clock_arrival clk_mac$port]}
+  set late_tree 0.0
+  set early_tree 0.0
   if {$mac_mean != 0.0} {
     set mac_clock [at_mean_arrival clk_mac$port]
-  } else {
+  } elseif {!$tree_built || [llength $partition_views] == 1} {
+    set latency 0.0
+    if {$tree_built} {
+      set_propagated_clock [get_clocks "clk_core clk_mac$port"]
+      set pin [get_pins u_port$port/mac_clk_in]
+      set arrival [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+      set latency [expr {$arrival + [partition_mac_tree $partition_views]}]
+    }
     create_clock -name clk_mac${port}_registers -period [expr {2 * $core_period}] -waveform [list 0 [expr {$core_period / 2}]]
     set_clock_uncertainty -setup 40.68 [get_clocks clk_mac${port}_registers]
     set_clock_uncertainty -hold 8 [get_clocks clk_mac${port}_registers]
-    set_clock_latency -source -max [partition_mac_latency $port max] [get_clocks clk_mac${port}_registers]
-    set_clock_latency -source -min [partition_mac_latency $port min] [get_clocks clk_mac${port}_registers]
+    set_clock_latency -source $latency [get_clocks clk_mac${port}_registers]
     set mac_clock [list -clock clk_mac${port}_registers]
+  } else {
+    set mac_clock [list -clock clk_mac$port -reference_pin [get_pins u_port$port/mac_clk_in]]
+    set late_tree [partition_mac_tree [get_libs tfa_port_slow]]
+    set early_tree [partition_mac_tree [get_libs tfa_port_fast]]
   }
-  set_output_delay {*}$mac_clock -max 610 $mac_outputs
-  set_output_delay {*}$mac_clock -min 0 $mac_outputs
-  set_input_delay {*}$mac_clock -max 745 $mac_ready
-  set_input_delay {*}$mac_clock -min 0 $mac_ready
+  set_output_delay {*}$mac_clock -max [expr {610 - $late_tree}] $mac_outputs
+  set_output_delay {*}$mac_clock -min [expr {0 - $early_tree}] $mac_outputs
+  set_input_delay {*}$mac_clock -max [expr {745 + $late_tree}] $mac_ready
+  set_input_delay {*}$mac_clock -min [expr {0 + $early_tree}] $mac_ready
 
   # The MAC reset is asynchronous and synchronized inside the partition on
   # clk_mac. The bound keeps its wire within a core period, and hold has no
