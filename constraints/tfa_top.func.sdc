@@ -124,7 +124,10 @@ set_input_delay {*}[port_budget clk_core 0 input min] -min [get_ports sync_pulse
 # The layout flow holds both corners in one session, where one latency
 # cannot serve both: there the budgets count from mac_clk_in itself, with
 # the tree of the slow corner taken off the setup budgets and that of the
-# fast corner off the hold budgets.
+# fast corner off the hold budgets once the tree is built. The tree builder
+# then sees the MAC paths follow its own clock to the partitions (a virtual
+# clock at the bare edge drew the partitions' pins 156 ps ahead of the
+# top's registers in trial T2).
 proc partition_mac_tree {library} {
   set path [file rootname [get_property $library filename]].latency
   set file [open $path]
@@ -149,7 +152,7 @@ for {set port 0} {$port < 4} {incr port} {
   set early_tree 0.0
   if {$mac_mean != 0.0} {
     set mac_clock [at_mean_arrival clk_mac$port]
-  } elseif {!$tree_built || [llength $partition_views] == 1} {
+  } elseif {[llength $partition_views] == 1} {
     set latency 0.0
     if {$tree_built} {
       set_propagated_clock [get_clocks "clk_core clk_mac$port"]
@@ -164,8 +167,10 @@ for {set port 0} {$port < 4} {incr port} {
     set mac_clock [list -clock clk_mac${port}_registers]
   } else {
     set mac_clock [list -clock clk_mac$port -reference_pin [get_pins u_port$port/mac_clk_in]]
-    set late_tree [partition_mac_tree [get_libs tfa_port_slow]]
-    set early_tree [partition_mac_tree [get_libs tfa_port_fast]]
+    if {$tree_built && [llength $partition_views] > 1} {
+      set late_tree [partition_mac_tree [get_libs tfa_port_slow]]
+      set early_tree [partition_mac_tree [get_libs tfa_port_fast]]
+    }
   }
   set_output_delay {*}$mac_clock -max [expr {610 - $late_tree}] $mac_outputs
   set_output_delay {*}$mac_clock -min [expr {0 - $early_tree}] $mac_outputs
