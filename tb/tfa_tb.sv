@@ -1123,6 +1123,7 @@ module tfa_tb;
       "lanes_deadline": run_lanes_deadline();
       "lanes_rate": run_lanes_rate();
       "lanes_closes": run_lanes_closes();
+      "lanes_queue_pairs": run_lanes_queue_pairs();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -2269,6 +2270,56 @@ module tfa_tb;
     wait_fabric(2000, "four closes a beat for port 0");
     drain();
     reg_write(REG_FRAME_LIMIT, 32'd512);
+  endtask
+
+  // Beats of four 8-DW completions at DW 0, 8, 16 and 24 with fab_valid held high and every MAC
+  // ready. Beat n sends its first two to one queue of port n % 4 and its last two to one queue of
+  // port (n + 1) % 4, each queue picked at random, so every port gets two starts for one queue in
+  // half of the beats. With two lanes or more each beat leaves in one part, and with one it takes
+  // three. The rate is taken once the ingress ring has filled.
+  task automatic run_lanes_queue_pairs();
+    localparam int BEATS = 2000;
+    localparam int SETTLE = 100;
+    int accept[$];
+    int taken;
+    int start;
+    int parts;
+    int queue;
+    real expected;
+    real rate;
+    start_up(0);
+    configure(DEADLINE_RESET, LIMIT_RESET, 0);
+    set_macs(MAC_READY);
+
+    for (int n = 0; n < BEATS; n++) begin
+      for (int half = 0; half < 2; half++) begin
+        queue = (n + half) % PORTS * QUEUES + stim.range(0, QUEUES - 1);
+        stim.send(stim.make(16'h0e60 + 16'(half), queue, K_CPLD, 5));
+        stim.send(stim.make(16'h0e60 + 16'(half), queue, K_CPLD, 5));
+      end
+    end
+    taken = beats_accepted;
+    start = cycle;
+    while (accept.size() < BEATS) begin
+      if (cycle - start > 6 * BEATS)
+        fail($sformatf("two starts for one queue: %0d of %0d beats taken in %0d cycles", accept.size(), BEATS,
+                       cycle - start));
+      tick();
+      if (beats_accepted != taken) begin
+        taken = beats_accepted;
+        accept.push_back(last_accept);
+      end
+    end
+
+    parts = tfa_pkg::LANES == 1 ? 3 : 1;
+    expected = 1.0 / real'(2 * parts - 1);
+    rate = real'(BEATS - SETTLE - 1) / real'(accept[BEATS - 1] - accept[SETTLE]);
+    $display("FIGURE lanes_queue_pairs_beats_per_cycle %0.4f", rate);
+    note($sformatf("two starts for one queue at two ports a beat with %0d lanes: beats taken at %0d to %0d, %0.4f beats a cycle after the first %0d, %0.4f expected",
+                   tfa_pkg::LANES, accept[0], accept[BEATS - 1], rate, SETTLE, expected));
+    if (rate < 0.99 * expected)
+      fail($sformatf("two starts for one queue at two ports a beat at %0.4f beats a cycle, %0d lanes give %0.4f",
+                     rate, tfa_pkg::LANES, expected));
   endtask
 
   // ---------------------------------------------------------------------------
