@@ -80,6 +80,7 @@ module tfa_admission
 );
 
   localparam int GQ = PORTS * QUEUES;
+  localparam int TAKEN_W = (LANES == 1) ? 10 : 11;  // DWs a part takes on one queue
 
   // ==========================================================================
   // QUEUE AND PORT STATE
@@ -320,10 +321,8 @@ module tfa_admission
     return value;
   endfunction
 
-  // A port takes LANES starts a part, so the part can reach only to the first
-  // start of a port that already has LANES earlier ones. With more lanes a
-  // queue still takes one start a part, because the tracker counts one
-  // admitted TLP a queue for each part that reaches it.
+  // A port takes LANES starts a part, whatever their queues, so the part can
+  // reach only to the first start of a port that already has LANES earlier ones.
   logic [4:0] t_range;
   logic [4:0] t_last_queue;
 
@@ -340,9 +339,6 @@ module tfa_admission
             stop = 1'b1;
           end
         end else begin
-          if (t_remain[j+1] && t_remain[k+1] && t_same_queue[j+1][k+1]) begin
-            stop = 1'b1;
-          end
           if (t_remain[j+1] && t_same_port[j+1][k+1]) begin
             ahead = ahead + 3'd1;
           end
@@ -363,11 +359,12 @@ module tfa_admission
   logic [4:0][9:0]         h_top;
   logic [4:0][4:0]         h_fill;
   logic [4:0]              h_busy;
-  logic [4:0][9:0]         h_space;         // space the part takes on its queue up to it
+  logic [4:0][TAKEN_W-1:0] h_space;         // space the part takes on its queue up to it
   logic [4:0][1:0]         h_fifo;          // FIFO entries the part takes on its queue up to it
   logic [4:0][1:0]         h_stage;         // staging places it takes
   logic [4:0]              h_row;           // it completes a row
   logic [3:0]              h_close;
+  logic [3:0]              h_closed;        // it or an earlier start on its queue closes
   logic [PORTS-1:0][2:0]   h_stage_total;
 
   logic [4:0][GQ-1:0] d_select;
@@ -399,7 +396,7 @@ module tfa_admission
   logic [4:0][9:0]         base_top;
   logic [4:0][4:0]         base_fill;
   logic [4:0][10:0]        base_space;
-  logic [4:0][9:0]         base_taken;
+  logic [4:0][TAKEN_W-1:0] base_taken;
   logic [4:0][1:0]         base_fifo;
   logic [4:0]              base_pending;
 
@@ -503,7 +500,7 @@ module tfa_admission
           base_fill[s] = h_fill[j];
           base_taken[s] = h_space[j];
           base_fifo[s] = base_fifo[s] + h_fifo[j];
-          if ((j != 0) && h_close[j-1]) begin
+          if ((j != 0) && h_closed[j-1]) begin
             base_pending[s] = 1'b0;
           end
         end
@@ -565,22 +562,27 @@ module tfa_admission
   logic [3:0][9:0]   s_open;
   logic [3:0][9:0]   s_top;
   logic [3:0][4:0]   s_fill;
-  logic [3:0][9:0]   s_space;
+  logic [3:0][TAKEN_W-1:0] s_space;
   logic [3:0][1:0]   s_fifo;
   logic [3:0][1:0]   s_stage;
   logic [3:0]        s_row;
+  logic [3:0]        s_closed;      // it or an earlier start of the part on its queue closes
 
   always_comb begin
     logic [PORTS-1:0][3:0] port_stage;      // staging places of the part's starts so far
     logic [PORTS-1:0]      port_row;        // a start so far completes a row
     logic [PORTS-1:0][2:0] port_points;     // close points of the part's starts so far
+    logic [3:0]            pending_after;   // close still pending on its queue after it
     port_stage = '0;
     port_row = '0;
     port_points = '0;
+    pending_after = '0;
     for (int k = 0; k < 4; k++) begin
       logic [3:0]  port_room;
       logic        after_cont;
+      logic        after_start;
       logic        same_port;
+      logic [TAKEN_W-1:0] taken_in;
       logic [9:0]  open_in;
       logic [9:0]  top_in;
       logic [4:0]  fill_in;
@@ -622,6 +624,27 @@ module tfa_admission
       fifo_in = after_cont ? c_fifo : base_fifo[k+1];
       fifo_part = (after_cont && c_trunc) ? 2'd1 : 2'd0;
       pending_in = base_pending[k+1];
+      row_own = ({1'b0, base_fill[k+1]} + t_width[k]) > 6'd31;
+      taken_in = '0;
+
+      // With more lanes an earlier start of the part on the same queue goes
+      // first, so this one starts from the queue as that one leaves it.
+      after_start = 1'b0;
+      if (LANES > 1) begin
+        for (int j = 0; j < k; j++) begin
+          if (t_range[j+1] && t_same_queue[j+1][k+1]) begin
+            after_start = 1'b1;
+            open_in = s_open[j];
+            top_in = s_top[j];
+            fill_in = s_fill[j];
+            fifo_in = base_fifo[k+1] + s_fifo[j];
+            fifo_part = s_fifo[j];
+            pending_in = pending_after[j];
+            row_own = ({1'b0, s_fill[j]} + t_width[k]) > 6'd31;
+            taken_in = s_space[j];
+          end
+        end
+      end
 
       // room left below the limit before this TLP, negative when the TLP alone passes it
       room = t_limit_room[k];
@@ -629,7 +652,8 @@ module tfa_admission
       over = room[10] || ({1'b0, open_in} > room);
       close_plain = nonempty && (over || pending_in);
 
-      need = {2'd0, t_length[k]} + {1'b0, base_taken[k+1]};
+      s_space[k] = taken_in + TAKEN_W'(t_length[k]);
+      need = 11'(s_space[k]) + 11'(base_taken[k+1]);
       space_fit = need <= base_space[k+1];
       fill_sum = fill_in + t_width[k][4:0];
 
@@ -653,10 +677,9 @@ module tfa_admission
       points_fit = (LANES == 1) || (points_ahead < 3'd3);
 
       // row completion, with the continuation's own fill taken in one add
-      row_own = ({1'b0, base_fill[k+1]} + t_width[k]) > 6'd31;
       cont_sum = {2'd0, base_fill[0]} + t_cont_width[k];
       cont_row = c_row ? (cont_sum > 7'd63) : (cont_sum > 7'd31);
-      row = after_cont ? cont_row : row_own;
+      row = (after_cont && !after_start) ? cont_row : row_own;
       row_fit = !(row && same_port && c_row) && !(row && row_ahead);
 
       // staging check, thresholds first and the late terms as a count
@@ -679,10 +702,18 @@ module tfa_admission
       s_open[k] = target_fence[k] ? {1'b0, t_length[k]} : open_plain;
       s_top[k] = top_in + {1'b0, t_length[k]};
       s_fill[k] = fill_sum;
-      s_space[k] = {1'b0, t_length[k]};
       s_fifo[k] = fifo_part + {1'b0, s_close[k]};
       s_row[k] = row;
       s_stage[k] = {1'b0, row} + {1'b0, s_close[k]};
+      s_closed[k] = closes;
+      pending_after[k] = pending_in && !closes;
+      if (LANES > 1) begin
+        for (int j = 0; j < k; j++) begin
+          if (t_range[j+1] && t_same_queue[j+1][k+1] && s_closed[j]) begin
+            s_closed[k] = 1'b1;
+          end
+        end
+      end
 
       if (LANES > 1) begin
         for (int p = 0; p < PORTS; p++) begin
@@ -742,10 +773,19 @@ module tfa_admission
     for (int k = 0; k < 4; k++) begin
       h_busy[k+1] <= !t_end[k+1];
     end
-    h_space <= {s_space, 10'd0};
+    h_space <= {s_space, TAKEN_W'(0)};
     h_fifo <= {s_fifo, 1'b0, c_trunc};
     h_stage <= {s_stage, c_stage};
     h_row <= {s_row, c_row};
+  end
+
+  // With one lane a queue has at most one start in a part, so its own close flag serves.
+  if (LANES > 1) begin : g_closed
+    always_ff @(posedge clk) begin
+      h_closed <= s_closed;
+    end
+  end else begin : g_close
+    assign h_closed = h_close;
   end
 
   // Staging the held part takes at each port, summed after the edge to keep
@@ -992,15 +1032,16 @@ module tfa_admission
     end
   end
 
-  // Space taken and given back by the part. A queue has at most one start in
-  // a part, so its length is selected ahead of the go and not summed after it.
+  // Space taken and given back by the part. With one lane a queue has at most
+  // one start in a part, so its length is selected ahead of the go and not
+  // summed after it. With more lanes the starts of a queue that go are summed.
   // The sums for the continuation alone and for the whole part are made beside
   // the go, which only selects among them. A start that goes implies that a
   // remaining continuation goes too, because a part is a prefix.
   logic [GQ-1:0]       back_held;       // the held continuation gives DWs back on the queue
   logic [GQ-1:0]       cont_going;
   logic [GQ-1:0]       start_going;
-  logic [GQ-1:0][8:0]  taken_length;
+  logic [GQ-1:0][10:0] taken_length;
   logic [GQ-1:0][10:0] back_dw;         // DWs the continuation gives back
   logic [GQ-1:0][10:0] part_dw;         // change of space by the whole part
   logic [GQ-1:0][10:0] space_none;
@@ -1014,15 +1055,21 @@ module tfa_admission
       start_going[q] = 1'b0;
       taken_length[q] = '0;
       for (int k = 0; k < 4; k++) begin
-        if (h_range[k+1] && d_select[k+1][q]) begin
-          taken_length[q] = taken_length[q] | d_length[k];
+        if (LANES == 1) begin
+          if (h_range[k+1] && d_select[k+1][q]) begin
+            taken_length[q] = taken_length[q] | {2'd0, d_length[k]};
+          end
+        end else begin
+          if (go[k+1] && d_select[k+1][q]) begin
+            taken_length[q] = taken_length[q] + {2'd0, d_length[k]};
+          end
         end
         if (go[k+1] && d_select[k+1][q]) begin
           start_going[q] = 1'b1;
         end
       end
       back_dw[q] = back_held[q] ? {2'd0, d_return} : 11'd0;
-      part_dw[q] = back_dw[q] - {2'd0, taken_length[q]};
+      part_dw[q] = back_dw[q] - taken_length[q];
       space_none[q] = space[q] + (row_return[q] ? 11'd32 : 11'd0);
       space_cont[q] = space_none[q] + back_dw[q];
       space_part[q] = space_none[q] + part_dw[q];
@@ -1266,6 +1313,29 @@ module tfa_admission
     return sum;
   endfunction
 
+  // lengths and DWs of the segments that go on a queue
+  function automatic logic [10:0] going_length(input int q);
+    logic [10:0] sum;
+    sum = '0;
+    for (int k = 0; k < 4; k++) begin
+      if (go[k+1] && d_select[k+1][q]) begin
+        sum = sum + {2'd0, d_length[k]};
+      end
+    end
+    return sum;
+  endfunction
+
+  function automatic logic [4:0] going_fill(input int q);
+    logic [4:0] sum;
+    sum = '0;
+    for (int s = 0; s < 5; s++) begin
+      if (go[s] && d_select[s][q]) begin
+        sum = sum + d_last[s] - d_first[s] + 5'd1;
+      end
+    end
+    return sum;
+  endfunction
+
   logic settled;
   logic [PORTS-1:0][9:0] limit_last;
 
@@ -1347,9 +1417,10 @@ module tfa_admission
           else $error("space of queue %0d above 1024 DW", q);
         assert (space_next[q] == space[q] + (row_return[q] ? 11'd32 : 11'd0)
                 + ((go[0] && d_trunc && d_end[0] && d_select[0][q]) ? {2'd0, d_return} : 11'd0)
-                - (((go[4:1] & {d_select[4][q], d_select[3][q], d_select[2][q], d_select[1][q]}) != 4'd0)
-                   ? {2'd0, taken_length[q]} : 11'd0))
+                - going_length(q))
           else $error("space of queue %0d after the part differs from what went", q);
+        assert (fill_next[q] == fill[q] + going_fill(q))
+          else $error("fill of queue %0d after the part differs from what went", q);
       end
       for (int p = 0; p < PORTS; p++) begin
         assert (stage_free[p] <= 4'd8)
@@ -1360,11 +1431,6 @@ module tfa_admission
           else $error("part takes %0d starts at port %0d, more than its lanes", starts_now[p], p);
         assert (points_now[p] <= 3'd3)
           else $error("part brings %0d close points to port %0d, more than three", points_now[p], p);
-      end
-      for (int q = 0; q < GQ; q++) begin
-        assert (!evaluate || ($countones(h_range[4:1] & {d_queue[4] == 5'(q), d_queue[3] == 5'(q),
-                                                        d_queue[2] == 5'(q), d_queue[1] == 5'(q)}) <= 1))
-          else $error("held part has more than one start on queue %0d", q);
       end
     end
   end

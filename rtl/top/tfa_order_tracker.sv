@@ -553,32 +553,54 @@ module tfa_order_tracker
   // End counts follow the admitted counts as they will stand at the commit,
   // which hold every earlier part. They are read when the beat enters the held
   // register and advanced by the commits that reach the same queue after that.
-  // Each queue has at most one start in a part.
+  // With more lanes a part can hold several starts of one queue, so each
+  // advances by all of them, and a start that goes adds those ahead of it in
+  // the part.
   logic [3:0][CNT_W-1:0] end_count;
   logic [3:0][CNT_W-1:0] q_end_count;
+  logic [3:0][2:0]       going_ahead;     // starts of its queue ahead of it that go with it
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      logic hit;
-      hit = 1'b0;
+      logic [2:0] hits;
+      hits = '0;
       for (int j = 0; j < 4; j++) begin
-        hit = hit | (start_go[j] && (d_queue[j] == q_queue[k]));
+        if (LANES == 1) begin
+          hits = hits | {2'd0, start_go[j] && (d_queue[j] == q_queue[k])};
+        end else begin
+          hits = hits + {2'd0, start_go[j] && (d_queue[j] == q_queue[k])};
+        end
       end
-      q_end_count[k] = admitted_count[q_queue[k]] + CNT_W'(1) + CNT_W'(hit);
+      q_end_count[k] = admitted_count[q_queue[k]] + CNT_W'(1) + CNT_W'(hits);
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      going_ahead[k] = '0;
+      for (int j = 0; j < k; j++) begin
+        if (LANES > 1) begin
+          going_ahead[k] = going_ahead[k] + {2'd0, start_go[j] && d_same_queue[k][j]};
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      logic hit;
-      hit = 1'b0;
+      logic [2:0] hits;
+      hits = '0;
       for (int j = 0; j < 4; j++) begin
-        hit = hit | (start_go[j] && d_same_queue[k][j]);
+        if (LANES == 1) begin
+          hits = hits | {2'd0, start_go[j] && d_same_queue[k][j]};
+        end else begin
+          hits = hits + {2'd0, start_go[j] && d_same_queue[k][j]};
+        end
       end
       if (hold_load) begin
         end_count[k] <= q_end_count[k];
-      end else if (hit) begin
-        end_count[k] <= end_count[k] + CNT_W'(1);
+      end else if (hits != 3'd0) begin
+        end_count[k] <= end_count[k] + ((LANES == 1) ? CNT_W'(1) : CNT_W'(hits));
       end
     end
   end
@@ -619,7 +641,7 @@ module tfa_order_tracker
             open_run = open_run | h_opens[j];
             requester = requester | d_requester[j];
             queue = queue | d_queue[j];
-            end_value = end_value | end_count[j];
+            end_value = end_value | (end_count[j] + CNT_W'(going_ahead[j]));
           end
         end
         entry = slot_oldest[i] + 2'(slot_count[i]) - (open_run ? 2'd0 : 2'd1);
@@ -662,7 +684,8 @@ module tfa_order_tracker
     sent_tlps_q <= sent_tlps;
   end
 
-  // Admitted counts include every start that goes, posted or not.
+  // Admitted counts include every start that goes, posted or not, and with
+  // more lanes every start of the queue in the part.
   logic [3:0] start_commit;
 
   always_comb begin
@@ -679,13 +702,17 @@ module tfa_order_tracker
       end
     end else begin
       for (int q = 0; q < GQ; q++) begin
-        logic hit;
-        hit = 1'b0;
+        logic [2:0] hits;
+        hits = '0;
         for (int j = 0; j < 4; j++) begin
-          hit = hit | (start_commit[j] && (d_queue[j] == 5'(q)));
+          if (LANES == 1) begin
+            hits = hits | {2'd0, start_commit[j] && (d_queue[j] == 5'(q))};
+          end else begin
+            hits = hits + {2'd0, start_commit[j] && (d_queue[j] == 5'(q))};
+          end
         end
-        if (hit) begin
-          admitted_count[q] <= admitted_count[q] + CNT_W'(1);
+        if (hits != 3'd0) begin
+          admitted_count[q] <= admitted_count[q] + ((LANES == 1) ? CNT_W'(1) : CNT_W'(hits));
         end
         if (sent_valid_q[q / QUEUES] && (sent_queue_q[q / QUEUES] == 3'(q % QUEUES))) begin
           sent_count[q] <= sent_count[q] + CNT_W'(sent_tlps_q[q / QUEUES]);
@@ -745,6 +772,10 @@ module tfa_order_tracker
       assert (t_posted == (target_held ? d_posted : q_posted) && t_queue == (target_held ? d_queue : q_queue)
               && t_same == (target_held ? d_same_requester : q_same_requester))
         else $error("tracker target fields differ from the stage they come from");
+      for (int j = 0; j < 4; j++) begin
+        assert (!start_go[j] || (end_count[j] == admitted_count[d_queue[j]] + CNT_W'(1)))
+          else $error("end count of start %0d differs from the admitted count of its queue", j);
+      end
     end
   end
 
