@@ -2277,9 +2277,12 @@ module tfa_tb;
   // port (n + 1) % 4, each queue picked at random, so every port gets two starts for one queue in
   // half of the beats. With two lanes or more each beat leaves in one part, and with one it takes
   // three. The rate is taken once the ingress ring has filled.
+  // Then mac0 stalls while such pairs fill queue 0 from a row start plus one 8-DW TLP, so that the
+  // first start of the last pair fits and the second must wait for the space the first one takes.
   task automatic run_lanes_queue_pairs();
     localparam int BEATS = 2000;
     localparam int SETTLE = 100;
+    localparam int FULL_BEATS = 100;
     int accept[$];
     int taken;
     int start;
@@ -2320,6 +2323,28 @@ module tfa_tb;
     if (rate < 0.99 * expected)
       fail($sformatf("two starts for one queue at two ports a beat at %0.4f beats a cycle, %0d lanes give %0.4f",
                      rate, tfa_pkg::LANES, expected));
+
+    drain();
+    align_queue(0, 0);
+    drain();
+    sb.mac_set_mode(0, MAC_STALL);
+    stim.send(stim.make(16'h0e62, 0, K_CPLD, 5), 0, 1);
+    stim.flush();
+    for (int n = 0; n < FULL_BEATS; n++)
+      for (int half = 0; half < 2; half++) begin
+        stim.send(stim.make(16'h0e60 + 16'(half), half * QUEUES, K_CPLD, 5));
+        stim.send(stim.make(16'h0e60 + 16'(half), half * QUEUES, K_CPLD, 5));
+      end
+    start = cycle;
+    while (stall_run < 200) begin
+      if (cycle - start > 4 * FULL_BEATS + 400)
+        fail($sformatf("two starts for one queue: the fabric was not held with queue 0 full, %0d of %0d beats taken",
+                       beats_accepted - taken, FULL_BEATS + 1));
+      tick();
+    end
+    note($sformatf("queue 0 full with mac0 stalled: %0d of %0d beats taken", beats_accepted - taken,
+                   FULL_BEATS + 1));
+    sb.mac_set_mode(0, MAC_READY);
   endtask
 
   // ---------------------------------------------------------------------------
