@@ -312,7 +312,7 @@ phase-port: $(XCHECK)/cells_L.v $(XCHECK)/cells_SL.v
 # puts the reset, and it fails that way at LANES = 1 too with other seeds.
 LANES4 = $(BUILD)/lanes4
 LANES4_TESTS = lanes_deadline lanes_rate lanes_closes workload deadline length_end_start length_end_continuation \
-  ordering errors ecc phase resets reset_sweep review_a review_b corners
+  ordering errors ecc phase resets reset_sweep review_a review_b corners lanes_queue_pairs
 # The lane tests also run at the delivered LANES = 1 here, since sign-off's
 # bench holds twelve runs.
 LANES1_TESTS = lanes_deadline lanes_rate lanes_closes
