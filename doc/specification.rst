@@ -26,6 +26,9 @@ timing report, a review finding or a failing test, named in its commit. Changes 
 - Admission drives ``LANES + 1`` slots a port to the distribution stages, each port on its own
   slots, and lets a part take up to ``LANES`` starts of a port (tfa_tb ``lanes_deadline``, run at
   ``LANES = 4``). At ``LANES = 1`` the synthesized admission is unchanged.
+- With ``LANES`` above 1 a part takes up to ``LANES`` starts of a port whatever their queues, and
+  the tracker counts every start of a queue in a part (tfa_tb ``lanes_queue_pairs``, run at
+  ``LANES = 4``). At ``LANES = 1`` the synthesized admission and tracker are unchanged.
 
 Levels and units
 ================
@@ -207,11 +210,12 @@ A part ends before the first segment that lacks one of these:
 * a requester slot or run entry,
 * a second full-row completion at the same port (staging copies one full row a cycle),
 * a second posted write of the same requester,
-* with ``LANES`` above 1, a second start for one queue (the tracker counts one admitted TLP a
-  queue for each part) or a fourth close at one port (the port's scheduler takes three close
+* with ``LANES`` above 1, a fourth close at one port (the port's scheduler takes three close
   points a beat).
 
-Every segment ahead of that one goes. Closes are not limited by the row rule. A later posted
+Every segment ahead of that one goes. Several starts of one queue can go in one part. Each is
+checked against the queue's figures as the start before it leaves them, and the tracker counts
+every one. Closes are not limited by the row rule. A later posted
 write of a requester waits for the next part, which sees the first in the tracker's table, and it
 raises no close-all. Because a part is always a prefix, a beat that holds the tail of the TLP a
 later segment waits for still advances, and the tail frees what the rest needs.

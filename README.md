@@ -48,7 +48,7 @@ top's sign-off (design, bench, coverage, mutants, rtl) are from the run on R46, 
 | Expired deadline to the first MAC beat | 16 core cycles | 14 from the TLP's arrival (port_tb) | 13 (tfa_tb deadline) |
 | Ingress beats a cycle, workload | at least 1.0 | | 0.9475 (tfa_tb workload): **open** |
 | Equivalence of the last netlist | proved | routed netlist proved in 69 s; sign-off equiv 5 of 5 | final netlist proved in 91 s; sign-off equiv 6 of 6 |
-| Testbench | passes | 11 of 11 runs; sign-off bench 16 of 16, gatesim 22 of 22 | sign-off bench 16 of 16 (R46), gatesim 24 of 24 (R47); 19 of 19 runs at LANES = 4 and 1 (`make bench-lanes4`) |
+| Testbench | passes | 11 of 11 runs; sign-off bench 16 of 16, gatesim 22 of 22 | sign-off bench 16 of 16 (R46), gatesim 24 of 24 (R47); 20 of 20 runs at LANES = 4 and 1 (`make bench-lanes4`) |
 | Coverage (sign-off) | 90% of lines and branches | passes (4 of 4 items) | passes (3 of 3 items) |
 | Mutants (sign-off) | 26 of 30, 14 of 20 control | passes (2 of 2 items) | passes (2 of 2 items) |
 
@@ -57,7 +57,7 @@ top's sign-off (design, bench, coverage, mutants, rtl) are from the run on R46, 
 Closed: the specification, interface, integration notes and design review table; the ordering
 models; the reference model; the RTL of both levels at full size, frozen at commit 30e2cea with
 the changes that the specification lists since; LANES from 1 to 4 in the top (the bench runs at
-LANES = 4 in `make test`; LANES = 1 is delivered and its admission synthesizes to the same netlist
+LANES = 4 in `make test`; LANES = 1, delivered, gives the same admission and tracker netlists
 as before); both benches with their coverage and mutant checks in CI; both levels routed to GDS
 from `make top`, with the partition's abstract and its slow, typical and fast views, and the top's
 LEF, slow and fast Liberty and port clock latency table (in the integration notes, R47), each view
@@ -127,11 +127,12 @@ Open, each in [signoff/pending](signoff/pending) or below:
 - The workload reaches 0.9475 ingress beats a cycle against 1.0; the 4 KB queues are too small for
   its skew at line rate ([runs/workload-throughput.rst](runs/workload-throughput.rst)). 256
   requesters reach 0.232 (the 32 requester slots that the architecture fixes).
-- With LANES above 1 the top is not timed (the admission alone at LANES = 4 misses by about 218 ps
-  where LANES = 1 misses by 99 ps in the same trial), a part takes one start a queue and three
-  closes a port, and the workload reaches 0.9295 at LANES = 4. `reset_min` fails at LANES 2 to 4,
-  and at LANES = 1 with seeds 2, 3 and 5, where the MACs' random ready holds the closing beat after
-  a MAC reset past the edge that the run expects; it is left out of the LANES = 4 runs.
+- With LANES above 1 the top is not timed (synthesized alone, the admission misses clk_core by
+  378 ps at LANES = 4, where each start is checked after the one before it on its queue, and by
+  28 ps at LANES = 1), a part takes at most three closes a port, and the workload reaches 0.9305
+  at LANES = 4. `reset_min` fails at LANES 2 to 4, and at LANES = 1 with seeds 2, 3 and 5, where
+  the MACs' random ready holds the closing beat after a MAC reset past the edge that the run
+  expects; it is left out of the LANES = 4 runs.
 - A beat with no start and no eop that holds only DWs past a TLP's length end, or outside any TLP,
   still waits for its successor in the parser (it carries no segment but holds a ring entry).
 - The partition's bank pins run opposite to the plan's order, so the top mirrors partitions 0 and
