@@ -124,10 +124,7 @@ set_input_delay {*}[port_budget clk_core 0 input min] -min [get_ports sync_pulse
 # The layout flow holds both corners in one session, where one latency
 # cannot serve both: there the budgets count from mac_clk_in itself, with
 # the tree of the slow corner taken off the setup budgets and that of the
-# fast corner off the hold budgets once the tree is built. The tree builder
-# then sees the MAC paths follow its own clock to the partitions (a virtual
-# clock at the bare edge drew the partitions' pins 156 ps ahead of the
-# top's registers in trial T2).
+# fast corner off the hold budgets once the tree is built.
 proc partition_mac_tree {library} {
   set path [file rootname [get_property $library filename]].latency
   set file [open $path]
