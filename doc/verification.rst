@@ -410,9 +410,6 @@ Known weaknesses
 * The top's netlist keeps 8 port buffers, each behind a tie cell and driving nothing, left where
   the stitch script took the top's own scan_out ports from the flow's port buffers. They are
   harmless and not yet removed.
-* Flat timing cannot take the top SDC's MAC reference pin (u_portN/mac_clk_in, a module pin in the
-  flat netlist), so it moves the reference to the cell input that pin drives inside the partition,
-  a few ps of wire later.
 * The partition testbench does not reach the age counter's saturation at 0xFFFF (65,536 core
   cycles with a TLP in progress) or more than 1,023 MAC reset drops.
 * In the four-state simulation of the top (``tests/xcheck``), the top's own checks in the

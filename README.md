@@ -78,9 +78,11 @@ parasitics, slack, corners, routing, ir, gatesim, drc and mutants. The top's run
 passed in the run on R46 with the same RTL) is summarized in the table above and in
 [runs/signoff-runs.rst](runs/signoff-runs.rst); the layout record is
 [runs/layout-r47.rst](runs/layout-r47.rst).
-The MAC budgets count from the mean arrival at the partition's clk_mac registers: clk_macN at
-mac_clk_in plus the partition's own tree, as its views measure it (249.2 ps at SS), checked against
-the SDC before the top's synthesis.
+The MAC budgets are written as specified (610 ps at the outputs, 745 ps at macN_ready, minimum 0)
+and count from the mean arrival at the partition's clk_mac registers: in a session on the
+partition's views, from a virtual clock per MAC whose latency is clk_macN at mac_clk_in plus the
+partition's mean tree that the clock latency file beside the view gives; in flat timing, from the
+register nearest the mean. The early run on the placement of this pass passes sdc (21 of 21).
 
 Open, each in [signoff/pending](signoff/pending) or below:
 
@@ -118,12 +120,6 @@ Open, each in [signoff/pending](signoff/pending) or below:
   `tool:` row in the pending list, with the early run on each placement (in CI) and the project's
   own flat-timing and clock-arrival scripts standing in. The top's levels check needs a whole
   partition run that says PASS, which the audit keeps open.
-- The early sign-off run takes port delays as written and counts no register inside a hardened
-  block, so it reads the MAC budgets, which count from the partition's clk_mac registers, as
-  [249.2, 994.2] ps at macN_ready and [-249.2, 360.8] ps at the MAC outputs. Its two func-mode
-  port-delay items are `tool:` rows (`early/tfa_top:sdc:*`), which also leave the top's other
-  func-mode port budgets unjudged in CI; the whole run's slack and `make flat-timing` time the MAC
-  ports from that reference, and `flow/check_views.py` holds the SDC's tree figures to the views.
 - The workload reaches 0.9475 ingress beats a cycle against 1.0; the 4 KB queues are too small for
   its skew at line rate ([runs/workload-throughput.rst](runs/workload-throughput.rst)). 256
   requesters reach 0.232 (the 32 requester slots that the architecture fixes).
