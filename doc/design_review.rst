@@ -63,11 +63,12 @@ ordering models found are listed in the specification, section Posted-write orde
      - Top sign-off constraint checks in func mode on the partition's views, flat timing. The
        early top run passes sdc and constrained on the partition's views (the placement of R40 to
        R42: sdc 21 of 21, constrained 19 of 19), and flat timing on the routed top (R42) reads every
-       partition's SPEF and finds no unconstrained endpoint in the top. The MAC budgets now count
-       from the mean arrival at the partition's clk_mac registers (mac_clk_in plus the partition's
-       own tree, as its views measure it); flat timing on R46 meets the MAC outputs by 115.7 ps
-       and macN_ready by 98.5 ps at the worst partition, and sign-off on R46 by 105.6 ps at the
-       outputs and 207.9 ps at macN_ready
+       partition's SPEF and finds no unconstrained endpoint in the top. The MAC budgets are
+       written as specified and count from the mean arrival at the partition's clk_mac registers
+       (a virtual clock at mac_clk_in plus the partition's own tree, from the clock latency file
+       beside its view). The early run on R48's placement passes sdc 21 of 21; flat timing on R48
+       meets the MAC outputs by 92.8 ps and macN_ready by 58.8 ps at the worst partition, and
+       sign-off on R48 by 47.8 ps at the outputs and 125.4 ps at macN_ready
    * - 7
      - A TLP whose fab_eop comes 109 DW before its header length cannot be dropped once its first
        rows have left, and keeping its length leaks queue space.
@@ -84,11 +85,12 @@ ordering models found are listed in the specification, section Posted-write orde
      - Clock arrival script on the routed databases in both modes, ``tfa_tb +test=phase`` on RTL
        and netlist. The partition passes (P16: 404.3 ps to core flops, 392.0 ps to divided flops,
        clk_core spread 50.6 ps) and the divider-edge simulations pass on both levels' RTL and
-       routed netlists (P16, R42, R44, R46). The top's tree reaches its registers up to 1,021.5 ps
-       and the partitions' up to 964.3 ps (R46, flat timing; R44 966.3 ps), and the top's clock
-       arrival check (``make arrival-top``) fails on R46: clk_cfg reaches the partitions about
-       55 ps after their clk_core registers (paths between the two up to 80.9 ps against 60 ps) and
-       the top's clk_core registers spread 185.8 ps, so the finding stays open. Every partition
+       routed netlists (P16, R42, R44, R46). The top's tree reaches its registers up to 1,150.3 ps
+       and the partitions' up to 1,033.6 ps (R48, flat timing; R44 966.3 ps), and the top's clock
+       arrival check (``make arrival-top``) fails on R48: clk_cfg reaches the partitions' registers
+       about 118 ps after their clk_core registers (paths between the two up to 138.8 ps against
+       60 ps) and the top's clk_core registers spread 442.2 ps with the divider registers, so the
+       finding stays open. Every partition
        clock pin lies about 790 um of wire from the root, which bounds any tree at about 800 ps (see
        the record of top runs R43 and R44)
    * - 9

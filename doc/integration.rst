@@ -55,9 +55,9 @@ the SDC's drivers on the ports. The MAC registers lie inside the partitions, beh
 the partition's own tree. The insertion limits are 645 ps to core flops and 765 ps to
 divided-clock flops, and the skew within a group must stay within 120 ps across the hierarchy.
 ``make top`` writes the table from the routed database (``build/tfa_top/abstract/clock_latency.rst``,
-by ``flow/tfa_top/latency_table.py``), and the one below is that file of run R47.
+by ``flow/tfa_top/latency_table.py``), and the one below is that file of run R48.
 
-.. list-table:: Clock arrival at the port registers, run R47
+.. list-table:: Clock arrival at the port registers, run R48
    :header-rows: 1
    :widths: 30 12 15 15 14 14
 
@@ -69,51 +69,51 @@ by ``flow/tfa_top/latency_table.py``), and the one below is that file of run R47
      - Mean, fast (ps)
    * - fab_valid, fab_data, fab_sop, fab_eop, fab_ready
      - clk_core
-     - 899.7 to 931.8
-     - 571.7 to 600.2
-     - 921.1
-     - 586.3
+     - 1040.0 to 1064.3
+     - 686.0 to 698.6
+     - 1055.0
+     - 694.8
    * - sync_pulse
      - clk_core
-     - 935.0 to 935.0
-     - 607.0 to 607.0
-     - 921.1
-     - 586.3
+     - 1065.5 to 1065.5
+     - 708.4 to 708.4
+     - 1055.0
+     - 694.8
    * - mac0_*
      - clk_mac0
-     - 859.1 to 870.6
-     - 537.2 to 551.8
-     - 861.9
-     - 540.1
+     - 926.4 to 937.9
+     - 571.0 to 585.6
+     - 929.2
+     - 573.9
    * - mac1_*
      - clk_mac1
-     - 855.7 to 867.2
-     - 535.0 to 549.6
-     - 858.5
-     - 537.9
+     - 922.9 to 934.4
+     - 568.8 to 583.4
+     - 925.7
+     - 571.7
    * - mac2_*
      - clk_mac2
-     - 856.7 to 868.2
-     - 535.4 to 550.0
-     - 859.5
-     - 538.3
+     - 917.7 to 929.2
+     - 566.9 to 581.5
+     - 920.5
+     - 569.8
    * - mac3_*
      - clk_mac3
-     - 861.1 to 872.6
-     - 538.2 to 552.8
-     - 863.9
-     - 541.1
+     - 921.2 to 932.7
+     - 568.8 to 583.4
+     - 924.0
+     - 571.7
    * - cfg_*
      - clk_cfg
-     - 884.0 to 916.5
-     - 573.5 to 598.6
-     - 902.6
-     - 589.2
+     - 1025.1 to 1073.6
+     - 680.4 to 712.7
+     - 1050.6
+     - 702.4
 
 The clk_core and clk_cfg means are those of the top's own registers, as sign-off reads the
-partitions by their timing views. Over every register of the block, the partitions' included, the
-clk_core mean is 875.1 ps at SS and 552.2 ps at FF (R46, flat timing), because the partitions'
-registers are clocked about 55 ps before the top's.
+partitions by their timing views. The partitions' clk_core registers are clocked about 125 ps
+before the top's (means of 926.2 to 934.9 ps against 1,055.3 ps at SS, R48, flat timing), and
+their clk_cfg registers with the top's.
 
 Resets
 ======

@@ -621,3 +621,36 @@ recorded run (P17) judged the GDS of an earlier build of the same DEF, and
 would say PARTIAL in any case (its timing audit, a ``tool:`` row). drc and the
 routing check were not run on R47: drc takes about 16 GB beside the main run
 and 78 minutes alone, which did not fit the session.
+
+Runs on the top R48
+-------------------
+
+``signoff run signoff/tfa_top.toml --only slack,electrical,corners,parasitics -j 3`` on R48 (the
+scripts and RTL of commit 65e9d9b on P17's views), beside drc (``--only drc -j 6``), the flat
+timing and scan scripts and the partition's timing audit::
+
+    PASS  parasitics   3 of 3 items passed, 5464 s
+    OPEN  electrical   7 of 13 items passed, 5465 s
+            fail slew/func/SS: 6 pins over; worst u_clocking.sync_divider$_DFF_P_/CLK 0.7392 ns (at most 0.32), u_clocking.divide_count[1]$_DFFE_PP_/CLK 0.7392 ns (at most 0.32)
+    OPEN  slack        30 of 36 items passed, 5472 s
+            fail setup/func/SS: -0.028566 ns (at least 0), g_distribution[3].u_distribution.in_seg_tag[9]$_DFF_P_/QN to u_port3/in_seg_tag[9]; 436 of 65997 endpoints miss, by 3.794 ns in all
+            fail pulse_width/func/SS: -0.41949 ns (at least 0), u_clocking.sync_divider$_DFF_P_/CLK; 4 of 25644 endpoints miss, by 1.677 ns in all
+            fail output_hold/shift/TT: -0.02019 ns (at least 0), u_port2/mac_data[1014] to mac2_data[1014]; 114 of 4251 endpoints miss, by 0.5419 ns in all
+            fail output_hold/shift/FF: -0.054333 ns (at least 0), u_port2/mac_data[1014] to mac2_data[1014]; 2156 of 4251 endpoints miss, by 42.08 ns in all
+    PASS  corners      11 of 11 items passed, 5475 s
+    SIGNOFF PARTIAL tfa_top (not signed off): 2 passed; open: slack, electrical
+
+The electrical and pulse-width items fail at every corner in both modes
+(the lines above are the SS ones). From the timing tables: func-mode hold
++23.0 ps at SS and +9.0 ps at FF; the MAC outputs +47.8 ps (mac1_data[106])
+and macN_ready +125.4 ps at SS, counted from the virtual clock at the
+partition's clk_mac registers (latency 958.0 ps for clk_mac0_registers at
+SS). The early run on R48's placement passed sdc 21 of 21, constrained 19 of
+19 and exceptions 3 of 3.
+
+drc (734 windows) and the routing check (``--only routing -j 2``, started
+after the partition's audit was stopped for memory) were still running when
+the session ended and did not report. lvs, ir, grid, power, gatesim, equiv,
+structure, crossings, macros and the top's RTL checks were not run on R48.
+The partition's timing audit, tried again on P17, had covered 650 of 4,748
+ports in its func-mode pass at SS after 85 minutes and was stopped.

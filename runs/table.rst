@@ -88,6 +88,8 @@ work tree between commits, as named.
    "R45", "tfa_top", "1443330 (RTL of 50482ed: parser and lane mends)", "final", "-100.5 (router)", "-9,783", "-14.9 (FF, bank 1 macros)", "--", "0", "--", "layout-r45-r46.rst"
    "R46", "tfa_top", "39aed52: R45 with hold buffers at the bank macros", "final, sign-off", "-91.8 (sign-off; flat -100.5)", "-7,390", "-0.6 (sign-off FF, 4 bank inputs)", "--", "0", "222,947", "layout-r45-r46.rst"
    "R47", "tfa_top", "2991660: R46 with the bank hold margin at 10 ps, built by CI on a clean clone", "final, sign-off", "-91.8 (sign-off; flat -100.5)", "-7,396", "+3.5 (sign-off FF, bank 0)", "--", "0", "222,959", "layout-r47.rst"
+   "T2-T7", "tfa_top", "R48's netlist, tree trials (not delivered)", "CTS", "-63.4 to -228.9", "-7,300 to -19,600", "--", "--", "--", "--", "layout-r48.rst"
+   "R48", "tfa_top", "65e9d9b: MAC budgets as written, lane mend (LANES = 1 netlists unchanged)", "final, sign-off (part)", "-28.6 (sign-off; router -31.9)", "-3,794", "+9.0 (sign-off FF, func); shift -54.3 (MAC outputs)", "--", "0", "223,101", "layout-r48.rst"
 
 Synthesis estimates of the top (flat, the flow's own synthesis script):
 

@@ -8,47 +8,53 @@ hardened port partition (`tfa_port`, placed four times) inside a top (`tfa_top`)
 macros. The specification is [doc/specification.rst](doc/specification.rst), the ports and
 registers are in [doc/interface.rst](doc/interface.rst).
 
-![Routed port partition, run P17](doc/tfa_port_layout.png) ![Routed top, run R47](doc/tfa_top_layout.png)
+![Routed port partition, run P17](doc/tfa_port_layout.png) ![Routed top, run R48](doc/tfa_top_layout.png)
 
 **Not signed off.** Both levels are routed to GDS from one make target, with no router violation,
 and their last netlists are proved equal to the RTL. The partition passes every check of its
-sign-off run but the timing audit, which does not end within a session. The top (R47) passes its
-gate-level runs, equivalence, grid, placement, power, ir, corners and hold at every corner in
-sign-off, but misses setup (-91.8 ps), the slew limit at two buffer inputs, its clock insertion cap
-and the skew limits of requirement 6; lvs passes (7 of 7); its drc and routing checks were not run on R47. The open items are listed below and in
-[signoff/pending](signoff/pending).
+sign-off run but the timing audit, which does not end within a session. The top (R48) was judged
+in sign-off by slack, electrical, corners and parasitics only: setup misses by 28.6 ps at SS
+(R47 -91.8 ps), func-mode hold is met at every corner while the MAC outputs miss hold in shift
+mode, and four divider registers' clock pins (with their pulse width) and two clock pins ahead of
+the divider gate exceed the slew limit. Flat timing shows the partitions' own paths
+between clk_cfg and clk_core missing setup and hold, which sign-off cannot see through the views.
+Its drc and routing checks were started on R48 and had not reported at the end of the session;
+the other checks of a whole run (lvs, ir, grid, gatesim and the rest) were not run on R48. The
+open items are listed below and in [signoff/pending](signoff/pending).
 
 ## Targets and results
 
 Figures name their run (records in [runs/](runs/table.rst)) and the commit they come from. The
 partition figures are from run P17, the scripts of commit 17ac2ea built on 8 threads as CI builds
-them, which give P16's DEF again (RTL of commit 30e2cea for the partition). The top's are from run
-R47: the scripts of commit 2991660 on P17's views, RTL of commit 50482ed, built by CI's command
-on a clean clone and taken to its final stage by `make top`, sign-off 1.6d. Flat timing and the
-clock arrival check are `make flat-timing` and `make arrival-top` on R47. The RTL checks of the
-top's sign-off (design, bench, coverage, mutants, rtl) are from the run on R46, whose RTL is R47's.
+them, which give P16's DEF again (RTL of commit 30e2cea for the partition); this pass built P17
+again in a clean clone. The top's are from run R48: the scripts and RTL of commit 65e9d9b on
+P17's views, built by `make top` on 8 threads in a clean clone, sign-off 1.6d (`--only
+slack,electrical,corners,parasitics`). Flat timing, the clock arrival check, equivalence, scan
+shift and the floorplan and router DRC checks are the project's own targets on R48. The RTL checks
+(design, bench, coverage, mutants) are `make test` on commit 7813900, whose RTL is R48's; figures
+marked R47 come from the last whole sign-off run, on the layout before.
 
 | Target (specification) | Limit | Partition `tfa_port` | Top `tfa_top` |
 |---|---|---|---|
-| Clock period, SS | 677.966 ps | final +19.9 ps; sign-off setup +30.0 ps | sign-off -91.8 ps on 212 of 70,176 ends at SS, TNS -7.4 ns (u_admission.d_length[9] to u_admission.lookup[52]); flat -100.5 ps (u_tracker.slot_valid[5] to u_tracker.h_run[13], TNS -9.8 ns): **open** |
-| MAC ports (budgets from the partition's MAC registers) | outputs 610 ps, ready 745 ps | | sign-off +105.6 ps at the MAC outputs (4,144 ends), +207.9 ps at macN_ready (SS); flat: outputs +115.7 ps, macN_ready +98.5 ps at the worst partition |
-| Hold | met | final +8.1 ps; sign-off +12.4 ps at SS, +6.2 ps at FF | sign-off func mode +13.3 ps at SS, +3.5 ps at FF (u_port0/bank_wdata[175] into bank 0; R46 -0.6 ps); flat -19.9 ps at FF (fab_data[49] to u_parser.la_key[17], TNS -566 ps), counted from a clk_core mean that takes in the partitions' registers: **open** |
-| Bank reads and writes (top) | met | | flat hold at FF +8.4 ps at worst (bank 0), after the routed ECO's 377 hold buffers (R45 without them -14.9 ps); flat setup into bank 0's address -5.3 ps: **open** |
-| Placed setup (trial netlist) | within 5% (-34 ps) | -14.2 ps on global route | -12.0 ps by the placement's estimate |
-| Cells | 70,000 a partition, 38,000 the top (estimate) | 108,108 synthesized: **over** | 109,769 synthesized: **over** |
-| Utilization, placed | 64% / 62% | 63.0% | 61.4% placed, 62.4% final |
+| Clock period, SS | 677.966 ps | final +19.9 ps; sign-off setup +30.0 ps | sign-off -28.6 ps at SS on 436 of 65,997 ends, TNS -3.8 ns (g_distribution[3] into u_port3; R47 -91.8 ps, R44 -59.1 ps); router -31.9 ps; flat: -64.6 ps inside the partitions between clk_cfg and clk_core, -22.5 ps into the partitions, fab_ready -109.6 ps against a clk_core mean that takes in the partitions' registers: **open** |
+| MAC ports (budgets from the partition's MAC registers) | outputs 610 ps, ready 745 ps | | sign-off +47.8 ps at the MAC outputs (mac1_data[106]), +125.4 ps at macN_ready (SS), as written with a virtual clock at the registers' mean; flat: outputs +92.8 ps, macN_ready +58.8 ps at the worst partition |
+| Hold | met | final +8.1 ps; sign-off +12.4 ps at SS, +6.2 ps at FF | sign-off func mode +23.0 ps at SS, +9.0 ps at FF; shift mode: the MAC outputs miss by 20.2 ps at TT and 54.3 ps at FF (2,156 ends); flat at FF -52.0 ps inside the partitions (clk_core to clk_cfg) and -77.8 ps at the fabric inputs: **open** |
+| Bank reads and writes (top) | met | | flat hold at FF +9.9 ps at worst (bank 1), with no hold buffer from the routed ECO; flat setup into the banks met |
+| Placed setup (trial netlist) | within 5% (-34 ps) | -14.2 ps on global route | -63.4 ps after the tree on placement wires (R48's netlist, trial T3); -184.0 ps on the placement's global route with ideal clocks |
+| Cells | 70,000 a partition, 38,000 the top (estimate) | 108,108 synthesized: **over** | 108,867 synthesized: **over** |
+| Utilization, placed | 64% / 62% | 63.0% | 61.5% placed, 62.3% final |
 | Outline | about 1.6 times as tall as wide | 198.4 x 185.8 um | die 468.8 x 773.3 um (1.65) |
 | Routing layers | M1 to M6 / M1 to M7 | M6 | M7 |
-| Router DRC | 0 | 0; sign-off drc 3 of 3, routing 5 of 5 | 0; sign-off drc not run on R47 (R44: 3 of 3); sign-off routing not run |
-| Static IR drop | 0.6% / 2.4% | 0.25% (sign-off) | 1.75% on VDD and on VSS (sign-off ir 2 of 2, R47) |
-| Slew, capacitance, fanout, port buffers (sign-off electrical) | limits met | every limit met | 11 of 13 items: the slew at two repair buffers' inputs is 331.0 and 322.3 ps at SS against 320 ps (R47; R46's timing tables had the first at 324.7 ps): **open** |
-| SLVT share, by cell count | under 28% | 15.61% placed, 14.66% final (10.65% of the cell area) | 18.49% placed, 24.89% final (24.22% of the cell area) |
-| Clock insertion, core / divided flops | 645 / 765 ps | 404.3 / 392.0 ps at SS from the clk_core port (partition alone) | top registers up to 1,021.5 ps, partitions' up to 964.3 ps, clk_cfg 1,021.2 ps, clk_macN up to 933.4 ps at SS (flat): **open** |
-| Clock skew within a domain and between clocks | 60 ps in a partition / 120 ps across the hierarchy | clk_core spread 50.6 ps, 40.3 ps between clocks at SS (partition alone) | clock arrival check fails: in the flat top clk_cfg to clk_core paths inside the partitions reach -77.1 and +80.9 ps (615 paths over 60 ps at SS), clk_core spreads 536.4 ps over the die (185.8 ps without the divider registers at the root), scan_clk 76.3 to 83.4 ps inside the partitions; paths across the hierarchy at most 52.8 ps: **open** |
+| Router DRC | 0 | 0; sign-off drc 3 of 3, routing 5 of 5 | 0; sign-off drc and routing started on R48, not reported (R44: drc 3 of 3) |
+| Static IR drop | 0.6% / 2.4% | 0.25% (sign-off) | 1.75% on VDD and on VSS (sign-off ir 2 of 2, R47); not run on R48 |
+| Slew, capacitance, fanout, port buffers (sign-off electrical) | limits met | every limit met | slew at SS over 320 ps at the clock pins of the four divider registers (739.2 ps, u_clocking.sync_divider) and at clkbuf_9_0_0__035330_/A and the clk_cfg gate's CLK (334.2 ps); 7 of 13 items: **open** |
+| SLVT share, by cell count | under 28% | 15.61% placed, 14.66% final (10.65% of the cell area) | 23.31% placed, 26.70% final (25.21% of the cell area) |
+| Clock insertion, core / divided flops | 645 / 765 ps | 404.3 / 392.0 ps at SS from the clk_core port (partition alone) | top registers up to 1,150.3 ps, partitions' up to 1,033.6 ps, clk_cfg 1,161.3 ps, clk_macN up to 1,002.7 ps at SS (flat; R47 1,021.5 ps, R44 966.3 ps): **open** |
+| Clock skew within a domain and between clocks | 60 ps in a partition / 120 ps across the hierarchy | clk_core spread 50.6 ps, 40.3 ps between clocks at SS (partition alone) | clock arrival check fails: inside the partitions the clk_cfg registers come 118 ps after the clk_core registers at SS, so clk_cfg to clk_core paths reach -138.8 ps (more than 700 paths over 60 ps at each corner), clk_core spreads 442.2 ps over the die with the divider registers, scan_clk 140.0 to 145.2 ps inside the partitions: **open** |
 | Expired deadline to the first MAC beat | 16 core cycles | 14 from the TLP's arrival (port_tb) | 13 (tfa_tb deadline) |
 | Ingress beats a cycle, workload | at least 1.0 | | 0.9475 (tfa_tb workload): **open** |
-| Equivalence of the last netlist | proved | routed netlist proved in 69 s; sign-off equiv 5 of 5 | final netlist proved in 91 s; sign-off equiv 6 of 6 |
-| Testbench | passes | 11 of 11 runs; sign-off bench 16 of 16, gatesim 22 of 22 | sign-off bench 16 of 16 (R46), gatesim 24 of 24 (R47); 20 of 20 runs at LANES = 4 and 1 (`make bench-lanes4`) |
+| Equivalence of the last netlist | proved | routed netlist proved in 69 s; sign-off equiv 5 of 5 | final netlist proved in 79 s (`make equiv-top`, R48); sign-off equiv not run on R48 (R47 6 of 6) |
+| Testbench | passes | 11 of 11 runs; sign-off bench 16 of 16, gatesim 22 of 22 | sign-off bench 16 of 16 (`make test`, commit 7813900), gatesim 24 of 24 (R47, not run on R48); 20 of 20 runs at LANES = 4 and 1 (`make bench-lanes4`) |
 | Coverage (sign-off) | 90% of lines and branches | passes (4 of 4 items) | passes (3 of 3 items) |
 | Mutants (sign-off) | 26 of 30, 14 of 20 control | passes (2 of 2 items) | passes (2 of 2 items) |
 
@@ -60,24 +66,23 @@ the changes that the specification lists since; LANES from 1 to 4 in the top (th
 LANES = 4 in `make test`; LANES = 1, delivered, gives the same admission and tracker netlists
 as before); both benches with their coverage and mutant checks in CI; both levels routed to GDS
 from `make top`, with the partition's abstract and its slow, typical and fast views, and the top's
-LEF, slow and fast Liberty and port clock latency table (in the integration notes, R47), each view
+LEF, slow and fast Liberty and port clock latency table (in the integration notes, R48), each view
 written in a session of its own; the final netlists proved equal to the RTL; the floorplan check
 (utilization, pin sides, the delivered orientation of every partition and bank macro, channels,
 layers, the SLVT share by cell count, scan chains), the router DRC check, the equivalence rules and
 CI, which takes the partition to its final layout and the top through detailed routing and its
 routed ECO, with the benches running beside the flow; the project's own checks that `make signoff`
 runs before the sign-off command, each seen to fail on a bad input: scan shift through every chain
-of the routed partition (16 chains) and top (72 chains, R47), the requirement 9 clock arrival check
+of the routed partition (16 chains) and top (72 chains, R48), the requirement 9 clock arrival check
 of the partition (passes) and of the flat top (fails, below), the four-state no-unknown simulation
 of both levels (passes), the divider-edge simulation of both levels' RTL and netlists (passes), and
 flat timing across the hierarchy (open, below).
 
 The partition's sign-off run on P17 (every check but the timing audit) passed lock, size,
 placement, design, structure, grid, crossings, equiv, lvs, bench, coverage, rtl, power, electrical,
-parasitics, slack, corners, routing, ir, gatesim, drc and mutants. The top's run on R47 (every check but drc, routing, the timing audit and the RTL checks, which
-passed in the run on R46 with the same RTL) is summarized in the table above and in
-[runs/signoff-runs.rst](runs/signoff-runs.rst); the layout record is
-[runs/layout-r47.rst](runs/layout-r47.rst).
+parasitics, slack, corners, routing, ir, gatesim, drc and mutants. The top's runs on R48 (slack, electrical, corners and parasitics; drc and routing unfinished) are
+summarized in the table above and in [runs/signoff-runs.rst](runs/signoff-runs.rst); the layout
+record is [runs/layout-r48.rst](runs/layout-r48.rst).
 The MAC budgets are written as specified (610 ps at the outputs, 745 ps at macN_ready, minimum 0)
 and count from the mean arrival at the partition's clk_mac registers: in a session on the
 partition's views, from a virtual clock per MAC whose latency is clk_macN at mac_clk_in plus the
@@ -86,37 +91,43 @@ register nearest the mean. The early run on the placement of this pass passes sd
 
 Open, each in [signoff/pending](signoff/pending) or below:
 
-- Top setup: -91.8 ps at SS on 212 ends in sign-off, -100.5 ps in flat timing (R44 -59.1 and
-  -65.8 ps), led by the admission lookup, the tracker's run views and the distribution stages into
-  the partitions (-78.6 ps into u_port3, flat). The top's tree
-  clocks its own registers about 55 ps after the partitions' on the mean (R44: 4 ps).
-- Top hold in flat timing: fabric inputs into the parser's lookahead registers miss by up to 19.9 ps
-  at FF (TNS -566 ps), since flat timing's clk_core mean takes in the partitions' registers (552.2
-  ps at FF, against 586.3 ps for the top's own) and those registers are clocked after it.
-  Sign-off, which reads the partitions by their views, meets hold at every corner on R47 (+3.5 ps
-  at FF into bank 0, after the routed ECO buffered bank inputs under 10 ps of hold).
-- Slew: two repair buffers' inputs (rebuffer197956/A 331.0 ps, rebuffer289242/A 322.3 ps) exceed
-  320 ps at SS in sign-off on R47; their drivers need a larger cell in the routed ECO.
-- Top clock insertion against the 645 ps cap: up to 1,021.5 ps to the top's registers and 964.3 ps
-  to the partitions' (flat). Every partition's clock pin lies about 790 um of wire from the root
-  multiplexer, which bounds any tree at about 800 ps to the partitions' registers (record of runs
-  R43 and R44). Meeting the cap needs a partition pin plan and a root placement that bring the
-  clock in near the root.
-- Skew (requirement 6, `make arrival-top`): inside each partition the clk_cfg registers arrive
-  about 55 ps after the clk_core registers' mean, so the paths between the two clocks miss 60 ps
-  by up to 20.9 ps; the top's clk_core registers spread 185.8 ps at SS (536.4 ps with the four
-  divider registers, which sit at the root by design); in shift mode the partitions' scan_clk
-  registers spread up to 83.4 ps. The partition alone passes, since its SDC gives clk_cfg the
-  source latency of its own gate.
-- The top's sign-off routing check has not reported. It checks the die in strips, one at a time,
-  each in a process of 12 to 16 GB, which does not fit beside the other sign-off runs (R42's runs
-  covered 12 and 11 strips before being stopped). Sign-off drc was not run on R47 or R46: it takes
-  about 78 minutes alone and 16 GB, which does not fit beside the main run, and the session ended
-  first (R44: 3 of 3; R47 adds 377 buffers to R44's kind of layout, routed with no router
-  violation).
+- Top setup: -28.6 ps at SS on 436 ends in sign-off (R47 -91.8 ps, R44 -59.1 ps), led by the
+  distribution stages into the partitions; the router reads -31.9 ps. The tree clocks the
+  partitions' clk_core registers about 125 ps before the top's (R47 about 55 ps), which the paths
+  from the partitions into the admission live on (trials T5 and T6 in
+  [runs/layout-r48.rst](runs/layout-r48.rst)).
+- The partitions' clk_cfg registers come 118 ps after their clk_core registers at SS (109 ps at
+  FF), because the tree keeps the clk_cfg branch behind the divider gate level with the top's
+  registers. In flat timing the partitions' own paths between the two clocks miss setup by up to
+  64.6 ps and hold by up to 52.0 ps at FF. Sign-off reads the partitions by their views and does
+  not see these paths. Feeding the partitions' clk_cfg pins straight from the gate (trial T7) does
+  not help, since the tree delays the gate's input; the gate needs an early place on the tree.
+- Shift mode: the MAC outputs miss hold against scan_clk by up to 54.3 ps at FF (2,156 ends), and
+  flat timing's fabric budgets, which count from a clk_core mean that takes in the partitions'
+  registers, give the fabric inputs a hold miss of 77.8 ps at FF and fab_ready a setup miss of
+  109.6 ps. Both follow from the partitions' early clock.
+- Slew: the four divider registers' clock pins see 739.2 ps at SS against 320 ps (and miss their
+  minimum pulse width by 419 ps), and two clock pins ahead of the divider gate 334.2 ps. The
+  flow moves those registers onto the gate's leaf net after the tree, and on R48 they stood about
+  300 um from its driver; they need placing beside the gate when they move.
+- Top clock insertion against the 645 ps cap: up to 1,150.3 ps to the top's registers and
+  1,033.6 ps to the partitions' (flat; R47 1,021.5 and 964.3 ps, R44 966.3 ps). Every partition's
+  clock pin lies about 790 um of wire from the root multiplexer, which bounds any tree at about
+  800 ps to the partitions' registers (record of runs R43 and R44), and the tree keeps the top's
+  registers level with the late clk_cfg branch.
+- Skew (requirement 6, `make arrival-top`): the clk_cfg to clk_core paths inside the partitions
+  reach -138.8 ps at SS against 60 ps; the top's clk_core registers spread 442.2 ps at SS with the
+  four divider registers; in shift mode the partitions' scan_clk registers spread up to 145.2 ps.
+  The partition alone passes, since its SDC gives clk_cfg the source latency of its own gate.
+- Sign-off of R48 ran slack, electrical, corners and parasitics. drc and the routing check were
+  started on R48 and had not reported when the session ended (drc checks 734 windows; R44 passed 3
+  of 3); lvs, ir, grid, power, gatesim, equiv, structure, crossings, macros and the RTL checks of
+  the top's sign-off were not run on R48 (R47's run passed those it ran, lvs 7 of 7). The flow's own equivalence
+  (79 s), scan shift (72 chains), floorplan and router DRC checks pass on R48.
 - The timing audit (sdc, constrained, exceptions, clocks) runs on one thread and does not end
-  within a session at either level (tried again on P17 in this pass: 924 of 4,748 ports in its
-  func-mode pass at SS after 2 hours 50 minutes at low priority beside CI); it is a
+  within a session at either level (tried again on P17 in this pass with sign-off 1.6d: 650 of
+  4,748 ports in its func-mode pass at SS after 85 minutes at low priority, stopped to free memory
+  for the routing check; the pass before reached 924 in 2 hours 50 minutes); it is a
   `tool:` row in the pending list, with the early run on each placement (in CI) and the project's
   own flat-timing and clock-arrival scripts standing in. The top's levels check needs a whole
   partition run that says PASS, which the audit keeps open.
@@ -128,7 +139,9 @@ Open, each in [signoff/pending](signoff/pending) or below:
   28 ps at LANES = 1), a part takes at most three closes a port, and the workload reaches 0.9305
   at LANES = 4. `reset_min` fails at LANES 2 to 4, and at LANES = 1 with seeds 2, 3 and 5, where
   the MACs' random ready holds the closing beat after a MAC reset past the edge that the run
-  expects; it is left out of the LANES = 4 runs.
+  expects; it is left out of the LANES = 4 runs. Breaking the chain that passes a pending close
+  between starts of one queue in a part, or the flag that clears it, fails no run: the harm would
+  be extra frame closes, which the scoreboard does not see.
 - A beat with no start and no eop that holds only DWs past a TLP's length end, or outside any TLP,
   still waits for its successor in the parser (it carries no segment but holds a ring entry).
 - The partition's bank pins run opposite to the plan's order, so the top mirrors partitions 0 and
