@@ -87,7 +87,9 @@ The MAC budgets are written as specified (610 ps at the outputs, 745 ps at macN_
 and count from the mean arrival at the partition's clk_mac registers: in a session on the
 partition's views, from a virtual clock per MAC whose latency is clk_macN at mac_clk_in plus the
 partition's mean tree that the clock latency file beside the view gives; in flat timing, from the
-register nearest the mean. The early run on the placement of this pass passes sdc (21 of 21).
+register nearest the mean. The layout flow, which holds both corners in one session, counts them
+from mac_clk_in with each corner's tree from the same file taken off the delays. The early run on
+the placement of this pass passes sdc (21 of 21).
 
 Open, each in [signoff/pending](signoff/pending) or below:
 
