@@ -102,3 +102,11 @@ in the partitions' registers, 104 ps ahead of the top's own at SS, which
 gives the fabric inputs' hold miss at FF (-77.8 ps) and fab_ready's setup
 miss (-109.6 ps). The clock arrival check (``make arrival-top``) fails with
 these figures.
+
+T8, tried after R48 on the same placement, moves the four divider registers
+beside the divider gate when the flow puts them on the gate's leaf net after
+the tree. Their clock pins then see 105 ps of slew (R48: 739 ps at SS), but
+after the tree stage's repair their own inputs missed setup by 162 ps
+(u_clocking.sync_divider) and the parser's route lookup by 156 ps
+(u_parser.open_route_queue[18]), against -63.4 ps worst in T3. T8 is not in
+the flow, and no layout was routed from it.

@@ -111,7 +111,9 @@ Open, each in [signoff/pending](signoff/pending) or below:
 - Slew: the four divider registers' clock pins see 739.2 ps at SS against 320 ps (and miss their
   minimum pulse width by 419 ps), and two clock pins ahead of the divider gate 334.2 ps. The
   flow moves those registers onto the gate's leaf net after the tree, and on R48 they stood about
-  300 um from its driver; they need placing beside the gate when they move.
+  300 um from its driver. Moving them beside the gate as well (trial T8) brought their slew to
+  105 ps, but their own inputs then missed setup by 162 ps after the tree and the parser's route
+  lookup by 156 ps, so T8 is not in the flow; their input logic has to come with them.
 - Top clock insertion against the 645 ps cap: up to 1,150.3 ps to the top's registers and
   1,033.6 ps to the partitions' (flat; R47 1,021.5 and 964.3 ps, R44 966.3 ps). Every partition's
   clock pin lies about 790 um of wire from the root multiplexer, which bounds any tree at about
