@@ -1,5 +1,5 @@
-Top run R48: MAC budgets as written, lane mend, and the tree trials T2 to T7
-============================================================================
+Top run R48: MAC budgets as written, lane mend, and trials T2 to T8
+===================================================================
 
 R48 lays out the top again after two changes: the MAC port budgets are
 written as specified (610 ps at the outputs, 745 ps at macN_ready, minimum
