@@ -648,9 +648,21 @@ partition's clk_mac registers (latency 958.0 ps for clk_mac0_registers at
 SS). The early run on R48's placement passed sdc 21 of 21, constrained 19 of
 19 and exceptions 3 of 3.
 
+``--only size,structure,placement,macros,crossings,equiv -j 2`` on R48, beside
+drc and the routing check::
+
+    PASS  size         2 of 2 items passed, 122 s
+    PASS  structure    6 of 6 items passed, 193 s
+    PASS  equiv        6 of 6 items passed, 425 s
+    PASS  placement    4 of 4 items passed, 868 s
+    PASS  crossings    4 of 4 items passed, 942 s
+    PASS  macros       11 of 11 items passed, 1296 s
+
 drc (734 windows) and the routing check (``--only routing -j 2``, started
 after the partition's audit was stopped for memory) were still running when
-the session ended and did not report. lvs, ir, grid, power, gatesim, equiv,
-structure, crossings, macros and the top's RTL checks were not run on R48.
+the session ended and did not report: drc had written 267 of its 734 window
+reports after 2 hours 30 minutes (started at 6 jobs beside the slack run), and
+the routing check 7 tile reports in 1 hour. lvs, ir, grid, power, gatesim and the
+top's RTL checks were not run on R48.
 The partition's timing audit, tried again on P17, had covered 650 of 4,748
 ports in its func-mode pass at SS after 85 minutes and was stopped.

@@ -13,13 +13,14 @@ registers are in [doc/interface.rst](doc/interface.rst).
 **Not signed off.** Both levels are routed to GDS from one make target, with no router violation,
 and their last netlists are proved equal to the RTL. The partition passes every check of its
 sign-off run but the timing audit, which does not end within a session. The top (R48) was judged
-in sign-off by slack, electrical, corners and parasitics only: setup misses by 28.6 ps at SS
+in sign-off by slack, electrical, corners, parasitics, size, structure, placement, macros, crossings
+and equiv only (the last six pass): setup misses by 28.6 ps at SS
 (R47 -91.8 ps), func-mode hold is met at every corner while the MAC outputs miss hold in shift
 mode, and four divider registers' clock pins (with their pulse width) and two clock pins ahead of
 the divider gate exceed the slew limit. Flat timing shows the partitions' own paths
 between clk_cfg and clk_core missing setup and hold, which sign-off cannot see through the views.
 Its drc and routing checks were started on R48 and had not reported at the end of the session;
-the other checks of a whole run (lvs, ir, grid, gatesim and the rest) were not run on R48. The
+lvs, ir, grid, power, gatesim and the RTL checks of a whole run were not run on R48. The
 open items are listed below and in [signoff/pending](signoff/pending).
 
 ## Targets and results
@@ -29,7 +30,7 @@ partition figures are from run P17, the scripts of commit 17ac2ea built on 8 thr
 them, which give P16's DEF again (RTL of commit 30e2cea for the partition); this pass built P17
 again in a clean clone. The top's are from run R48: the scripts and RTL of commit 65e9d9b on
 P17's views, built by `make top` on 8 threads in a clean clone, sign-off 1.6d (`--only
-slack,electrical,corners,parasitics`). Flat timing, the clock arrival check, equivalence, scan
+slack,electrical,corners,parasitics` and `--only size,structure,placement,macros,crossings,equiv`). Flat timing, the clock arrival check, equivalence, scan
 shift and the floorplan and router DRC checks are the project's own targets on R48. The RTL checks
 (design, bench, coverage, mutants) are `make test` on commit 7813900, whose RTL is R48's; figures
 marked R47 come from the last whole sign-off run, on the layout before.
@@ -53,7 +54,7 @@ marked R47 come from the last whole sign-off run, on the layout before.
 | Clock skew within a domain and between clocks | 60 ps in a partition / 120 ps across the hierarchy | clk_core spread 50.6 ps, 40.3 ps between clocks at SS (partition alone) | clock arrival check fails: inside the partitions the clk_cfg registers come 118 ps after the clk_core registers at SS, so clk_cfg to clk_core paths reach -138.8 ps (more than 700 paths over 60 ps at each corner), clk_core spreads 442.2 ps over the die with the divider registers, scan_clk 140.0 to 145.2 ps inside the partitions: **open** |
 | Expired deadline to the first MAC beat | 16 core cycles | 14 from the TLP's arrival (port_tb) | 13 (tfa_tb deadline) |
 | Ingress beats a cycle, workload | at least 1.0 | | 0.9475 (tfa_tb workload): **open** |
-| Equivalence of the last netlist | proved | routed netlist proved in 69 s; sign-off equiv 5 of 5 | final netlist proved in 79 s (`make equiv-top`, R48); sign-off equiv not run on R48 (R47 6 of 6) |
+| Equivalence of the last netlist | proved | routed netlist proved in 69 s; sign-off equiv 5 of 5 | final netlist proved in 79 s (`make equiv-top`, R48); sign-off equiv 6 of 6 (R48) |
 | Testbench | passes | 11 of 11 runs; sign-off bench 16 of 16, gatesim 22 of 22 | sign-off bench 16 of 16 (`make test`, commit 7813900), gatesim 24 of 24 (R47, not run on R48); 20 of 20 runs at LANES = 4 and 1 (`make bench-lanes4`) |
 | Coverage (sign-off) | 90% of lines and branches | passes (4 of 4 items) | passes (3 of 3 items) |
 | Mutants (sign-off) | 26 of 30, 14 of 20 control | passes (2 of 2 items) | passes (2 of 2 items) |
@@ -80,7 +81,7 @@ flat timing across the hierarchy (open, below).
 
 The partition's sign-off run on P17 (every check but the timing audit) passed lock, size,
 placement, design, structure, grid, crossings, equiv, lvs, bench, coverage, rtl, power, electrical,
-parasitics, slack, corners, routing, ir, gatesim, drc and mutants. The top's runs on R48 (slack, electrical, corners and parasitics; drc and routing unfinished) are
+parasitics, slack, corners, routing, ir, gatesim, drc and mutants. The top's runs on R48 (ten checks; drc and routing unfinished) are
 summarized in the table above and in [runs/signoff-runs.rst](runs/signoff-runs.rst); the layout
 record is [runs/layout-r48.rst](runs/layout-r48.rst).
 The MAC budgets are written as specified (610 ps at the outputs, 745 ps at macN_ready, minimum 0)
@@ -123,10 +124,10 @@ Open, each in [signoff/pending](signoff/pending) or below:
   reach -138.8 ps at SS against 60 ps; the top's clk_core registers spread 442.2 ps at SS with the
   four divider registers; in shift mode the partitions' scan_clk registers spread up to 145.2 ps.
   The partition alone passes, since its SDC gives clk_cfg the source latency of its own gate.
-- Sign-off of R48 ran slack, electrical, corners and parasitics. drc and the routing check were
-  started on R48 and had not reported when the session ended (drc checks 734 windows; R44 passed 3
-  of 3); lvs, ir, grid, power, gatesim, equiv, structure, crossings, macros and the RTL checks of
-  the top's sign-off were not run on R48 (R47's run passed those it ran, lvs 7 of 7). The flow's own equivalence
+- Sign-off of R48 ran slack, electrical, corners and parasitics (above), and size, structure,
+  placement, macros, crossings and equiv, which pass. drc and the routing check were
+  started on R48 and had not reported when the session ended (drc had judged 267 of its 734 windows at the end; R44 passed 3
+  of 3); lvs, ir, grid, power, gatesim and the RTL checks of the top's sign-off were not run on R48 (R47's run passed those it ran, lvs 7 of 7). The flow's own equivalence
   (79 s), scan shift (72 chains), floorplan and router DRC checks pass on R48.
 - The timing audit (sdc, constrained, exceptions, clocks) runs on one thread and does not end
   within a session at either level (tried again on P17 in this pass with sign-off 1.6d: 650 of
