@@ -4,7 +4,12 @@
 # central band, the middle of the top's registers and macros. They are placed
 # before global placement, so that the divider's enable logic comes to its
 # gate, and held (FIRM and dont-touch), so that neither placement, repair nor
-# the tree builder moves or copies them. In run R21 the placer had put the
+# the tree builder moves or copies them. The four divider registers, which
+# make the divider gate's enable and are clocked beside it after the tree
+# (post_cts.tcl), are placed and held in the two rows above that gate, so
+# that the placer brings their input logic to them: on R48 they stood about
+# 300 um away, and the wire to them slowed the gate's clock pin by 160 ps
+# and gave their own clock pins 739 ps of slew. In run R21 the placer had put the
 # multiplexer east of the partitions and the gates 300 um apart, and the tree
 # reached the registers 537 to 987 ps after the pin.
 #
@@ -50,3 +55,25 @@ set gap_y [expr {([um [[$clock_port2 getBBox] yMax]] + [um [[$clock_port1 getBBo
 set gate_y [snap $gap_y $row_pitch $core_y0]
 clock_root_place u_clocking.u_core_gate.u_icg $clock_x $gate_y
 clock_root_place u_clocking.u_cfg_gate.u_icg $clock_x [expr {$gate_y + 2 * $row_pitch}]
+
+# Divider registers: the two rows above the divider gate, westwards from the
+# gates' edge, 2 um apart so that repair may size them in place. They stay
+# open to edits (scan stitching, the clock move after the tree).
+set divider_row 0
+set divider_x $clock_x
+foreach pattern {u_clocking.sync_divider* u_clocking.divide_hold* u_clocking.divide_count*} {
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]]} {
+      continue
+    }
+    set width [um [[$inst getMaster] getWidth]]
+    set divider_x [snap [expr {$divider_x - $width - 2.0}] $site_w $core_x0]
+    set divider_y [expr {$gate_y + (3 + $divider_row) * $row_pitch}]
+    clock_root_place [$inst getName] $divider_x $divider_y
+    [$block findInst [$inst getName]] setDoNotTouch 0
+    if {$divider_x < $clock_x - 14.0} {
+      incr divider_row
+      set divider_x $clock_x
+    }
+  }
+}

@@ -28,6 +28,9 @@ estimate_parasitics -placement
 # BANK CLOCKS
 source $::env(TOP_FLOW_DIR)/bank_clocks.tcl
 
+# GATE CLOCKS
+source $::env(TOP_FLOW_DIR)/gate_clocks.tcl
+
 # CLOCK ARRIVAL
 foreach clock {clk_core clk_cfg} {
   utl::info FLW 940 [format "%s: mean arrival %.1f ps at the slow corner" $clock [mean_clock_arrival $clock slow]]
