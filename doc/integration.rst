@@ -55,9 +55,9 @@ the SDC's drivers on the ports. The MAC registers lie inside the partitions, beh
 the partition's own tree. The insertion limits are 645 ps to core flops and 765 ps to
 divided-clock flops, and the skew within a group must stay within 120 ps across the hierarchy.
 ``make top`` writes the table from the routed database (``build/tfa_top/abstract/clock_latency.rst``,
-by ``flow/tfa_top/latency_table.py``), and the one below is that file of run R48.
+by ``flow/tfa_top/latency_table.py``), and the one below is that file of run R49.
 
-.. list-table:: Clock arrival at the port registers, run R48
+.. list-table:: Clock arrival at the port registers, run R49
    :header-rows: 1
    :widths: 30 12 15 15 14 14
 
@@ -69,51 +69,51 @@ by ``flow/tfa_top/latency_table.py``), and the one below is that file of run R48
      - Mean, fast (ps)
    * - fab_valid, fab_data, fab_sop, fab_eop, fab_ready
      - clk_core
-     - 1040.0 to 1064.3
-     - 686.0 to 698.6
-     - 1055.0
-     - 694.8
+     - 888.7 to 922.7
+     - 552.1 to 580.8
+     - 908.9
+     - 571.5
    * - sync_pulse
      - clk_core
-     - 1065.5 to 1065.5
-     - 708.4 to 708.4
-     - 1055.0
-     - 694.8
+     - 910.5 to 910.5
+     - 579.1 to 579.1
+     - 908.9
+     - 571.5
    * - mac0_*
      - clk_mac0
-     - 926.4 to 937.9
-     - 571.0 to 585.6
-     - 929.2
-     - 573.9
+     - 866.4 to 877.9
+     - 541.2 to 555.8
+     - 869.2
+     - 544.1
    * - mac1_*
      - clk_mac1
-     - 922.9 to 934.4
-     - 568.8 to 583.4
-     - 925.7
-     - 571.7
+     - 862.7 to 874.2
+     - 538.8 to 553.4
+     - 865.5
+     - 541.7
    * - mac2_*
      - clk_mac2
-     - 917.7 to 929.2
-     - 566.9 to 581.5
-     - 920.5
-     - 569.8
+     - 879.5 to 891.0
+     - 547.1 to 561.7
+     - 882.3
+     - 550.0
    * - mac3_*
      - clk_mac3
-     - 921.2 to 932.7
-     - 568.8 to 583.4
-     - 924.0
-     - 571.7
+     - 882.9 to 894.4
+     - 549.1 to 563.7
+     - 885.7
+     - 552.0
    * - cfg_*
      - clk_cfg
-     - 1025.1 to 1073.6
-     - 680.4 to 712.7
-     - 1050.6
-     - 702.4
+     - 851.1 to 872.3
+     - 534.0 to 547.8
+     - 864.1
+     - 537.9
 
 The clk_core and clk_cfg means are those of the top's own registers, as sign-off reads the
-partitions by their timing views. The partitions' clk_core registers are clocked about 125 ps
-before the top's (means of 926.2 to 934.9 ps against 1,055.3 ps at SS, R48, flat timing), and
-their clk_cfg registers with the top's.
+partitions by their timing views. The partitions' clk_core registers are clocked within 38 ps of
+the top's (means of 871.1 to 891.3 ps against 909.0 ps at SS, R49, flat timing), and their
+clk_cfg registers at 901.6 to 902.6 ps.
 
 Resets
 ======

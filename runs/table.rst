@@ -90,6 +90,8 @@ work tree between commits, as named.
    "R47", "tfa_top", "2991660: R46 with the bank hold margin at 10 ps, built by CI on a clean clone", "final, sign-off", "-91.8 (sign-off; flat -100.5)", "-7,396", "+3.5 (sign-off FF, bank 0)", "--", "0", "222,959", "layout-r47.rst"
    "T2-T7", "tfa_top", "R48's netlist, tree trials (not delivered)", "CTS", "-63.4 to -228.9", "-7,300 to -19,600", "--", "--", "--", "--", "layout-r48.rst"
    "R48", "tfa_top", "65e9d9b: MAC budgets as written, lane mend (LANES = 1 netlists unchanged)", "final, sign-off (part)", "-28.6 (sign-off; router -31.9)", "-3,794", "+9.0 (sign-off FF, func); shift -54.3 (MAC outputs)", "--", "0", "223,101", "layout-r48.rst"
+   "T9", "tfa_top", "R48's netlist, divider registers beside their gate and gate clocks aligned (4 threads, not delivered)", "CTS", "-115.0", "-5,854", "--", "--", "--", "--", "layout-r49.rst"
+   "R49", "tfa_top", "d0b763f: R48's RTL and netlist, T9's tree on 8 threads", "final, sign-off (part)", "-93.0 (flat; router -92.8)", "-15,762 (flat)", "+5.2 (flat FF)", "--", "0", "223,197", "layout-r49.rst"
 
 Synthesis estimates of the top (flat, the flow's own synthesis script):
 
