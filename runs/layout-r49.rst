@@ -125,3 +125,13 @@ on every insertion cap (clk_core up to 1,021.8 ps against 645 ps, clk_cfg
 of the top's clk_core registers (577.6 ps at SS), which takes in the four
 divider registers on the divider gate's own clock net (377.5 ps); the other
 top registers spread 104.8 ps.
+
+Trial T10
+---------
+
+T10 tried useful skew after the tree on T9's database: each leaf net that
+clocks a failing top capture register (slack under -15 ps) would get delay
+buffers, as far as the paths launched from every register on that leaf
+allow. Of 23 such leaf nets none qualified, since each also clocks registers
+whose launched paths have little slack, and the worst path stayed at
+-115.0 ps. Skew has to be given register by register.

@@ -666,3 +666,54 @@ the routing check 7 tile reports in 1 hour. lvs, ir, grid, power, gatesim and th
 top's RTL checks were not run on R48.
 The partition's timing audit, tried again on P17, had covered 650 of 4,748
 ports in its func-mode pass at SS after 85 minutes and was stopped.
+
+Runs on the top R49
+-------------------
+
+``signoff run signoff/tfa_top.toml --only slack,electrical,corners,parasitics -j 3`` on R49 (the
+scripts of commit d0b763f, RTL of 65e9d9b, on P17's views), beside the routing check, the flat
+timing, equivalence and scan scripts::
+
+    FAIL  electrical   13 of 14 items passed, 5325 s
+            fail pending/*: nothing fails under the pending row tfa_top:electrical: remove the row
+            note: neither Liberty nor the SDC limits fanout
+    PASS  parasitics   3 of 3 items passed, 5333 s
+    OPEN  slack        35 of 36 items passed, 5340 s
+            fail setup/func/SS: -0.086067 ns (at least 0), u_admission.h_ok[2]$_DFF_P_/QN to u_tracker.t_view[138]$_DFF_P_/D; 311 of 65997 endpoints miss, by 12.89 ns in all
+    PASS  corners      11 of 11 items passed, 5342 s
+    figures: period_ns=0.67797 setup_slack_ns=-0.086067 hold_slack_ns=0.006828
+
+Every electrical limit is met; the one failing item is the pending row written for R48's divider
+slew, which nothing fails under any more, and the row is removed. From the timing tables: setup
+at TT +77.8 ps and at FF +103.3 ps, shift mode +310.4 ps at SS; hold +24.3 ps at SS, +16.9 ps at
+TT and +6.8 ps at FF in both modes (the worst at FF into bank 0's write inputs in shift mode); the
+MAC outputs +42.8 ps (mac3_data[111]) and macN_ready +128.6 ps at SS.
+
+``--only size,structure,placement,macros,crossings,equiv,lvs -j 2`` on R49, beside the timing run
+and the routing check (the session ended after equiv, so macros, crossings and lvs ran again on
+their own, below)::
+
+    PASS  size         2 of 2 items passed, 116 s
+    PASS  structure    6 of 6 items passed, 163 s
+    PASS  placement    4 of 4 items passed, 233 s
+    PASS  equiv        6 of 6 items passed, 353 s
+
+``--only routing -j 3`` on R49, beside the two runs above (it judged strips of the die at tile 17
+and again at tile 21; the OpenROAD check on the tile 17 strips left 557 markers, which the item
+passes with)::
+
+    PASS  routing      5 of 5 items passed, 7146 s
+    figures: wire_length_um=4.4033e+06
+
+``--only drc -j 10`` on R49, after the timing run, beside the routing check::
+
+    PASS  drc          3 of 3 items passed, 8996 s
+            note: black boxes with no layout, taken as their LEF pins: fakeram_256x128
+            note: the deck ran on 734 of the die's 3666 windows; --seed draws others
+            note: 1318006 markers lie in 15 rules that stock blocks break too, and are not judged
+
+``--only macros,crossings,lvs -j 2`` on R49, in a later session::
+
+    PASS  crossings    4 of 4 items passed, 928 s
+    PASS  macros       11 of 11 items passed, 2284 s
+    PASS  lvs          7 of 7 items passed, 4440 s

@@ -8,54 +8,53 @@ hardened port partition (`tfa_port`, placed four times) inside a top (`tfa_top`)
 macros. The specification is [doc/specification.rst](doc/specification.rst), the ports and
 registers are in [doc/interface.rst](doc/interface.rst).
 
-![Routed port partition, run P17](doc/tfa_port_layout.png) ![Routed top, run R48](doc/tfa_top_layout.png)
+![Routed port partition, run P17](doc/tfa_port_layout.png) ![Routed top, run R49](doc/tfa_top_layout.png)
 
 **Not signed off.** Both levels are routed to GDS from one make target, with no router violation,
 and their last netlists are proved equal to the RTL. The partition passes every check of its
-sign-off run but the timing audit, which does not end within a session. The top (R48) was judged
-in sign-off by slack, electrical, corners, parasitics, size, structure, placement, macros, crossings
-and equiv only (the last six pass): setup misses by 28.6 ps at SS
-(R47 -91.8 ps), func-mode hold is met at every corner while the MAC outputs miss hold in shift
-mode, and four divider registers' clock pins (with their pulse width) and two clock pins ahead of
-the divider gate exceed the slew limit. Flat timing shows the partitions' own paths
-between clk_cfg and clk_core missing setup and hold, which sign-off cannot see through the views.
-Its drc and routing checks were started on R48 and had not reported at the end of the session;
-lvs, ir, grid, power, gatesim and the RTL checks of a whole run were not run on R48. The
-open items are listed below and in [signoff/pending](signoff/pending).
+sign-off run but the timing audit, which does not end within a session. The top (R49) was judged
+in sign-off by slack, electrical, corners, parasitics, size, structure, placement, equiv, macros,
+crossings, lvs, routing and drc. All of them pass but slack, where setup misses by 86.1 ps at SS
+on the top's own paths from the admission into the order tracker. Hold is met at every corner in
+both modes, and every electrical limit is met. Flat timing misses setup on the same paths, the
+top's clock insertion is over its cap, and the top's clk_core registers spread past the skew
+limit. ir, grid, power, gatesim and the RTL checks of a whole run were not run on R49. The open
+items are listed below and in [signoff/pending](signoff/pending).
 
 ## Targets and results
 
 Figures name their run (records in [runs/](runs/table.rst)) and the commit they come from. The
 partition figures are from run P17, the scripts of commit 17ac2ea built on 8 threads as CI builds
 them, which give P16's DEF again (RTL of commit 30e2cea for the partition); this pass built P17
-again in a clean clone. The top's are from run R48: the scripts and RTL of commit 65e9d9b on
-P17's views, built by `make top` on 8 threads in a clean clone, sign-off 1.6d (`--only
-slack,electrical,corners,parasitics` and `--only size,structure,placement,macros,crossings,equiv`). Flat timing, the clock arrival check, equivalence, scan
-shift and the floorplan and router DRC checks are the project's own targets on R48. The RTL checks
-(design, bench, coverage, mutants) are `make test` on commit 7813900, whose RTL is R48's; figures
-marked R47 come from the last whole sign-off run, on the layout before.
+again in a clean clone. The top's are from run R49: the scripts of commit d0b763f (RTL of commit
+65e9d9b) on P17's views, built by `make top` on 8 threads in a clean clone, sign-off 1.6d (`--only
+slack,electrical,corners,parasitics`, `--only size,structure,placement,macros,crossings,equiv,lvs`,
+`--only routing` and `--only drc`). Flat timing, the clock arrival check, equivalence, scan shift
+and the floorplan and router DRC checks are the project's own targets on R49. The RTL checks
+(design, bench, coverage, mutants) are `make test` on commit 7813900, whose RTL is R49's; figures
+marked R47 come from the last whole sign-off run, on an earlier layout.
 
 | Target (specification) | Limit | Partition `tfa_port` | Top `tfa_top` |
 |---|---|---|---|
-| Clock period, SS | 677.966 ps | final +19.9 ps; sign-off setup +30.0 ps | sign-off -28.6 ps at SS on 436 of 65,997 ends, TNS -3.8 ns (g_distribution[3] into u_port3; R47 -91.8 ps, R44 -59.1 ps); router -31.9 ps; flat: -64.6 ps inside the partitions between clk_cfg and clk_core, -22.5 ps into the partitions, fab_ready -109.6 ps against a clk_core mean that takes in the partitions' registers: **open** |
-| MAC ports (budgets from the partition's MAC registers) | outputs 610 ps, ready 745 ps | | sign-off +47.8 ps at the MAC outputs (mac1_data[106]), +125.4 ps at macN_ready (SS), as written with a virtual clock at the registers' mean; flat: outputs +92.8 ps, macN_ready +58.8 ps at the worst partition |
-| Hold | met | final +8.1 ps; sign-off +12.4 ps at SS, +6.2 ps at FF | sign-off func mode +23.0 ps at SS, +9.0 ps at FF; shift mode: the MAC outputs miss by 20.2 ps at TT and 54.3 ps at FF (2,156 ends); flat at FF -52.0 ps inside the partitions (clk_core to clk_cfg) and -77.8 ps at the fabric inputs: **open** |
-| Bank reads and writes (top) | met | | flat hold at FF +9.9 ps at worst (bank 1), with no hold buffer from the routed ECO; flat setup into the banks met |
-| Placed setup (trial netlist) | within 5% (-34 ps) | -14.2 ps on global route | -63.4 ps after the tree on placement wires (R48's netlist, trial T3); -184.0 ps on the placement's global route with ideal clocks |
+| Clock period, SS | 677.966 ps | final +19.9 ps; sign-off setup +30.0 ps | sign-off -86.1 ps at SS on 311 of 65,997 ends, TNS -12.9 ns (u_admission.h_ok into u_tracker.t_view; R48 -28.6 ps, R44 -59.1 ps); router -92.8 ps; flat -93.0 ps on the same paths, -16.0 ps into partition 0, the partitions' own paths met: **open** |
+| MAC ports (budgets from the partition's MAC registers) | outputs 610 ps, ready 745 ps | | sign-off +42.8 ps at the MAC outputs (mac3_data[111]), +128.6 ps at macN_ready (SS), as written with a virtual clock at the registers' mean; flat: outputs +97.7 ps, macN_ready +67.7 ps at the worst partition |
+| Hold | met | final +8.1 ps; sign-off +12.4 ps at SS, +6.2 ps at FF | sign-off in both modes +24.3 ps at SS, +6.8 ps at FF; flat +12.4 ps at SS, +5.2 ps at FF (func), +4.4 ps at FF (shift) |
+| Bank reads and writes (top) | met | | flat hold at FF +10.2 ps at worst (banks 0 and 1), with no hold buffer from the routed ECO; flat setup into the banks met |
+| Placed setup (trial netlist) | within 5% (-34 ps) | -14.2 ps on global route | -23.0 ps after placement, -115.0 ps after the tree on placement wires (R49) |
 | Cells | 70,000 a partition, 38,000 the top (estimate) | 108,108 synthesized: **over** | 108,867 synthesized: **over** |
-| Utilization, placed | 64% / 62% | 63.0% | 61.5% placed, 62.3% final |
+| Utilization, placed | 64% / 62% | 63.0% | 61.5% placed, 62.5% final |
 | Outline | about 1.6 times as tall as wide | 198.4 x 185.8 um | die 468.8 x 773.3 um (1.65) |
 | Routing layers | M1 to M6 / M1 to M7 | M6 | M7 |
-| Router DRC | 0 | 0; sign-off drc 3 of 3, routing 5 of 5 | 0; sign-off drc and routing started on R48, not reported (R44: drc 3 of 3) |
-| Static IR drop | 0.6% / 2.4% | 0.25% (sign-off) | 1.75% on VDD and on VSS (sign-off ir 2 of 2, R47); not run on R48 |
-| Slew, capacitance, fanout, port buffers (sign-off electrical) | limits met | every limit met | slew at SS over 320 ps at the clock pins of the four divider registers (739.2 ps, u_clocking.sync_divider) and at clkbuf_9_0_0__035330_/A and the clk_cfg gate's CLK (334.2 ps); 7 of 13 items: **open** |
-| SLVT share, by cell count | under 28% | 15.61% placed, 14.66% final (10.65% of the cell area) | 23.31% placed, 26.70% final (25.21% of the cell area) |
-| Clock insertion, core / divided flops | 645 / 765 ps | 404.3 / 392.0 ps at SS from the clk_core port (partition alone) | top registers up to 1,150.3 ps, partitions' up to 1,033.6 ps, clk_cfg 1,161.3 ps, clk_macN up to 1,002.7 ps at SS (flat; R47 1,021.5 ps, R44 966.3 ps): **open** |
-| Clock skew within a domain and between clocks | 60 ps in a partition / 120 ps across the hierarchy | clk_core spread 50.6 ps, 40.3 ps between clocks at SS (partition alone) | clock arrival check fails: inside the partitions the clk_cfg registers come 118 ps after the clk_core registers at SS, so clk_cfg to clk_core paths reach -138.8 ps (more than 700 paths over 60 ps at each corner), clk_core spreads 442.2 ps over the die with the divider registers, scan_clk 140.0 to 145.2 ps inside the partitions: **open** |
+| Router DRC | 0 | 0; sign-off drc 3 of 3, routing 5 of 5 | 0; sign-off drc 3 of 3 (on the deck's sample of 734 of 3,666 windows), routing 5 of 5 |
+| Static IR drop | 0.6% / 2.4% | 0.25% (sign-off) | 1.75% on VDD and on VSS (sign-off ir 2 of 2, R47); not run on R48 or R49 |
+| Slew, capacitance, fanout, port buffers (sign-off electrical) | limits met | every limit met | every limit met (R49; the item that failed was the pending row for R48's divider slew, which is now removed) |
+| SLVT share, by cell count | under 28% | 15.61% placed, 14.66% final (10.65% of the cell area) | 18.56% placed, 25.97% final (26.52% of the cell area) |
+| Clock insertion, core / divided flops | 645 / 765 ps | 404.3 / 392.0 ps at SS from the clk_core port (partition alone) | top registers up to 1,021.8 ps, partitions' up to 987.4 ps, clk_cfg 1,004.6 ps, clk_macN up to 956.5 ps at SS (flat; R48 1,150.3 ps, R44 966.3 ps): **open** |
+| Clock skew within a domain and between clocks | 60 ps in a partition / 120 ps across the hierarchy | clk_core spread 50.6 ps, 40.3 ps between clocks at SS (partition alone) | no path between clocks over its limit (R48: more than 700); every partition domain within 60 ps; the top's clk_core registers spread 577.6 ps at SS with the four divider registers on their gate's clock (104.8 ps without them), so the clock arrival check fails: **open** |
 | Expired deadline to the first MAC beat | 16 core cycles | 14 from the TLP's arrival (port_tb) | 13 (tfa_tb deadline) |
 | Ingress beats a cycle, workload | at least 1.0 | | 0.9475 (tfa_tb workload): **open** |
-| Equivalence of the last netlist | proved | routed netlist proved in 69 s; sign-off equiv 5 of 5 | final netlist proved in 79 s (`make equiv-top`, R48); sign-off equiv 6 of 6 (R48) |
-| Testbench | passes | 11 of 11 runs; sign-off bench 16 of 16, gatesim 22 of 22 | sign-off bench 16 of 16 (`make test`, commit 7813900), gatesim 24 of 24 (R47, not run on R48); 20 of 20 runs at LANES = 4 and 1 (`make bench-lanes4`) |
+| Equivalence of the last netlist | proved | routed netlist proved in 69 s; sign-off equiv 5 of 5 | final netlist proved in 77 s (`make equiv-top`, R49); sign-off equiv 6 of 6 (R49) |
+| Testbench | passes | 11 of 11 runs; sign-off bench 16 of 16, gatesim 22 of 22 | sign-off bench 16 of 16 (`make test`, commit 7813900), gatesim 24 of 24 (R47, not run on R48 or R49); 20 of 20 runs at LANES = 4 and 1 (`make bench-lanes4`) |
 | Coverage (sign-off) | 90% of lines and branches | passes (4 of 4 items) | passes (3 of 3 items) |
 | Mutants (sign-off) | 26 of 30, 14 of 20 control | passes (2 of 2 items) | passes (2 of 2 items) |
 
@@ -67,23 +66,23 @@ the changes that the specification lists since; LANES from 1 to 4 in the top (th
 LANES = 4 in `make test`; LANES = 1, delivered, gives the same admission and tracker netlists
 as before); both benches with their coverage and mutant checks in CI; both levels routed to GDS
 from `make top`, with the partition's abstract and its slow, typical and fast views, and the top's
-LEF, slow and fast Liberty and port clock latency table (in the integration notes, R48), each view
+LEF, slow and fast Liberty and port clock latency table (in the integration notes, R49), each view
 written in a session of its own; the final netlists proved equal to the RTL; the floorplan check
 (utilization, pin sides, the delivered orientation of every partition and bank macro, channels,
 layers, the SLVT share by cell count, scan chains), the router DRC check, the equivalence rules and
 CI, which takes the partition to its final layout and the top through detailed routing and its
 routed ECO, with the benches running beside the flow; the project's own checks that `make signoff`
 runs before the sign-off command, each seen to fail on a bad input: scan shift through every chain
-of the routed partition (16 chains) and top (72 chains, R48), the requirement 9 clock arrival check
+of the routed partition (16 chains) and top (72 chains, R49), the requirement 9 clock arrival check
 of the partition (passes) and of the flat top (fails, below), the four-state no-unknown simulation
 of both levels (passes), the divider-edge simulation of both levels' RTL and netlists (passes), and
 flat timing across the hierarchy (open, below).
 
 The partition's sign-off run on P17 (every check but the timing audit) passed lock, size,
 placement, design, structure, grid, crossings, equiv, lvs, bench, coverage, rtl, power, electrical,
-parasitics, slack, corners, routing, ir, gatesim, drc and mutants. The top's runs on R48 (ten checks; drc and routing unfinished) are
+parasitics, slack, corners, routing, ir, gatesim, drc and mutants. The top's runs on R49 are
 summarized in the table above and in [runs/signoff-runs.rst](runs/signoff-runs.rst); the layout
-record is [runs/layout-r48.rst](runs/layout-r48.rst).
+record is [runs/layout-r49.rst](runs/layout-r49.rst).
 The MAC budgets are written as specified (610 ps at the outputs, 745 ps at macN_ready, minimum 0)
 and count from the mean arrival at the partition's clk_mac registers: in a session on the
 partition's views, from a virtual clock per MAC whose latency is clk_macN at mac_clk_in plus the
@@ -94,41 +93,32 @@ the placement of this pass passes sdc (21 of 21).
 
 Open, each in [signoff/pending](signoff/pending) or below:
 
-- Top setup: -28.6 ps at SS on 436 ends in sign-off (R47 -91.8 ps, R44 -59.1 ps), led by the
-  distribution stages into the partitions; the router reads -31.9 ps. The tree clocks the
-  partitions' clk_core registers about 125 ps before the top's (R47 about 55 ps), which the paths
-  from the partitions into the admission live on (trials T5 and T6 in
-  [runs/layout-r48.rst](runs/layout-r48.rst)).
-- The partitions' clk_cfg registers come 118 ps after their clk_core registers at SS (109 ps at
-  FF), because the tree keeps the clk_cfg branch behind the divider gate level with the top's
-  registers. In flat timing the partitions' own paths between the two clocks miss setup by up to
-  64.6 ps and hold by up to 52.0 ps at FF. Sign-off reads the partitions by their views and does
-  not see these paths. Feeding the partitions' clk_cfg pins straight from the gate (trial T7) does
-  not help, since the tree delays the gate's input; the gate needs an early place on the tree.
-- Shift mode: the MAC outputs miss hold against scan_clk by up to 54.3 ps at FF (2,156 ends), and
-  flat timing's fabric budgets, which count from a clk_core mean that takes in the partitions'
-  registers, give the fabric inputs a hold miss of 77.8 ps at FF and fab_ready a setup miss of
-  109.6 ps. Both follow from the partitions' early clock.
-- Slew: the four divider registers' clock pins see 739.2 ps at SS against 320 ps (and miss their
-  minimum pulse width by 419 ps), and two clock pins ahead of the divider gate 334.2 ps. The
-  flow moves those registers onto the gate's leaf net after the tree, and on R48 they stood about
-  300 um from its driver. Moving them beside the gate as well (trial T8) brought their slew to
-  105 ps, but their own inputs then missed setup by 162 ps after the tree and the parser's route
-  lookup by 156 ps, so T8 is not in the flow; their input logic has to come with them.
-- Top clock insertion against the 645 ps cap: up to 1,150.3 ps to the top's registers and
-  1,033.6 ps to the partitions' (flat; R47 1,021.5 and 964.3 ps, R44 966.3 ps). Every partition's
-  clock pin lies about 790 um of wire from the root multiplexer, which bounds any tree at about
-  800 ps to the partitions' registers (record of runs R43 and R44), and the tree keeps the top's
-  registers level with the late clk_cfg branch.
-- Skew (requirement 6, `make arrival-top`): the clk_cfg to clk_core paths inside the partitions
-  reach -138.8 ps at SS against 60 ps; the top's clk_core registers spread 442.2 ps at SS with the
-  four divider registers; in shift mode the partitions' scan_clk registers spread up to 145.2 ps.
-  The partition alone passes, since its SDC gives clk_cfg the source latency of its own gate.
-- Sign-off of R48 ran slack, electrical, corners and parasitics (above), and size, structure,
-  placement, macros, crossings and equiv, which pass. drc and the routing check were
-  started on R48 and had not reported when the session ended (drc had judged 267 of its 734 windows at the end; R44 passed 3
-  of 3); lvs, ir, grid, power, gatesim and the RTL checks of the top's sign-off were not run on R48 (R47's run passed those it ran, lvs 7 of 7). The flow's own equivalence
-  (79 s), scan shift (72 chains), floorplan and router DRC checks pass on R48.
+- Top setup: -86.1 ps at SS on 311 ends in sign-off (R48 -28.6 ps, R44 -59.1 ps), on the top's
+  own paths from u_admission.h_ok into u_tracker.t_view and q_view, the parser's route lookup
+  and the admission lookup; flat timing reads -93.0 ps on the same paths. R49's tree stage clocks
+  the top's registers with the partitions' (within 38 ps at SS), where R48's tree had clocked the
+  partitions' registers about 125 ps early, which had covered the paths from partition 0 into the
+  admission's row_return registers (R49 meets those by 5.7 ps after the routed repair). On h_ok to
+  t_view the capturing register's clock comes about 58 ps before the launching one's inside the
+  top's own tree, which the tree builder bounds at 60 ps. Delaying whole leaf nets of the failing
+  capture registers (trial T10 in [runs/layout-r49.rst](runs/layout-r49.rst)) found no leaf whose
+  own launched paths could give the time, so the fix needs skew per register or faster logic.
+- Top clock insertion against the 645 ps cap: up to 1,021.8 ps to the top's registers and
+  987.4 ps to the partitions' (flat, SS; R48 1,150.3 ps, R44 966.3 ps); clk_cfg 1,004.6 ps and
+  clk_macN up to 956.5 ps against 765 ps. Every partition's clock pin lies about 790 um of wire
+  from the root multiplexer, which bounds any tree at about 800 ps to the partitions' registers
+  (record of runs R43 and R44).
+- Skew (requirement 6, `make arrival-top`): no path between clocks is over its limit at either
+  corner or mode (R48: more than 700) and every partition domain spreads under 60 ps, but the
+  top's clk_core registers spread 577.6 ps at SS (359.5 ps at FF, scan_clk the same), since the
+  four divider registers run on the divider gate's own clock net, about 530 ps before the other
+  registers, so that the gate's enable launches from the gate's clock; the other top registers
+  spread 104.8 ps.
+- Sign-off of R49 ran slack, electrical, corners and parasitics (above; electrical passes every
+  limit), and size, structure, placement, equiv, macros, crossings, lvs, routing and drc, which
+  pass. ir, grid, power, antenna, gatesim and the RTL checks of the top's sign-off were not run on
+  R49 (R47's run passed those it ran). The flow's own equivalence (77 s), scan shift (72 chains),
+  floorplan and router DRC checks pass on R49.
 - The timing audit (sdc, constrained, exceptions, clocks) runs on one thread and does not end
   within a session at either level (tried again on P17 in this pass with sign-off 1.6d: 650 of
   4,748 ports in its func-mode pass at SS after 85 minutes at low priority, stopped to free memory
