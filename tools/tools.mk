@@ -338,6 +338,31 @@ bench-lanes4:
 	done; \
 	exit $$status
 
+# ADMISSION ALONE
+# tfa_admission synthesized by itself, with a copy of the package at
+# ADMISSION_LANES and nothing else changed, one clock on clk and every other
+# port at 0 ps (constraints/tfa_admission.sdc). Set ADMISSION_RTL to
+# synthesize another copy of the module, such as an earlier commit's, and
+# ADMISSION_OUT to keep its results apart. The miss is read from synthesis's
+# own estimate of the layout (FLOW-040) and the latest path from FLOW-046.
+ADMISSION_LANES ?= 4
+ADMISSION_RTL ?= rtl/top/tfa_admission.sv
+ADMISSION_OUT ?= $(BUILD)/admission/lanes$(ADMISSION_LANES)
+ADMISSION_LIBS = $(foreach vt,$(PORT_VTS),$(sort $(wildcard $(ASAP7_LIB)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)))
+
+.PHONY: synth-admission
+
+synth-admission:
+	mkdir -p $(ADMISSION_OUT)
+	sed 's/localparam int LANES = [0-9]*;/localparam int LANES = $(ADMISSION_LANES);/' rtl/common/tfa_pkg.sv > $(ADMISSION_OUT)/tfa_pkg.sv
+	test "$$(diff rtl/common/tfa_pkg.sv $(ADMISSION_OUT)/tfa_pkg.sv | grep -c '^>')" -le 1 && \
+	  grep -q 'localparam int LANES = $(ADMISSION_LANES);' $(ADMISSION_OUT)/tfa_pkg.sv
+	SYNTH_OUT=$(ADMISSION_OUT) SYNTH_TOP=tfa_admission SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=medium \
+	SYNTH_LIBS="$(ADMISSION_LIBS)" SYNTH_LEFS="$(PORT_SYNTH_LEFS)" SYNTH_DONT_USE="$(PORT_SYNTH_DONT_USE)" \
+	SYNTH_RTL="$(ADMISSION_OUT)/tfa_pkg.sv $(ADMISSION_RTL)" SYNTH_SDC=constraints/tfa_admission.sdc SYNTH_SDC_DIR=/opt/signoff \
+	  $(SYNTHESIS) tools/synth.tcl > $(ADMISSION_OUT)/synth.log 2>&1 || { tail -20 $(ADMISSION_OUT)/synth.log; exit 1; }
+	grep -E "FLOW-04[0-6]" $(ADMISSION_OUT)/synth.log
+
 # CLOCK ARRIVAL
 # Insertion and skew of the routed partition, one router session for each
 # mode and corner, judged by flow/clock_arrival.py. The kit has one set of
