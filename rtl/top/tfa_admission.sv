@@ -553,6 +553,186 @@ module tfa_admission
     c_fifo = base_fifo[0] + {1'b0, c_trunc};
   end
 
+  // QUEUE RUNS
+  // With more lanes a part can hold several starts of one queue. Every sum
+  // that a start needs of the earlier starts of its queue is made a cycle
+  // ahead with the target, once for each earlier start that may close last,
+  // so that the decision only selects among them with the close bits. The
+  // part's range is left out, because the earlier starts of a queue are in
+  // range whenever the later one is.
+  logic [3:0][3:0]              run_member;     // earlier start j of the target on the queue of start k
+  logic [3:0][TAKEN_W-1:0]      taken_before;   // lengths of the earlier starts of its queue
+  logic [3:0][TAKEN_W-1:0]      taken_through;  // and its own
+  logic [3:0][11:0]             room_before;    // limit room less taken_before
+  logic [3:0][4:0]              width_before;   // DWs written ahead of it on its queue, modulo a row
+  logic [3:0][6:0]              width_through;  // and its own
+  logic [3:0][3:0][TAKEN_W-1:0] run_length;     // lengths from start j up to it, when j closed last
+  logic [3:0][3:0]              run_over;
+  logic [3:0][3:0]              run_nonempty;
+  logic [3:0][3:0][9:0]         run_open;       // open DWs after it when it does not close
+  logic [3:0][3:0]              first_nonempty; // its frame is open when start j is the first of its queue to close
+  logic [3:0][3:0]              first_plain;    // and it closes without a fence
+
+  if (LANES > 1) begin : g_runs
+    // The sums are made for both beats that can be the next target, the
+    // parser's beat and the held beat going on, and the held beat's own
+    // decision selects. A held beat that goes on loses the segments that go
+    // now, which are the first of it, so its sums are made over its segments
+    // before the go and the go only selects the first start of each queue
+    // that is left.
+    logic [1:0][4:0]      run_valid;
+    logic [1:0][4:0]      run_gone;
+    logic [1:0][4:0][4:0] run_queue;
+    logic [1:0][4:0][4:0] run_first;
+    logic [1:0][4:0][4:0] run_last;
+    logic [1:0][3:0][8:0] run_size;
+
+    always_comb begin
+      run_valid[0] = next_load ? next_seg_valid : q_seg_valid;
+      run_gone[0] = '0;
+      run_queue[0] = next_load ? next_seg_queue : q_seg_queue;
+      run_first[0] = next_load ? next_seg_first : q_seg_first;
+      run_last[0] = next_load ? next_seg_last : q_seg_last;
+      run_size[0] = next_load ? next_seg_length : q_seg_length;
+      run_valid[1] = d_remain;
+      run_gone[1] = go;
+      run_queue[1] = d_queue;
+      run_first[1] = d_first;
+      run_last[1] = d_last;
+      run_size[1] = d_length;
+    end
+
+    always_ff @(posedge clk) begin
+      for (int b = 0; b < 2; b++) begin
+        for (int k = 0; k < 4; k++) begin
+          logic [3:0]              member;
+          logic                    cont_member;
+          logic [4:0]              cont_width;
+          logic [5:0]              width_own;
+          logic [10:0]             room;
+          logic [3:0][TAKEN_W-1:0] run;
+          logic [3:0][4:0]         width;
+          logic [3:0][11:0]        room_left;
+          logic [3:0][4:0]         ahead;
+          logic [TAKEN_W-1:0]      taken;
+          logic [11:0]             room_taken;
+          logic [4:0]              ahead_taken;
+
+          // earlier starts of its queue, and the continuation
+          cont_member = run_valid[b][0] && !run_gone[b][0] && (run_queue[b][0] == run_queue[b][k+1]);
+          cont_width = cont_member ? run_last[b][0] + 5'd1 : 5'd0;
+          for (int j = 0; j < 4; j++) begin
+            member[j] = (j < k) && run_valid[b][j+1] && (run_queue[b][j+1] == run_queue[b][k+1]);
+          end
+          width_own = {1'b0, run_last[b][k+1]} - {1'b0, run_first[b][k+1]} + 6'd1;
+          room = {1'b0, frame_limit[run_queue[b][k+1][4:3]]} - {2'd0, run_size[b][k]};
+
+          // sums from each earlier start on
+          for (int j = 0; j < 4; j++) begin
+            run[j] = '0;
+            width[j] = '0;
+            for (int i = j; i < k; i++) begin
+              if (member[i]) begin
+                run[j] = run[j] + TAKEN_W'(run_size[b][i]);
+                width[j] = width[j] + run_last[b][i+1] - run_first[b][i+1] + 5'd1;
+              end
+            end
+            room_left[j] = {room[10], room} - {1'b0, run[j]};
+            ahead[j] = cont_width + width[j];
+          end
+
+          // from the first earlier start that is left
+          taken = '0;
+          room_taken = {room[10], room};
+          ahead_taken = cont_width;
+          for (int j = 3; j >= 0; j--) begin
+            if (member[j] && !run_gone[b][j+1]) begin
+              taken = run[j];
+              room_taken = room_left[j];
+              ahead_taken = ahead[j];
+            end
+          end
+
+          if (bubble_next == (b == 1)) begin
+            for (int j = 0; j < 4; j++) begin
+              run_member[k][j] <= member[j] && !run_gone[b][j+1];
+              run_length[k][j] <= run[j];
+            end
+            taken_before[k] <= taken;
+            taken_through[k] <= taken + TAKEN_W'(run_size[b][k]);
+            room_before[k] <= room_taken;
+            width_before[k] <= ahead_taken;
+            width_through[k] <= {2'd0, ahead_taken} + {1'b0, width_own};
+          end
+        end
+      end
+    end
+
+    always_comb begin
+      for (int k = 0; k < 4; k++) begin
+        for (int j = 0; j < 4; j++) begin
+          run_over[k][j] = t_limit_room[k][10] || (run_length[k][j] > t_limit_room[k]);
+          run_nonempty[k][j] = run_length[k][j] != '0;
+          run_open[k][j] = run_length[k][j][9:0] + {1'b0, t_length[k]};
+        end
+      end
+    end
+
+    // Once a start of the queue has closed, the closes after it follow from
+    // the runs alone, so each first close is followed here and only the
+    // first close is left to the decision.
+    always_comb begin
+      first_nonempty = '0;
+      first_plain = '0;
+      for (int f = 0; f < 4; f++) begin
+        logic [3:0] last;
+        last = 4'd1 << f;
+        for (int k = f + 1; k < 4; k++) begin
+          logic nonempty;
+          logic plain;
+          nonempty = 1'b0;
+          plain = 1'b0;
+          for (int j = 0; j < k; j++) begin
+            if (last[j]) begin
+              nonempty = run_nonempty[k][j];
+              plain = run_nonempty[k][j] && run_over[k][j];
+            end
+          end
+          if (run_member[k][f]) begin
+            first_nonempty[k][f] = nonempty;
+            first_plain[k][f] = plain;
+            if (target_fence[k] ? nonempty : plain) begin
+              last = 4'd1 << k;
+            end
+          end
+        end
+      end
+    end
+  end else begin : g_no_runs
+    assign run_member = '0;
+    assign taken_before = '0;
+    assign taken_through = '0;
+    assign room_before = '0;
+    assign width_before = '0;
+    assign width_through = '0;
+    assign run_length = '0;
+    assign run_over = '0;
+    assign run_nonempty = '0;
+    assign run_open = '0;
+    assign first_nonempty = '0;
+    assign first_plain = '0;
+  end
+
+  // A start completes a row when the DWs ahead of it on its queue and its
+  // own pass a row boundary after the fill, which is the late operand of both adds.
+  function automatic logic row_done(input logic [4:0] fill, input logic [4:0] ahead, input logic [6:0] through);
+    logic [5:0] fill_ahead;
+    logic [6:0] reach;
+    fill_ahead = {1'b0, fill} + {1'b0, ahead};
+    reach = {2'd0, fill} + through;
+    return fill_ahead[5] ? (reach > 7'd63) : (reach > 7'd31);
+  endfunction
+
   // starts
   // Each start is checked for both fence outcomes, and the tracker's late
   // fence picks one, which keeps the slot lookup off the credit compares.
@@ -572,23 +752,22 @@ module tfa_admission
     logic [PORTS-1:0][3:0] port_stage;      // staging places of the part's starts so far
     logic [PORTS-1:0]      port_row;        // a start so far completes a row
     logic [PORTS-1:0][2:0] port_points;     // close points of the part's starts so far
-    logic [3:0]            pending_after;   // close still pending on its queue after it
+    logic [3:0]            close_alone;     // it closes if no earlier start of its queue does
+    logic [PORTS-1:0][2:0] port_rows;       // rows completed by the part's starts so far
     port_stage = '0;
+    port_rows = '0;
     port_row = '0;
     port_points = '0;
-    pending_after = '0;
+    close_alone = '0;
     for (int k = 0; k < 4; k++) begin
       logic [3:0]  port_room;
       logic        after_cont;
-      logic        after_start;
       logic        same_port;
-      logic [TAKEN_W-1:0] taken_in;
       logic [9:0]  open_in;
       logic [9:0]  top_in;
       logic [4:0]  fill_in;
       logic [1:0]  fifo_in;
       logic [1:0]  fifo_part;
-      logic        pending_in;
       logic [10:0] room;
       logic [10:0] need;
       logic        nonempty;
@@ -600,8 +779,17 @@ module tfa_admission
       logic [6:0]  cont_sum;
       logic        row_own;
       logic        cont_row;
+      logic        cont_trunc;
+      logic        open_over;
+      logic        open_some;
+      logic        first;
       logic        early;
       logic [3:0]  stage_ok;
+      logic        stage_plain;
+      logic        stage_fenced;
+      logic [2:0]  rows_ahead;
+      logic [2:0]  closes_ahead;
+      logic [5:0]  stage_left;
       logic [1:0]  extra_plain;
       logic [1:0]  extra_fenced;
       logic        fit_plain;
@@ -623,39 +811,81 @@ module tfa_admission
       fill_in = after_cont ? c_fill_sum[4:0] : base_fill[k+1];
       fifo_in = after_cont ? c_fifo : base_fifo[k+1];
       fifo_part = (after_cont && c_trunc) ? 2'd1 : 2'd0;
-      pending_in = base_pending[k+1];
-      row_own = ({1'b0, base_fill[k+1]} + t_width[k]) > 6'd31;
-      taken_in = '0;
 
-      // With more lanes an earlier start of the part on the same queue goes
-      // first, so this one starts from the queue as that one leaves it.
-      after_start = 1'b0;
-      if (LANES > 1) begin
+      // room left below the limit before this TLP, negative when the TLP alone passes it
+      room = t_limit_room[k];
+
+      if (LANES == 1) begin
+        nonempty = open_in != 10'd0;
+        over = room[10] || ({1'b0, open_in} > room);
+        close_plain = nonempty && (over || base_pending[k+1]);
+        open_sum = open_in + {1'b0, t_length[k]};
+        s_space[k] = TAKEN_W'(t_length[k]);
+        s_top[k] = top_in + {1'b0, t_length[k]};
+        fill_sum = fill_in + t_width[k][4:0];
+
+        // row completion, with the continuation's own fill taken in one add
+        row_own = ({1'b0, base_fill[k+1]} + t_width[k]) > 6'd31;
+        cont_sum = {2'd0, base_fill[0]} + t_cont_width[k];
+        cont_row = c_row ? (cont_sum > 7'd63) : (cont_sum > 7'd31);
+        row = after_cont ? cont_row : row_own;
+      end else begin
+        // The earlier starts of its queue go first. Their lengths are added
+        // to the queue's figures unless one of them closes, and then only the
+        // run from the last close is open. A continuation on the queue looks
+        // up the same figures, so only its truncation and its DWs (in
+        // width_before) are taken in. The limit compare is made on the lookup
+        // and on each of the held part's figures, and the overlay match
+        // selects after it.
+        cont_trunc = after_cont && c_trunc;
+        open_over = {2'd0, lookup[k+1][38:29]} > room_before[k][10:0];
+        open_some = lookup[k+1][38:29] != 10'd0;
+        for (int j = 0; j < 5; j++) begin
+          if (overlay_hit[k+1][j]) begin
+            open_over = {2'd0, h_open[j]} > room_before[k][10:0];
+            open_some = h_open[j] != 10'd0;
+          end
+        end
+        over = room_before[k][11] || (!cont_trunc && open_over);
+        nonempty = (!cont_trunc && open_some) || (taken_before[k] != '0);
+        close_plain = nonempty && (over || base_pending[k+1]);
+        close_alone[k] = target_fence[k] ? nonempty : close_plain;
+        open_sum = (cont_trunc ? 10'd0 : base_open[k+1]) + taken_through[k][9:0];
+        first = 1'b0;
         for (int j = 0; j < k; j++) begin
-          if (t_range[j+1] && t_same_queue[j+1][k+1]) begin
-            after_start = 1'b1;
-            open_in = s_open[j];
-            top_in = s_top[j];
-            fill_in = s_fill[j];
-            fifo_in = base_fifo[k+1] + s_fifo[j];
-            fifo_part = s_fifo[j];
-            pending_in = pending_after[j];
-            row_own = ({1'b0, s_fill[j]} + t_width[k]) > 6'd31;
-            taken_in = s_space[j];
+          if (run_member[k][j] && close_alone[j] && !first) begin
+            first = 1'b1;
+            nonempty = first_nonempty[k][j];
+            close_plain = first_plain[k][j];
+          end
+          if (run_member[k][j] && s_close[j]) begin
+            open_sum = run_open[k][j];
+          end
+          if (run_member[k][j]) begin
+            fifo_part = fifo_part + {1'b0, s_close[j]};
+          end
+        end
+        fifo_in = base_fifo[k+1] + fifo_part;
+        s_space[k] = taken_through[k];
+        s_top[k] = top_in + taken_through[k][9:0];
+        fill_sum = base_fill[k+1] + width_through[k][4:0];
+
+        // row and space from the lookup and from each of the held part's
+        // figures, selected after by the overlay match
+        row = row_done(lookup[k+1][18:14], width_before[k], width_through[k]);
+        space_fit = 11'(taken_through[k]) <= lookup[k+1][13:3];
+        for (int j = 0; j < 5; j++) begin
+          if (overlay_hit[k+1][j]) begin
+            row = row_done(h_fill[j], width_before[k], width_through[k]);
+            space_fit = 11'(taken_through[k]) + 11'(h_space[j]) <= lookup[k+1][13:3];
           end
         end
       end
 
-      // room left below the limit before this TLP, negative when the TLP alone passes it
-      room = t_limit_room[k];
-      nonempty = open_in != 10'd0;
-      over = room[10] || ({1'b0, open_in} > room);
-      close_plain = nonempty && (over || pending_in);
-
-      s_space[k] = taken_in + TAKEN_W'(t_length[k]);
-      need = 11'(s_space[k]) + 11'(base_taken[k+1]);
-      space_fit = need <= base_space[k+1];
-      fill_sum = fill_in + t_width[k][4:0];
+      if (LANES == 1) begin
+        need = 11'(s_space[k]) + 11'(base_taken[k+1]);
+        space_fit = need <= base_space[k+1];
+      end
 
       // The earlier starts of the part at the same port take staging places
       // and close points ahead of this one. The port's scheduler takes three
@@ -664,32 +894,42 @@ module tfa_admission
       early = same_port && c_trunc;
       stage_ahead = '0;
       row_ahead = 1'b0;
+      rows_ahead = '0;
+      closes_ahead = '0;
       points_ahead = {2'd0, early};
       if (LANES > 1) begin
         for (int p = 0; p < PORTS; p++) begin
           if (t_port[k+1][p]) begin
             stage_ahead = port_stage[p];
             row_ahead = port_row[p];
+            rows_ahead = port_rows[p];
+            closes_ahead = port_points[p];
             points_ahead = points_ahead + port_points[p];
           end
         end
       end
       points_fit = (LANES == 1) || (points_ahead < 3'd3);
-
-      // row completion, with the continuation's own fill taken in one add
-      cont_sum = {2'd0, base_fill[0]} + t_cont_width[k];
-      cont_row = c_row ? (cont_sum > 7'd63) : (cont_sum > 7'd31);
-      row = (after_cont && !after_start) ? cont_row : row_own;
       row_fit = !(row && same_port && c_row) && !(row && row_ahead);
 
       // staging check, thresholds first and the late terms as a count
-      for (int v = 0; v < 4; v++) begin
-        stage_ok[v] = ({3'd0, early} + 4'(v) + stage_ahead) <= port_room;
+      if (LANES == 1) begin
+        for (int v = 0; v < 4; v++) begin
+          stage_ok[v] = ({3'd0, early} + 4'(v) + stage_ahead) <= port_room;
+        end
+        extra_plain = {1'b0, same_port && c_row} + {1'b0, row} + {1'b0, close_plain};
+        extra_fenced = {1'b0, same_port && c_row} + {1'b0, row} + {1'b0, nonempty};
+        stage_plain = stage_ok[extra_plain];
+        stage_fenced = stage_ok[extra_fenced];
+      end else begin
+        // With more lanes the closes ahead come last, so the rows are taken
+        // off the room first and the closes are counted against what is left.
+        stage_left = {2'd0, port_room} - {5'd0, early} - {5'd0, same_port && c_row} - {5'd0, row}
+                     - {3'd0, rows_ahead};
+        stage_plain = !stage_left[5] && ({3'd0, closes_ahead} + {5'd0, close_plain} <= stage_left);
+        stage_fenced = !stage_left[5] && ({3'd0, closes_ahead} + {5'd0, nonempty} <= stage_left);
       end
-      extra_plain = {1'b0, same_port && c_row} + {1'b0, row} + {1'b0, close_plain};
-      extra_fenced = {1'b0, same_port && c_row} + {1'b0, row} + {1'b0, nonempty};
-      fit_plain = (!close_plain || ((fifo_in != 2'd3) && points_fit)) && stage_ok[extra_plain];
-      fit_fenced = (!nonempty || ((fifo_in != 2'd3) && points_fit)) && stage_ok[extra_fenced];
+      fit_plain = (!close_plain || ((fifo_in != 2'd3) && points_fit)) && stage_plain;
+      fit_fenced = (!nonempty || ((fifo_in != 2'd3) && points_fit)) && stage_fenced;
 
       // A fenced start always opens a frame of its own length, so the fence
       // selects between finished sums.
@@ -697,19 +937,16 @@ module tfa_admission
       s_close[k] = closes;
       s_adm_fit[k] = space_fit && row_fit && (target_fence[k] ? fit_fenced : fit_plain);
       s_fit[k] = s_adm_fit[k] && target_ok[k];
-      open_sum = open_in + {1'b0, t_length[k]};
       open_plain = close_plain ? {1'b0, t_length[k]} : open_sum;
       s_open[k] = target_fence[k] ? {1'b0, t_length[k]} : open_plain;
-      s_top[k] = top_in + {1'b0, t_length[k]};
       s_fill[k] = fill_sum;
       s_fifo[k] = fifo_part + {1'b0, s_close[k]};
       s_row[k] = row;
       s_stage[k] = {1'b0, row} + {1'b0, s_close[k]};
       s_closed[k] = closes;
-      pending_after[k] = pending_in && !closes;
       if (LANES > 1) begin
         for (int j = 0; j < k; j++) begin
-          if (t_range[j+1] && t_same_queue[j+1][k+1] && s_closed[j]) begin
+          if (run_member[k][j] && s_closed[j]) begin
             s_closed[k] = 1'b1;
           end
         end
@@ -720,6 +957,7 @@ module tfa_admission
           if (t_range[k+1] && t_port[k+1][p]) begin
             port_stage[p] = port_stage[p] + {2'd0, row} + {3'd0, closes};
             port_row[p] = port_row[p] | row;
+            port_rows[p] = port_rows[p] + {2'd0, row};
             port_points[p] = port_points[p] + {2'd0, closes};
           end
         end
@@ -1034,10 +1272,11 @@ module tfa_admission
 
   // Space taken and given back by the part. With one lane a queue has at most
   // one start in a part, so its length is selected ahead of the go and not
-  // summed after it. With more lanes the starts of a queue that go are summed.
-  // The sums for the continuation alone and for the whole part are made beside
-  // the go, which only selects among them. A start that goes implies that a
-  // remaining continuation goes too, because a part is a prefix.
+  // summed after it. With more lanes the go selects the space taken up to the
+  // last start of the queue that goes (h_space). The sums for the
+  // continuation alone and for the whole part are made beside the go, which
+  // only selects among them. A start that goes implies that a remaining
+  // continuation goes too, because a part is a prefix.
   logic [GQ-1:0]       back_held;       // the held continuation gives DWs back on the queue
   logic [GQ-1:0]       cont_going;
   logic [GQ-1:0]       start_going;
@@ -1055,14 +1294,8 @@ module tfa_admission
       start_going[q] = 1'b0;
       taken_length[q] = '0;
       for (int k = 0; k < 4; k++) begin
-        if (LANES == 1) begin
-          if (h_range[k+1] && d_select[k+1][q]) begin
-            taken_length[q] = taken_length[q] | {2'd0, d_length[k]};
-          end
-        end else begin
-          if (go[k+1] && d_select[k+1][q]) begin
-            taken_length[q] = taken_length[q] + {2'd0, d_length[k]};
-          end
+        if ((LANES == 1) && h_range[k+1] && d_select[k+1][q]) begin
+          taken_length[q] = taken_length[q] | {2'd0, d_length[k]};
         end
         if (go[k+1] && d_select[k+1][q]) begin
           start_going[q] = 1'b1;
@@ -1079,12 +1312,23 @@ module tfa_admission
   always_comb begin
     for (int q = 0; q < GQ; q++) begin
       logic [9:0] behind;
-      if (start_going[q]) begin
-        space_next[q] = space_part[q];
-      end else if (cont_going[q]) begin
-        space_next[q] = space_cont[q];
+      if (LANES == 1) begin
+        if (start_going[q]) begin
+          space_next[q] = space_part[q];
+        end else if (cont_going[q]) begin
+          space_next[q] = space_cont[q];
+        end else begin
+          space_next[q] = space_none[q];
+        end
       end else begin
-        space_next[q] = space_none[q];
+        logic [10:0] taken;
+        taken = '0;
+        for (int k = 0; k < 4; k++) begin
+          if (go[k+1] && d_select[k+1][q]) begin
+            taken = 11'(h_space[k+1]);
+          end
+        end
+        space_next[q] = (cont_going[q] || start_going[q]) ? space_cont[q] - taken : space_none[q];
       end
       fifo_next[q] = fifo_used[q] - fifo_return[q];
       open_next[q] = open_dw[q];
@@ -1336,6 +1580,29 @@ module tfa_admission
     return sum;
   endfunction
 
+  // lengths and DWs of the target's starts ahead of a start on its queue
+  function automatic logic [TAKEN_W-1:0] taken_now(input int k);
+    logic [TAKEN_W-1:0] sum;
+    sum = '0;
+    for (int j = 0; j < k; j++) begin
+      if (t_range[j+1] && t_same_queue[j+1][k+1]) begin
+        sum = sum + TAKEN_W'(t_length[j]);
+      end
+    end
+    return sum;
+  endfunction
+
+  function automatic logic [4:0] width_now(input int k);
+    logic [4:0] sum;
+    sum = (t_range[0] && t_same_queue[0][k+1]) ? t_cont_step[4:0] : 5'd0;
+    for (int j = 0; j < k; j++) begin
+      if (t_range[j+1] && t_same_queue[j+1][k+1]) begin
+        sum = sum + t_width[j][4:0];
+      end
+    end
+    return sum;
+  endfunction
+
   logic settled;
   logic [PORTS-1:0][9:0] limit_last;
 
@@ -1386,6 +1653,23 @@ module tfa_admission
         end
         assert (t_port[s] == (4'd1 << t_queue[s][4:3]))
           else $error("target port of segment %0d differs from its queue", s);
+      end
+      for (int k = 0; k < 4; k++) begin
+        if ((LANES > 1) && t_range[k+1]) begin
+          assert (taken_before[k] == taken_now(k) && taken_through[k] == taken_now(k) + TAKEN_W'(t_length[k])
+                  && room_before[k] == {t_limit_room[k][10], t_limit_room[k]} - {1'b0, taken_now(k)}
+                  && width_before[k] == width_now(k)
+                  && width_through[k] == {2'd0, width_now(k)} + {1'b0, t_width[k]})
+            else $error("queue run figures of target start %0d differ from its earlier starts", k);
+          for (int j = 0; j < k; j++) begin
+            assert (run_member[k][j] == (t_range[j+1] && t_same_queue[j+1][k+1]))
+              else $error("queue run member %0d of target start %0d differs from its queues", j, k);
+          end
+        end
+        if ((LANES > 1) && t_range[0] && t_range[k+1] && t_same_queue[0][k+1]) begin
+          assert (base_open[0] == base_open[k+1] && base_fill[0] == base_fill[k+1] && base_fifo[0] == base_fifo[k+1])
+            else $error("figures of the continuation and of start %0d differ on one queue", k);
+        end
       end
       for (int q = 0; q < GQ; q++) begin
         assert (close_ready[q] == (pending[q] && (open_dw[q] != 10'd0) && !busy[q] && (fifo_used[q] != 2'd3) && !touched[q]))
