@@ -363,6 +363,18 @@ synth-admission:
 	  $(SYNTHESIS) tools/synth.tcl > $(ADMISSION_OUT)/synth.log 2>&1 || { tail -20 $(ADMISSION_OUT)/synth.log; exit 1; }
 	grep -E "FLOW-04[0-6]" $(ADMISSION_OUT)/synth.log
 
+# The netlist of synth-admission, or ADMISSION_EQUIV_NETLIST, proved equal to
+# ADMISSION_RTL with the package copy of synth-admission by tools/equiv.sh.
+ADMISSION_EQUIV_NETLIST ?= $(ADMISSION_OUT)/tfa_admission.v
+
+.PHONY: equiv-admission
+
+equiv-admission:
+	@$(EQUIV_ENV) EQUIV_CONSTANTS= EQUIV_DROP_PORTS= EQUIV_TOP=tfa_admission \
+	  EQUIV_RTL="$(ADMISSION_OUT)/tfa_pkg.sv $(ADMISSION_RTL)" EQUIV_LIBS="$(ADMISSION_LIBS)" EQUIV_CLOCKS=clk \
+	  EQUIV_STAGES=$(ADMISSION_OUT)/stages EQUIV_NETLIST=$(ADMISSION_EQUIV_NETLIST) EQUIV_DIR=$(ADMISSION_OUT)/equiv \
+	  tools/equiv.sh
+
 # CLOCK ARRIVAL
 # Insertion and skew of the routed partition, one router session for each
 # mode and corner, judged by flow/clock_arrival.py. The kit has one set of
