@@ -574,36 +574,32 @@ module tfa_admission
   logic [3:0][3:0]              first_plain;    // and it closes without a fence
 
   if (LANES > 1) begin : g_runs
-    // The sums are made for both beats that can be the next target, the
-    // parser's beat and the held beat going on, and the held beat's own
-    // decision selects. A held beat that goes on loses the segments that go
-    // now, which are the first of it, so its sums are made over its segments
-    // before the go and the go only selects the first start of each queue
-    // that is left.
-    logic [1:0][4:0]      run_valid;
-    logic [1:0][4:0]      run_gone;
-    logic [1:0][4:0][4:0] run_queue;
-    logic [1:0][4:0][4:0] run_first;
-    logic [1:0][4:0][4:0] run_last;
-    logic [1:0][3:0][8:0] run_size;
+    // The sums are made for every beat that can be the next target, the
+    // parser's two beats and the held beat going on, and the choice of the
+    // target selects after. A held beat that goes on loses the segments that
+    // go now, which are the first of it, so its sums are made over its
+    // segments before the go and the go only selects the first start of
+    // each queue that is left.
+    logic [2:0][4:0]      run_valid;
+    logic [2:0][4:0]      run_gone;
+    logic [2:0][4:0][4:0] run_queue;
+    logic [2:0][4:0][4:0] run_first;
+    logic [2:0][4:0][4:0] run_last;
+    logic [2:0][3:0][8:0] run_size;
+    logic [1:0]           run_source;
 
     always_comb begin
-      run_valid[0] = next_load ? next_seg_valid : q_seg_valid;
-      run_gone[0] = '0;
-      run_queue[0] = next_load ? next_seg_queue : q_seg_queue;
-      run_first[0] = next_load ? next_seg_first : q_seg_first;
-      run_last[0] = next_load ? next_seg_last : q_seg_last;
-      run_size[0] = next_load ? next_seg_length : q_seg_length;
-      run_valid[1] = d_remain;
-      run_gone[1] = go;
-      run_queue[1] = d_queue;
-      run_first[1] = d_first;
-      run_last[1] = d_last;
-      run_size[1] = d_length;
+      run_valid = {d_remain, next_seg_valid, q_seg_valid};
+      run_gone = {go, 5'd0, 5'd0};
+      run_queue = {d_queue, next_seg_queue, q_seg_queue};
+      run_first = {d_first, next_seg_first, q_seg_first};
+      run_last = {d_last, next_seg_last, q_seg_last};
+      run_size = {d_length, next_seg_length, q_seg_length};
+      run_source = bubble_next ? 2'd2 : (next_load ? 2'd1 : 2'd0);
     end
 
     always_ff @(posedge clk) begin
-      for (int b = 0; b < 2; b++) begin
+      for (int b = 0; b < 3; b++) begin
         for (int k = 0; k < 4; k++) begin
           logic [3:0]              member;
           logic                    cont_member;
@@ -653,7 +649,7 @@ module tfa_admission
             end
           end
 
-          if (bubble_next == (b == 1)) begin
+          if (run_source == 2'(b)) begin
             for (int j = 0; j < 4; j++) begin
               run_member[k][j] <= member[j] && !run_gone[b][j+1];
               run_length[k][j] <= run[j];
