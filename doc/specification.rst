@@ -29,6 +29,10 @@ timing report, a review finding or a failing test, named in its commit. Changes 
 - With ``LANES`` above 1 a part takes up to ``LANES`` starts of a port whatever their queues, and
   the tracker counts every start of a queue in a part (tfa_tb ``lanes_queue_pairs``, run at
   ``LANES = 4``). At ``LANES = 1`` the synthesized admission and tracker are unchanged.
+- With ``LANES`` above 1 admission decides the starts of one queue in a part from sums made a
+  cycle ahead, not one after another, so that the part's decision is no slower than before starts
+  of one queue shared a part (the admission synthesized alone at ``LANES = 4``).
+  At ``LANES = 1`` the synthesized admission is unchanged.
 
 Levels and units
 ================
