@@ -69,12 +69,12 @@ RTL                    LANES  Miss    Latest path (estimate)             Netlist
 =====================  =====  ======  =================================  ===========  ======  ======
 af34907, before mend   4      119     overlay_hit[4] -> h_ok[4]          -203.2       27,053  3445.3
 9166a0f, lane mend     4      382     t_remain[0] -> h_ok[4]             -459.7       26,554  3428.2
-c19f868, this mend     4      63      apply_end[20] -> lookup[114]       -270.3       31,480  3991.4
+033771f, this mend     4      63      apply_end[20] -> lookup[114]       -270.3       31,480  3991.4
 all three              1      14      d_end[0] -> lookup[168]            -77.5        27,575  3484.9
 =====================  =====  ======  =================================  ===========  ======  ======
 
 The netlist WNS is the synthesized netlist's own timing report, with ideal
-clocks and no estimate of the layout. The first commit of the mend (895a027)
+clocks and no estimate of the layout. The first commit of the mend (4d16210)
 missed by 105 ps, with next_load ahead of the length adders.
 
 The four latest register paths of the mend all go into the queue lookup,
