@@ -110,9 +110,10 @@ Tests
 Not checked
 -----------
 
-* The top was not synthesized or laid out with the mend, so its effect on the
-  flat admission-to-tracker paths of R49 is not known. Standalone, every
-  input arrives at 0 ps. In the top target_fence comes late from the tracker
+* At LANES = 1 the whole top synthesized with the mend (commit d8292fd, 8
+  threads) gives the netlist of runs R49 and R50 byte for byte, so the
+  delivered layout stands. At LANES = 4 the top was not synthesized or laid
+  out. Standalone, every input arrives at 0 ps. In the top target_fence comes late from the tracker
   and selects the closes of the later starts of its queue, and the parser's
   next beat (next_seg_*) feeds the new sums.
 * The mend costs 16% of the admission's area at LANES = 4 against 9166a0f
