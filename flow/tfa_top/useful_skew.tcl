@@ -10,8 +10,10 @@
 #
 # A register qualifies while its worst setup slack as a capture is under 0,
 # its launched paths keep the margin after one more buffer, its hold keeps the
-# margin, and its clock stays no later than the latest of the top's other
-# clk_core registers, so insertion and spread do not grow.
+# margin, and its clock, by a fixed estimate of one buffer's delay, stays no
+# later than the latest of the top's other clk_core registers. Wire and load
+# can make a buffer slower than the estimate, so the latest register can
+# still move out by a few ps.
 #
 # Sourced by routed_eco.tcl on the extracted wires; it adds to eco_added and
 # eco_nets, which are legalized and routed there.
