@@ -55,9 +55,9 @@ the SDC's drivers on the ports. The MAC registers lie inside the partitions, beh
 the partition's own tree. The insertion limits are 645 ps to core flops and 765 ps to
 divided-clock flops, and the skew within a group must stay within 120 ps across the hierarchy.
 ``make top`` writes the table from the routed database (``build/tfa_top/abstract/clock_latency.rst``,
-by ``flow/tfa_top/latency_table.py``), and the one below is that file of run R49.
+by ``flow/tfa_top/latency_table.py``), and the one below is that file of run R50.
 
-.. list-table:: Clock arrival at the port registers, run R49
+.. list-table:: Clock arrival at the port registers, run R50
    :header-rows: 1
    :widths: 30 12 15 15 14 14
 
@@ -69,16 +69,16 @@ by ``flow/tfa_top/latency_table.py``), and the one below is that file of run R49
      - Mean, fast (ps)
    * - fab_valid, fab_data, fab_sop, fab_eop, fab_ready
      - clk_core
-     - 888.7 to 922.7
-     - 552.1 to 580.8
-     - 908.9
-     - 571.5
+     - 888.7 to 925.6
+     - 552.1 to 582.2
+     - 909.4
+     - 571.8
    * - sync_pulse
      - clk_core
-     - 910.5 to 910.5
-     - 579.1 to 579.1
-     - 908.9
-     - 571.5
+     - 910.4 to 910.4
+     - 579.0 to 579.0
+     - 909.4
+     - 571.8
    * - mac0_*
      - clk_mac0
      - 866.4 to 877.9
@@ -107,12 +107,12 @@ by ``flow/tfa_top/latency_table.py``), and the one below is that file of run R49
      - clk_cfg
      - 851.1 to 872.3
      - 534.0 to 547.8
-     - 864.1
-     - 537.9
+     - 864.2
+     - 538.0
 
 The clk_core and clk_cfg means are those of the top's own registers, as sign-off reads the
-partitions by their timing views. The partitions' clk_core registers are clocked within 38 ps of
-the top's (means of 871.1 to 891.3 ps against 909.0 ps at SS, R49, flat timing), and their
+partitions by their timing views. The partitions' clk_core registers are clocked within 39 ps of
+the top's (means of 871.1 to 891.3 ps against 909.6 ps at SS, R50, flat timing), and their
 clk_cfg registers at 901.6 to 902.6 ps.
 
 Resets

@@ -717,3 +717,39 @@ passes with)::
     PASS  crossings    4 of 4 items passed, 928 s
     PASS  macros       11 of 11 items passed, 2284 s
     PASS  lvs          7 of 7 items passed, 4440 s
+
+Runs on the top R50
+-------------------
+
+``signoff run signoff/tfa_top.toml --only slack,electrical,corners,parasitics -j 3`` on R50 (the
+scripts of commit 18483d4, RTL of 65e9d9b, on P17's views), from a work tree whose pending list
+still held the row for R48's divider slew, beside the routing check and the run below::
+
+    FAIL  electrical   13 of 14 items passed, 5393 s
+            fail pending/*: nothing fails under the pending row tfa_top:electrical: remove the row
+    PASS  parasitics   3 of 3 items passed, 5403 s
+    OPEN  slack        35 of 36 items passed, 5407 s
+            fail setup/func/SS: -0.054349 ns (at least 0), u_admission.lookup[79]$_DFF_P_/QN to u_admission.h_ok[2]$_DFF_P_/D; 224 of 65997 endpoints miss, by 5.414 ns in all
+    PASS  corners      11 of 11 items passed, 5409 s
+    figures: period_ns=0.67797 setup_slack_ns=-0.054349 hold_slack_ns=0.006828
+
+Every electrical limit is met (worst slew 314.6 ps at SS against 320 ps, on a hold buffer's
+output). The other figures equal R49's: setup at TT +77.8 ps and at FF +103.3 ps, shift mode
++310.4 ps at SS, hold +24.3 ps at SS, +16.9 ps at TT and +6.8 ps at FF in both modes, and the MAC
+outputs +42.8 ps (mac3_data[111]) at SS.
+
+``--only size,structure,placement,macros,crossings,equiv,lvs -j 2`` on R50, beside the timing run::
+
+    PASS  size         2 of 2 items passed, 156 s
+    PASS  structure    6 of 6 items passed, 232 s
+    PASS  equiv        6 of 6 items passed, 465 s
+    PASS  placement    4 of 4 items passed, 486 s
+    PASS  crossings    4 of 4 items passed, 926 s
+    PASS  macros       11 of 11 items passed, 2310 s
+lvs had not ended at this commit.
+
+``--only routing -j 3`` on R50 was killed for memory after 35 minutes, beside the two runs
+above and the RTL checks of ``make test`` (one of its OpenROAD strip checks, tile17-4, ended with
+signal 9), and ran again with ``-j 2``.
+
+The second routing run and ``--only drc -j 10`` had not ended at this commit.

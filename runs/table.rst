@@ -91,7 +91,12 @@ work tree between commits, as named.
    "T2-T7", "tfa_top", "R48's netlist, tree trials (not delivered)", "CTS", "-63.4 to -228.9", "-7,300 to -19,600", "--", "--", "--", "--", "layout-r48.rst"
    "R48", "tfa_top", "65e9d9b: MAC budgets as written, lane mend (LANES = 1 netlists unchanged)", "final, sign-off (part)", "-28.6 (sign-off; router -31.9)", "-3,794", "+9.0 (sign-off FF, func); shift -54.3 (MAC outputs)", "--", "0", "223,101", "layout-r48.rst"
    "T9", "tfa_top", "R48's netlist, divider registers beside their gate and gate clocks aligned (4 threads, not delivered)", "CTS", "-115.0", "-5,854", "--", "--", "--", "--", "layout-r49.rst"
-   "R49", "tfa_top", "d0b763f: R48's RTL and netlist, T9's tree on 8 threads", "final, sign-off (part)", "-93.0 (flat; router -92.8)", "-15,762 (flat)", "+5.2 (flat FF)", "--", "0", "223,197", "layout-r49.rst"
+   "R49", "tfa_top", "d0b763f: R48's RTL and netlist, T9's tree on 8 threads", "final, sign-off", "-86.1 (sign-off; flat -93.0, router -92.8)", "-15,762 (flat)", "+5.2 (flat FF)", "--", "0", "223,197", "layout-r49.rst"
+   "T10", "tfa_top", "T9's tree, whole leaf nets delayed (not delivered)", "CTS", "-115.0", "-4,328", "--", "--", "--", "--", "layout-r49.rst"
+   "T11", "tfa_top", "R49's final, sizing pass on the extracted wires (not delivered)", "final (unrouted edits)", "-74.2", "-15,649", "--", "--", "--", "--", "layout-r50.rst"
+   "T12", "tfa_top", "R49's final, per-register useful skew (not delivered)", "final (unrouted edits)", "-82.2", "-8,287", "--", "--", "--", "--", "layout-r50.rst"
+   "T13", "tfa_top", "R49's final, T12 then T11 (not delivered)", "final (unrouted edits)", "-57.1", "-7,715", "--", "--", "--", "--", "layout-r50.rst"
+   "R50", "tfa_top", "18483d4: R49 with useful skew and sizing in the routed ECO", "final, sign-off", "-54.3 (sign-off; flat -60.8, router -60.8)", "-7,623 (flat)", "+5.2 (flat FF)", "--", "0", "223,212", "layout-r50.rst"
 
 Synthesis estimates of the top (flat, the flow's own synthesis script):
 

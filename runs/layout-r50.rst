@@ -1,0 +1,113 @@
+Top run R50: useful skew and sizing on the routed top
+=====================================================
+
+R50 is R49 with one more step in the routed ECO (commit 18483d4): useful skew
+given register by register and a sizing pass, both on the extracted wires.
+Placement and the tree are R49's (the same netlist and stage inputs, so make
+kept them), and global and detailed routing ran again. It was built by
+``make top`` with 8 threads in a copy of R49's clone (29 minutes). The
+head's RTL (commit d8292fd, with the admission's lane mend) synthesizes to
+R50's netlist byte for byte. Figures are in ps at the slow corner in func
+mode unless named otherwise.
+
+Cause
+-----
+
+R49's worst setup paths are the top's own. On u_admission.h_ok to
+u_tracker.t_view (-93.0 ps flat) the data path alone takes 680 ps, and the
+capture register's clock comes about 58 ps before the launching one's. The
+capture registers sit on leaf nets that also clock registers with no room,
+so a whole leaf cannot be delayed (trial T10). Per register there is room:
+on R49's final database, 309 top registers capture a path under -10 ps, and
+most of them launch paths with over 100 ps of setup slack and keep over
+80 ps of hold at their data pins. A few also launch failing paths
+(u_parser.early_seg_queue, h_ok[1], close_ready), so they cannot move.
+
+Trials
+------
+
+All three ran on R49's final database with the router's extraction, new nets
+unrouted, in sessions of their own:
+
+======  ============================================================  ==========  ===========
+Trial   Change                                                        Worst       TNS (ns)
+======  ============================================================  ==========  ===========
+--      R49 as built                                                  -93.0       -15.8
+T11     sizing pass on the extracted wires, no cell moves             -74.2       -15.6
+T12     per-register useful skew                                      -82.2       -8.3
+T13     T12, then T11's sizing pass                                   -57.1       -7.7
+======  ============================================================  ==========  ===========
+
+The sizing pass alone did little after R49's routed repair had already run
+(40 cells), and skew alone stopped at the parser's la_key to
+early_seg_queue paths, whose capture registers also launch failing paths.
+Together the two reach further, because the paths that skew relieves give
+the sizing pass room on the paths that meet them.
+
+Change
+------
+
+``flow/tfa_top/useful_skew.tcl``, sourced by ``routed_eco.tcl`` before its
+legalization and routing:
+
+* A register that launches a failing path, with setup to spare at its own
+  inputs and hold to spare at the registers it feeds, takes its clock from
+  the net before its leaf buffer, but no earlier than the top's earliest
+  clk_core register.
+* A register that captures a failing path, whose own launched paths keep
+  10 ps and whose data pins keep 15 ps of hold at the fast corner after one
+  more buffer, moves behind a new BUFx4 on its leaf, one buffer a round, as
+  long as a fixed 22 ps for the buffer keeps it no later than the latest of
+  the top's other clk_core registers.
+* Scan inputs of moved registers that fall under 15 ps of hold get a BUFx2
+  (their setup in shift mode has hundreds of ps to spare).
+* The repair then sizes the late paths on the same wires. Resized and new
+  cells are legalized and their nets routed again.
+
+The stage log of R50:
+
+::
+
+    [INFO FLW-0984] useful skew: 19 launching registers clocked earlier; worst setup -92.8 ps
+    [INFO FLW-0981] useful skew round 0: 44 buffers, 211 registers; worst setup -82.1 ps
+    [INFO FLW-0981] useful skew round 1: 12 buffers, 25 registers; worst setup -82.1 ps
+    [INFO FLW-0981] useful skew round 2: 3 buffers, 4 registers; worst setup -82.1 ps
+    [INFO FLW-0983] useful skew: 119 buffers on scan inputs
+    [INFO FLW-0982] useful skew: 217 registers clocked later, worst setup -82.1 ps, worst hold 10.0 ps
+    [INFO RSZ-0051] Resized 73 instances: 29 up, 0 up match, 15 down, 29 VT
+    [INFO FLW-0985] useful skew: 73 cells sized or added after, worst setup -57.7 ps
+
+Result
+------
+
+R50 routed with no router violation. The SLVT recovery took the share from
+32.40% to 25.83% of the cells (26.45% of the cell area) at a worst setup of
+-60.8 ps on the routed wires. The floorplan check passes on the final DEF
+(62.49% utilization, 25.82% SLVT) and the route check passes.
+
+Flat timing (``make flat-timing``):
+
+=============================================  ==========  ==========  ==========
+Figure                                         R44         R49         R50
+=============================================  ==========  ==========  ==========
+worst setup, flat, func SS                     -65.8       -93.0       -60.8
+TNS, flat, func SS (ns)                        --          -15.8       -7.6
+setup into the partitions, flat                -9.3        -16.0       -16.0
+hold, flat, func SS / FF                       met         +12.4/+5.2  +12.4/+5.2
+hold at FF into the bank macros, flat          met         10.2        10.2
+=============================================  ==========  ==========  ==========
+
+The fixed 22 ps per buffer fell short for the admission's lookup registers,
+whose buffers drive several registers over a longer wire: they now come
+last, at 1,033.1 ps (late, SS) against R49's latest of 1,021.8 ps, and at
+645.1 ps at FF against the 645 ps cap (R49 met it at FF). The top's
+flip-flops without the divider registers and the bank macros spread 115.7 ps
+at SS (mid of early and late; R49 104.0 ps by the same count). No path
+between clocks is over its skew limit (``make arrival-top``), as on R49.
+
+The worst flat path is now the parser's route lookup, u_parser.b[30] into
+early_seg_queue[11]. The paths from partition 0's distribution stage into
+u_port0 (g_distribution[0].in_data[26]) still miss by 16.0 ps (16.6 ps in the
+flow's session on the partition's view). Their launch registers would have to
+be clocked earlier, and a leaf buffer's worth of that would take their hold
+into the partition (24.4 ps at FF) under the margin, so the step leaves them.

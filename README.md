@@ -8,53 +8,56 @@ hardened port partition (`tfa_port`, placed four times) inside a top (`tfa_top`)
 macros. The specification is [doc/specification.rst](doc/specification.rst), the ports and
 registers are in [doc/interface.rst](doc/interface.rst).
 
-![Routed port partition, run P17](doc/tfa_port_layout.png) ![Routed top, run R49](doc/tfa_top_layout.png)
+![Routed port partition, run P17](doc/tfa_port_layout.png) ![Routed top, run R50](doc/tfa_top_layout.png)
 
 **Not signed off.** Both levels are routed to GDS from one make target, with no router violation,
 and their last netlists are proved equal to the RTL. The partition passes every check of its
-sign-off run but the timing audit, which does not end within a session. The top (R49) was judged
+sign-off run but the timing audit, which does not end within a session. The top (R50) was judged
 in sign-off by slack, electrical, corners, parasitics, size, structure, placement, equiv, macros,
-crossings, lvs, routing and drc. All of them pass but slack, where setup misses by 86.1 ps at SS
-on the top's own paths from the admission into the order tracker. Hold is met at every corner in
-both modes, and every electrical limit is met. Flat timing misses setup on the same paths, the
-top's clock insertion is over its cap, and the top's clk_core registers spread past the skew
-limit. ir, grid, power, gatesim and the RTL checks of a whole run were not run on R49. The open
-items are listed below and in [signoff/pending](signoff/pending).
+crossings, which pass but slack; its lvs, routing and drc runs had not ended at this commit
+(R49's pass). Setup misses by 54.3 ps at SS on the top's own paths in the
+admission and the parser. Hold is met at every corner in both modes, and every electrical limit
+is met. Flat timing misses setup on the same paths and into partition 0, the top's clock
+insertion is over its cap, and the top's clk_core registers spread past the skew limit. ir, grid,
+power, antenna, gatesim and the RTL checks of a whole run were not run on R50. The open items are
+listed below and in [signoff/pending](signoff/pending).
 
 ## Targets and results
 
 Figures name their run (records in [runs/](runs/table.rst)) and the commit they come from. The
 partition figures are from run P17, the scripts of commit 17ac2ea built on 8 threads as CI builds
 them, which give P16's DEF again (RTL of commit 30e2cea for the partition); this pass built P17
-again in a clean clone. The top's are from run R49: the scripts of commit d0b763f (RTL of commit
-65e9d9b) on P17's views, built by `make top` on 8 threads in a clean clone, sign-off 1.6d (`--only
-slack,electrical,corners,parasitics`, `--only size,structure,placement,macros,crossings,equiv,lvs`,
-`--only routing` and `--only drc`). Flat timing, the clock arrival check, equivalence, scan shift
-and the floorplan and router DRC checks are the project's own targets on R49. The RTL checks
-(design, bench, coverage, mutants) are `make test` on commit 7813900, whose RTL is R49's; figures
-marked R47 come from the last whole sign-off run, on an earlier layout.
+again in a clean clone. The top's are from run R50: the scripts of commit 18483d4 (RTL of commit
+65e9d9b) on P17's views, built by `make top` on 8 threads from R49's clean-clone build, whose
+placement and tree it keeps, sign-off 1.6d (`--only slack,electrical,corners,parasitics`, `--only
+size,structure,placement,macros,crossings,equiv,lvs`, `--only routing` and `--only drc`). The
+commits after it change no command of the flow, and the RTL of the head (with the admission's
+lane mend) synthesizes to R50's netlist byte for byte. Flat timing, the clock arrival check,
+equivalence, scan shift and the floorplan and router DRC checks are the project's own targets on
+R50. The RTL checks (design, bench, coverage, mutants) are `make test` on commit dd49ebc, whose
+RTL is the head's; figures marked R47 come from the last whole sign-off run, on an earlier layout.
 
 | Target (specification) | Limit | Partition `tfa_port` | Top `tfa_top` |
 |---|---|---|---|
-| Clock period, SS | 677.966 ps | final +19.9 ps; sign-off setup +30.0 ps | sign-off -86.1 ps at SS on 311 of 65,997 ends, TNS -12.9 ns (u_admission.h_ok into u_tracker.t_view; R48 -28.6 ps, R44 -59.1 ps); router -92.8 ps; flat -93.0 ps on the same paths, -16.0 ps into partition 0, the partitions' own paths met: **open** |
-| MAC ports (budgets from the partition's MAC registers) | outputs 610 ps, ready 745 ps | | sign-off +42.8 ps at the MAC outputs (mac3_data[111]), +128.6 ps at macN_ready (SS), as written with a virtual clock at the registers' mean; flat: outputs +97.7 ps, macN_ready +67.7 ps at the worst partition |
+| Clock period, SS | 677.966 ps | final +19.9 ps; sign-off setup +30.0 ps | sign-off -54.3 ps at SS on 224 of 65,997 ends, TNS -5.4 ns (u_admission.lookup into h_ok; R49 -86.1 ps, R44 -59.1 ps); router -60.8 ps; flat -60.8 ps (the parser's route lookup), -16.0 ps into partition 0 (R44 -9.3 ps), the partitions' own paths met: **open** |
+| MAC ports (budgets from the partition's MAC registers) | outputs 610 ps, ready 745 ps | | sign-off +42.8 ps at the MAC outputs (mac3_data[111], SS), as written with a virtual clock at the registers' mean; flat: outputs +97.7 ps, macN_ready +67.7 ps at the worst partition |
 | Hold | met | final +8.1 ps; sign-off +12.4 ps at SS, +6.2 ps at FF | sign-off in both modes +24.3 ps at SS, +6.8 ps at FF; flat +12.4 ps at SS, +5.2 ps at FF (func), +4.4 ps at FF (shift) |
 | Bank reads and writes (top) | met | | flat hold at FF +10.2 ps at worst (banks 0 and 1), with no hold buffer from the routed ECO; flat setup into the banks met |
-| Placed setup (trial netlist) | within 5% (-34 ps) | -14.2 ps on global route | -23.0 ps after placement, -115.0 ps after the tree on placement wires (R49) |
+| Placed setup (trial netlist) | within 5% (-34 ps) | -14.2 ps on global route | -23.0 ps after placement, -115.0 ps after the tree on placement wires (R49's stages, which R50 keeps) |
 | Cells | 70,000 a partition, 38,000 the top (estimate) | 108,108 synthesized: **over** | 108,867 synthesized: **over** |
 | Utilization, placed | 64% / 62% | 63.0% | 61.5% placed, 62.5% final |
 | Outline | about 1.6 times as tall as wide | 198.4 x 185.8 um | die 468.8 x 773.3 um (1.65) |
 | Routing layers | M1 to M6 / M1 to M7 | M6 | M7 |
-| Router DRC | 0 | 0; sign-off drc 3 of 3, routing 5 of 5 | 0; sign-off drc 3 of 3 (on the deck's sample of 734 of 3,666 windows), routing 5 of 5 |
-| Static IR drop | 0.6% / 2.4% | 0.25% (sign-off) | 1.75% on VDD and on VSS (sign-off ir 2 of 2, R47); not run on R48 or R49 |
-| Slew, capacitance, fanout, port buffers (sign-off electrical) | limits met | every limit met | every limit met (R49; the item that failed was the pending row for R48's divider slew, which is now removed) |
-| SLVT share, by cell count | under 28% | 15.61% placed, 14.66% final (10.65% of the cell area) | 18.56% placed, 25.97% final (26.52% of the cell area) |
-| Clock insertion, core / divided flops | 645 / 765 ps | 404.3 / 392.0 ps at SS from the clk_core port (partition alone) | top registers up to 1,021.8 ps, partitions' up to 987.4 ps, clk_cfg 1,004.6 ps, clk_macN up to 956.5 ps at SS (flat; R48 1,150.3 ps, R44 966.3 ps): **open** |
-| Clock skew within a domain and between clocks | 60 ps in a partition / 120 ps across the hierarchy | clk_core spread 50.6 ps, 40.3 ps between clocks at SS (partition alone) | no path between clocks over its limit (R48: more than 700); every partition domain within 60 ps; the top's clk_core registers spread 577.6 ps at SS with the four divider registers on their gate's clock (104.8 ps without them), so the clock arrival check fails: **open** |
+| Router DRC | 0 | 0; sign-off drc 3 of 3, routing 5 of 5 | 0; sign-off drc and routing not ended on R50 at this commit (both pass on R49) |
+| Static IR drop | 0.6% / 2.4% | 0.25% (sign-off) | 1.75% on VDD and on VSS (sign-off ir 2 of 2, R47); not run on R48 to R50 |
+| Slew, capacitance, fanout, port buffers (sign-off electrical) | limits met | every limit met | every limit met (R50) |
+| SLVT share, by cell count | under 28% | 15.61% placed, 14.66% final (10.65% of the cell area) | 18.56% placed, 25.82% final (26.44% of the cell area) |
+| Clock insertion, core / divided flops | 645 / 765 ps | 404.3 / 392.0 ps at SS from the clk_core port (partition alone) | top registers up to 1,033.1 ps (645.1 ps at FF), partitions' up to 987.4 ps, clk_cfg 1,004.6 ps, clk_macN up to 956.5 ps at SS (flat; R49 1,021.8 ps, R44 966.3 ps): **open** |
+| Clock skew within a domain and between clocks | 60 ps in a partition / 120 ps across the hierarchy | clk_core spread 50.6 ps, 40.3 ps between clocks at SS (partition alone) | no path between clocks over its limit; every partition domain within 60 ps; the top's clk_core registers spread 589.2 ps at SS with the four divider registers on their gate's clock (115.7 ps without them and the bank macros), so the clock arrival check fails: **open** |
 | Expired deadline to the first MAC beat | 16 core cycles | 14 from the TLP's arrival (port_tb) | 13 (tfa_tb deadline) |
 | Ingress beats a cycle, workload | at least 1.0 | | 0.9475 (tfa_tb workload): **open** |
-| Equivalence of the last netlist | proved | routed netlist proved in 69 s; sign-off equiv 5 of 5 | final netlist proved in 77 s (`make equiv-top`, R49); sign-off equiv 6 of 6 (R49) |
-| Testbench | passes | 11 of 11 runs; sign-off bench 16 of 16, gatesim 22 of 22 | sign-off bench 16 of 16 (`make test`, commit 7813900), gatesim 24 of 24 (R47, not run on R48 or R49); 20 of 20 runs at LANES = 4 and 1 (`make bench-lanes4`) |
+| Equivalence of the last netlist | proved | routed netlist proved in 69 s; sign-off equiv 5 of 5 | final netlist proved in 57 s (`make equiv-top`, R50); sign-off equiv 6 of 6 (R50) |
+| Testbench | passes | 11 of 11 runs; sign-off bench 16 of 16, gatesim 22 of 22 | sign-off bench 16 of 16 (`make test`, commit dd49ebc), gatesim 24 of 24 (R47, not run on R48 to R50); 20 of 20 runs at LANES = 4 and 1 (`make bench-lanes4`) |
 | Coverage (sign-off) | 90% of lines and branches | passes (4 of 4 items) | passes (3 of 3 items) |
 | Mutants (sign-off) | 26 of 30, 14 of 20 control | passes (2 of 2 items) | passes (2 of 2 items) |
 
@@ -66,23 +69,24 @@ the changes that the specification lists since; LANES from 1 to 4 in the top (th
 LANES = 4 in `make test`; LANES = 1, delivered, gives the same admission and tracker netlists
 as before); both benches with their coverage and mutant checks in CI; both levels routed to GDS
 from `make top`, with the partition's abstract and its slow, typical and fast views, and the top's
-LEF, slow and fast Liberty and port clock latency table (in the integration notes, R49), each view
+LEF, slow and fast Liberty and port clock latency table (in the integration notes, R50), each view
 written in a session of its own; the final netlists proved equal to the RTL; the floorplan check
 (utilization, pin sides, the delivered orientation of every partition and bank macro, channels,
 layers, the SLVT share by cell count, scan chains), the router DRC check, the equivalence rules and
 CI, which takes the partition to its final layout and the top through detailed routing and its
 routed ECO, with the benches running beside the flow; the project's own checks that `make signoff`
 runs before the sign-off command, each seen to fail on a bad input: scan shift through every chain
-of the routed partition (16 chains) and top (72 chains, R49), the requirement 9 clock arrival check
+of the routed partition (16 chains) and top (72 chains, R50), the requirement 9 clock arrival check
 of the partition (passes) and of the flat top (fails, below), the four-state no-unknown simulation
 of both levels (passes), the divider-edge simulation of both levels' RTL and netlists (passes), and
 flat timing across the hierarchy (open, below).
 
 The partition's sign-off run on P17 (every check but the timing audit) passed lock, size,
 placement, design, structure, grid, crossings, equiv, lvs, bench, coverage, rtl, power, electrical,
-parasitics, slack, corners, routing, ir, gatesim, drc and mutants. The top's runs on R49 are
+parasitics, slack, corners, routing, ir, gatesim, drc and mutants. The top's runs on R50 are
 summarized in the table above and in [runs/signoff-runs.rst](runs/signoff-runs.rst); the layout
-record is [runs/layout-r49.rst](runs/layout-r49.rst).
+record is [runs/layout-r50.rst](runs/layout-r50.rst), and R49's, on which R50 builds, is
+[runs/layout-r49.rst](runs/layout-r49.rst).
 The MAC budgets are written as specified (610 ps at the outputs, 745 ps at macN_ready, minimum 0)
 and count from the mean arrival at the partition's clk_mac registers: in a session on the
 partition's views, from a virtual clock per MAC whose latency is clk_macN at mac_clk_in plus the
@@ -93,32 +97,33 @@ the placement of this pass passes sdc (21 of 21).
 
 Open, each in [signoff/pending](signoff/pending) or below:
 
-- Top setup: -86.1 ps at SS on 311 ends in sign-off (R48 -28.6 ps, R44 -59.1 ps), on the top's
-  own paths from u_admission.h_ok into u_tracker.t_view and q_view, the parser's route lookup
-  and the admission lookup; flat timing reads -93.0 ps on the same paths. R49's tree stage clocks
-  the top's registers with the partitions' (within 38 ps at SS), where R48's tree had clocked the
-  partitions' registers about 125 ps early, which had covered the paths from partition 0 into the
-  admission's row_return registers (R49 meets those by 5.7 ps after the routed repair). On h_ok to
-  t_view the capturing register's clock comes about 58 ps before the launching one's inside the
-  top's own tree, which the tree builder bounds at 60 ps. Delaying whole leaf nets of the failing
-  capture registers (trial T10 in [runs/layout-r49.rst](runs/layout-r49.rst)) found no leaf whose
-  own launched paths could give the time, so the fix needs skew per register or faster logic.
-- Top clock insertion against the 645 ps cap: up to 1,021.8 ps to the top's registers and
-  987.4 ps to the partitions' (flat, SS; R48 1,150.3 ps, R44 966.3 ps); clk_cfg 1,004.6 ps and
-  clk_macN up to 956.5 ps against 765 ps. Every partition's clock pin lies about 790 um of wire
-  from the root multiplexer, which bounds any tree at about 800 ps to the partitions' registers
-  (record of runs R43 and R44).
+- Top setup: -54.3 ps at SS on 224 ends in sign-off (R49 -86.1 ps, R44 -59.1 ps), on the top's
+  own paths through the admission lookup into h_ok, u_admission.h_ok into u_tracker.t_view and
+  close_ready, and the parser's route lookup into early_seg_queue; flat timing reads -60.8 ps
+  (R44 -65.8 ps). The routed ECO gives useful skew register by register (217 capture registers
+  clocked later, 19 launching registers earlier) and sizes the late paths once more on the
+  extracted wires (record of run R50). The registers left are those that both capture and launch
+  failing paths, so the rest needs faster logic. The distribution stages into partition 0 miss by
+  16.0 ps in flat timing (R44 -9.3 ps); their launch registers have too little hold into the
+  partition to be clocked earlier.
+- Top clock insertion against the 645 ps cap: up to 1,033.1 ps to the top's registers (645.1 ps
+  at FF) and 987.4 ps to the partitions' (flat, SS; R49 1,021.8 ps, R44 966.3 ps); clk_cfg
+  1,004.6 ps and clk_macN up to 956.5 ps against 765 ps. The latest top registers are admission
+  lookup registers that the useful-skew step clocked later, by more than its fixed estimate of one
+  buffer allowed for. Every partition's clock pin lies about 790 um of wire from the root
+  multiplexer, which bounds any tree at about 800 ps to the partitions' registers (record of runs
+  R43 and R44).
 - Skew (requirement 6, `make arrival-top`): no path between clocks is over its limit at either
-  corner or mode (R48: more than 700) and every partition domain spreads under 60 ps, but the
-  top's clk_core registers spread 577.6 ps at SS (359.5 ps at FF, scan_clk the same), since the
-  four divider registers run on the divider gate's own clock net, about 530 ps before the other
-  registers, so that the gate's enable launches from the gate's clock; the other top registers
-  spread 104.8 ps.
-- Sign-off of R49 ran slack, electrical, corners and parasitics (above; electrical passes every
-  limit), and size, structure, placement, equiv, macros, crossings, lvs, routing and drc, which
-  pass. ir, grid, power, antenna, gatesim and the RTL checks of the top's sign-off were not run on
-  R49 (R47's run passed those it ran). The flow's own equivalence (77 s), scan shift (72 chains),
-  floorplan and router DRC checks pass on R49.
+  corner or mode and every partition domain spreads under 60 ps, but the top's clk_core registers
+  spread 589.2 ps at SS (364.8 ps at FF, scan_clk the same), since the four divider registers run
+  on the divider gate's own clock net, about 530 ps before the other registers, so that the gate's
+  enable launches from the gate's clock; the top's other flip-flops spread 115.7 ps (R49 104.0 ps).
+- Sign-off of R50 ran slack, electrical, corners and parasitics (above; electrical meets every
+  limit), and size, structure, placement, equiv, macros and crossings, which pass; lvs, routing and
+  drc had not ended at this commit (all three pass on R49). ir, grid, power, antenna, gatesim and the RTL checks of the
+  top's sign-off were not run on R50 (R47's run passed those it ran; `make test` runs the RTL
+  checks on the head). The flow's own equivalence (57 s), scan shift (72 chains), floorplan and
+  router DRC checks pass on R50.
 - The timing audit (sdc, constrained, exceptions, clocks) runs on one thread and does not end
   within a session at either level (tried again on P17 in this pass with sign-off 1.6d: 650 of
   4,748 ports in its func-mode pass at SS after 85 minutes at low priority, stopped to free memory
@@ -129,14 +134,15 @@ Open, each in [signoff/pending](signoff/pending) or below:
 - The workload reaches 0.9475 ingress beats a cycle against 1.0; the 4 KB queues are too small for
   its skew at line rate ([runs/workload-throughput.rst](runs/workload-throughput.rst)). 256
   requesters reach 0.232 (the 32 requester slots that the architecture fixes).
-- With LANES above 1 the top is not timed (synthesized alone, the admission misses clk_core by
-  378 ps at LANES = 4, where each start is checked after the one before it on its queue, and by
-  28 ps at LANES = 1), a part takes at most three closes a port, and the workload reaches 0.9305
-  at LANES = 4. `reset_min` fails at LANES 2 to 4, and at LANES = 1 with seeds 2, 3 and 5, where
+- With LANES above 1 the top is not timed. Synthesized alone (`make synth-admission`), the
+  admission misses clk_core by 63 ps at LANES = 4 (119 ps before the lane mend; record
+  [runs/admission-lanes4.rst](runs/admission-lanes4.rst)) and by 14 ps at LANES = 1. A part takes
+  at most three closes a port, and the workload reaches 0.9305 at LANES = 4. `reset_min` fails at LANES 2 to 4, and at LANES = 1 with seeds 2, 3 and 5, where
   the MACs' random ready holds the closing beat after a MAC reset past the edge that the run
-  expects; it is left out of the LANES = 4 runs. Breaking the chain that passes a pending close
-  between starts of one queue in a part, or the flag that clears it, fails no run: the harm would
-  be extra frame closes, which the scoreboard does not see.
+  expects; it is left out of the LANES = 4 runs. The scoreboard does not see extra frame closes, so a fault
+  in the close decisions between starts of one queue in a part that only adds closes would pass
+  the runs (seen by breaking that logic in its form before the admission's timing mend; not tried
+  on the present form).
 - A beat with no start and no eop that holds only DWs past a TLP's length end, or outside any TLP,
   still waits for its successor in the parser (it carries no segment but holds a ring entry).
 - The partition's bank pins run opposite to the plan's order, so the top mirrors partitions 0 and
