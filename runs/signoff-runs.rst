@@ -750,6 +750,14 @@ lvs had not ended at this commit.
 
 ``--only routing -j 3`` on R50 was killed for memory after 35 minutes, beside the two runs
 above and the RTL checks of ``make test`` (one of its OpenROAD strip checks, tile17-4, ended with
-signal 9), and ran again with ``-j 2``.
+signal 9), and ran again with ``-j 2``::
 
-The second routing run and ``--only drc -j 10`` had not ended at this commit.
+    PASS  routing      5 of 5 items passed, 7595 s
+    figures: wire_length_um=4.4039e+06
+
+``--only drc -j 10`` on R50, after the timing run, beside the routing check and lvs::
+
+    PASS  drc          3 of 3 items passed, 8304 s
+            note: black boxes with no layout, taken as their LEF pins: fakeram_256x128
+            note: the deck ran on 734 of the die's 3666 windows; --seed draws others
+            note: 1318584 markers lie in 15 rules that stock blocks break too, and are not judged

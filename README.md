@@ -14,8 +14,8 @@ registers are in [doc/interface.rst](doc/interface.rst).
 and their last netlists are proved equal to the RTL. The partition passes every check of its
 sign-off run but the timing audit, which does not end within a session. The top (R50) was judged
 in sign-off by slack, electrical, corners, parasitics, size, structure, placement, equiv, macros,
-crossings, which pass but slack; its lvs, routing and drc runs had not ended at this commit
-(R49's pass). Setup misses by 54.3 ps at SS on the top's own paths in the
+crossings, routing and drc, which pass but slack; its lvs run had not ended at this commit
+(R49's passes). Setup misses by 54.3 ps at SS on the top's own paths in the
 admission and the parser. Hold is met at every corner in both modes, and every electrical limit
 is met. Flat timing misses setup on the same paths and into partition 0, the top's clock
 insertion is over its cap, and the top's clk_core registers spread past the skew limit. ir, grid,
@@ -48,7 +48,7 @@ RTL is the head's; figures marked R47 come from the last whole sign-off run, on 
 | Utilization, placed | 64% / 62% | 63.0% | 61.5% placed, 62.5% final |
 | Outline | about 1.6 times as tall as wide | 198.4 x 185.8 um | die 468.8 x 773.3 um (1.65) |
 | Routing layers | M1 to M6 / M1 to M7 | M6 | M7 |
-| Router DRC | 0 | 0; sign-off drc 3 of 3, routing 5 of 5 | 0; sign-off drc and routing not ended on R50 at this commit (both pass on R49) |
+| Router DRC | 0 | 0; sign-off drc 3 of 3, routing 5 of 5 | 0; sign-off drc 3 of 3 (on the deck's sample of 734 of 3,666 windows), routing 5 of 5 (R50) |
 | Static IR drop | 0.6% / 2.4% | 0.25% (sign-off) | 1.75% on VDD and on VSS (sign-off ir 2 of 2, R47); not run on R48 to R50 |
 | Slew, capacitance, fanout, port buffers (sign-off electrical) | limits met | every limit met | every limit met (R50) |
 | SLVT share, by cell count | under 28% | 15.61% placed, 14.66% final (10.65% of the cell area) | 18.56% placed, 25.82% final (26.44% of the cell area) |
@@ -119,8 +119,8 @@ Open, each in [signoff/pending](signoff/pending) or below:
   on the divider gate's own clock net, about 530 ps before the other registers, so that the gate's
   enable launches from the gate's clock; the top's other flip-flops spread 115.7 ps (R49 104.0 ps).
 - Sign-off of R50 ran slack, electrical, corners and parasitics (above; electrical meets every
-  limit), and size, structure, placement, equiv, macros and crossings, which pass; lvs, routing and
-  drc had not ended at this commit (all three pass on R49). ir, grid, power, antenna, gatesim and the RTL checks of the
+  limit), and size, structure, placement, equiv, macros, crossings, routing and drc, which pass;
+  lvs had not ended at this commit (it passes on R49, 7 of 7). ir, grid, power, antenna, gatesim and the RTL checks of the
   top's sign-off were not run on R50 (R47's run passed those it ran; `make test` runs the RTL
   checks on the head). The flow's own equivalence (57 s), scan shift (72 chains), floorplan and
   router DRC checks pass on R50.
