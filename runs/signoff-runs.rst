@@ -746,7 +746,13 @@ outputs +42.8 ps (mac3_data[111]) at SS.
     PASS  placement    4 of 4 items passed, 486 s
     PASS  crossings    4 of 4 items passed, 926 s
     PASS  macros       11 of 11 items passed, 2310 s
-lvs had not ended at this commit.
+
+lvs had not ended in that run when the session stopped, and ran alone in a later session
+(``--only lvs -j 2`` on R50)::
+
+    PASS  lvs          7 of 7 items passed, 3318 s
+            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+            note: traced to their pins, and not checked inside: tfa_port
 
 ``--only routing -j 3`` on R50 was killed for memory after 35 minutes, beside the two runs
 above and the RTL checks of ``make test`` (one of its OpenROAD strip checks, tile17-4, ended with

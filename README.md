@@ -14,8 +14,7 @@ registers are in [doc/interface.rst](doc/interface.rst).
 and their last netlists are proved equal to the RTL. The partition passes every check of its
 sign-off run but the timing audit, which does not end within a session. The top (R50) was judged
 in sign-off by slack, electrical, corners, parasitics, size, structure, placement, equiv, macros,
-crossings, routing and drc, which pass but slack; its lvs run had not ended at this commit
-(R49's passes). Setup misses by 54.3 ps at SS on the top's own paths in the
+crossings, routing, drc and lvs, which pass but slack. Setup misses by 54.3 ps at SS on the top's own paths in the
 admission and the parser. Hold is met at every corner in both modes, and every electrical limit
 is met. Flat timing misses setup on the same paths and into partition 0, the top's clock
 insertion is over its cap, and the top's clk_core registers spread past the skew limit. ir, grid,
@@ -30,7 +29,7 @@ them, which give P16's DEF again (RTL of commit 30e2cea for the partition); this
 again in a clean clone. The top's are from run R50: the scripts of commit 18483d4 (RTL of commit
 65e9d9b) on P17's views, built by `make top` on 8 threads from R49's clean-clone build, whose
 placement and tree it keeps, sign-off 1.6d (`--only slack,electrical,corners,parasitics`, `--only
-size,structure,placement,macros,crossings,equiv,lvs`, `--only routing` and `--only drc`). The
+size,structure,placement,macros,crossings,equiv,lvs`, `--only routing`, `--only drc` and `--only lvs`). The
 commits after it change no command of the flow, and the RTL of the head (with the admission's
 lane mend) synthesizes to R50's netlist byte for byte. Flat timing, the clock arrival check,
 equivalence, scan shift and the floorplan and router DRC checks are the project's own targets on
@@ -119,8 +118,8 @@ Open, each in [signoff/pending](signoff/pending) or below:
   on the divider gate's own clock net, about 530 ps before the other registers, so that the gate's
   enable launches from the gate's clock; the top's other flip-flops spread 115.7 ps (R49 104.0 ps).
 - Sign-off of R50 ran slack, electrical, corners and parasitics (above; electrical meets every
-  limit), and size, structure, placement, equiv, macros, crossings, routing and drc, which pass;
-  lvs had not ended at this commit (it passes on R49, 7 of 7). ir, grid, power, antenna, gatesim and the RTL checks of the
+  limit), and size, structure, placement, equiv, macros, crossings, routing, drc and lvs, which
+  pass. ir, grid, power, antenna, gatesim and the RTL checks of the
   top's sign-off were not run on R50 (R47's run passed those it ran; `make test` runs the RTL
   checks on the head). The flow's own equivalence (57 s), scan shift (72 chains), floorplan and
   router DRC checks pass on R50.
