@@ -111,3 +111,64 @@ u_port0 (g_distribution[0].in_data[26]) still miss by 16.0 ps (16.6 ps in the
 flow's session on the partition's view). Their launch registers would have to
 be clocked earlier, and a leaf buffer's worth of that would take their hold
 into the partition (24.4 ps at FF) under the margin, so the step leaves them.
+
+Trial T14: the top's branches clocked earlier (timing only)
+-----------------------------------------------------------
+
+R50's clock insertion to the top's registers (1,033.1 ps, R44 966.3 ps) has
+two parts: the late registers of the useful-skew step, and a tree that
+clocks the top's registers later than the partitions'. Traced on R50's final
+database at SS, the core gate's clock pin is reached at 559.9 ps, through the
+tree stage's chain from the root (clkbuf_6_0_0 to clkbuf_11_0, about 112 ps)
+and the two delay buffers of the gate-clock step (about 53 ps); the top's
+clk_core registers then come at a late mean of 969.7 ps, against 944.0 ps
+for the partitions' clk_core registers. The divider gate's branch to the
+top's clk_cfg registers (1,673 registers) runs through two BUFx4 in series
+(clkbuf_7_1_0 and clkbuf_8_1_0 of the divider gate's tree, about 85 ps).
+
+Trial T14 took buffers out of these chains on R50's final database and timed
+it at SS and at FF, a session for each corner, with the partitions' views
+(``flow/tfa_top/trials/tree_shift.tcl``, not in the flow). The nets that
+change keep the SPEF of their old wires, so the figures are estimates of a
+change that would be routed again. The script reads the views' SDC, which
+leaves out the clock port's driving cell, so its arrivals read 15.4 ps below
+the flat check's (1,017.7 ps against 1,033.1 ps before any change); every
+path sees the same 15.4 ps, so slacks and shifts are unaffected. Only paths
+between registers were read; the ports were not.
+
+Variants: V1 takes out the gate-clock step's two delay buffers before the
+core gate; V2 also clkbuf_11_0; V3 also the two BUFx4 of the top's clk_cfg
+branch. Setup at SS (endpoints under 0 in brackets), hold at FF:
+
+===========================================  ==============  ==============  ==============  ==============
+Figure                                       R50             V1              V2              V3
+===========================================  ==============  ==============  ==============  ==============
+top clk_core registers, late max (mean)      1,017.7 (957.5) 961.5 (901.3)   944.8 (884.7)   944.8 (884.7)
+top clk_cfg registers, late mean (max)       906.9 (989.2)   906.9 (989.2)   906.9 (989.2)   835.6 (989.2)
+setup, partitions to top                     +5.8            -43.5 (9)       -58.1 (13)      -58.1 (13)
+setup, top to partitions                     -16.6 (1)       +39.6           +56.3           +56.3
+setup, clk_cfg to clk_core in the top        -55.5 (42)      -104.8 (442)    -119.4 (592)    -38.9 (60)
+setup, all registers                         -60.8 (254)     -104.8 (652)    -119.4 (806)    -60.8 (297)
+hold at FF, top to partitions                +43.1           +14.6           +5.7            +5.7
+hold at FF, all registers                    +10.0           +10.0           +5.7            -8.5 (5)
+===========================================  ==============  ==============  ==============  ==============
+
+Read with the flat check's 15.4 ps added, V2 and V3 bring the latest top
+clk_core register to about 960 ps, under R44's 966.3 ps, and the paths into
+the partitions gain 73 ps, which clears the distribution stage's -16.6 ps.
+Moving the clk_core branch alone breaks the route table's clk_cfg paths into
+the parser (u_route_table.entry_key to u_parser.early_seg_queue, -119.4 ps),
+so the clk_cfg branch has to move with it (V3). What V3 leaves:
+
+* the partitions' outputs into u_admission.row_return[0] to [7] miss setup by
+  41 to 58 ps, and one into u_admission.dl_end[9] by 19 ps; the row_return
+  registers launch paths with 7 to 59 ps of setup to spare, so a later clock
+  of their own does not serve;
+* five endpoints miss hold at FF by up to 8.5 ps (not read one by one);
+* 18 of the top's clk_cfg registers, on another branch of the divider gate's
+  tree, stay at up to 989.2 ps.
+
+No layout was built from T14. A routed change needs the first two mended in
+the same ECO (hold buffers on the five, and a faster path or stage for the
+row returns), the useful-skew step bounded by the new latest register, and
+then the whole sign-off of the new layout, which did not fit in this pass.

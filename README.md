@@ -112,6 +112,12 @@ Open, each in [signoff/pending](signoff/pending) or below:
   buffer allowed for. Every partition's clock pin lies about 790 um of wire from the root
   multiplexer, which bounds any tree at about 800 ps to the partitions' registers (record of runs
   R43 and R44).
+  Trial T14 on R50's final database (timing only, with the partitions' views; record of run R50)
+  took the gate-clock step's delay buffers and one tree buffer out before the core gate, and two
+  buffers out of the divider gate's branch to the top's clk_cfg registers: the latest top clk_core
+  register then comes about 73 ps earlier (about 960 ps flat) and the paths into the partitions
+  gain as much, but the partitions' outputs into u_admission.row_return miss setup by up to
+  58.1 ps and five endpoints miss hold at FF by up to 8.5 ps, so no layout was built from it.
 - Skew (requirement 6, `make arrival-top`): no path between clocks is over its limit at either
   corner or mode and every partition domain spreads under 60 ps, but the top's clk_core registers
   spread 589.2 ps at SS (364.8 ps at FF, scan_clk the same), since the four divider registers run
