@@ -51,15 +51,17 @@ sizes-top: $(TOP_PORT_LEF) $(TOP_NETLIST)
 # As for the partition, each stage of the top runs again when the content of
 # its inputs changes (content_key in the Makefile). A stage's key holds its
 # scripts, its section of flow/tfa_top/config.mk and the stage before it.
+# Files are named relative to the work tree, so that a copied tree keeps its
+# stages.
 TOP_STAMPS = $(TOP_BUILD)/stamps
 top_config_section = sed -n '/^\# $(1)$$/,/^\# [A-Z]*$$/p' $(TOP_CONFIG)
 top_config_head = sed -n '1,/^\# PLACE$$/p' $(TOP_CONFIG)
 
 $(TOP_STAMPS)/synth.key: FORCE
-	$(call content_key,$(TOP_RTL) $(TOP_FUNC_SDC) tools/synth.tcl $(TOP_PORT_LEF) $(PORT_VIEWS)/tfa_port_slow.lib $(wildcard $(PORT_VIEWS)/*.latency),echo '$(PORT_SYNTH_VERSION) $(PORT_SYNTH_LIBS) $(PORT_SYNTH_DONT_USE)')
+	$(call content_key,$(TOP_RTL) $(TOP_FUNC_SDC) tools/synth.tcl $(PORT_VIEWS)/tfa_port.lef $(PORT_VIEWS)/tfa_port_slow.lib $(wildcard $(PORT_VIEWS)/*.latency),echo '$(PORT_SYNTH_VERSION) $(PORT_SYNTH_LIBS) $(PORT_SYNTH_DONT_USE)')
 
 $(TOP_STAMPS)/floorplan.key: $(TOP_NETLIST) FORCE
-	$(call content_key,$(TOP_NETLIST) $(TOP_FUNC_SDC) $(TOP_LAYOUT_SCRIPTS) $(TOP_PORT_LEF),echo '$(PORT_ROUTER_VERSION) $(PORT_DONT_USE)'; $(top_config_head))
+	$(call content_key,$(TOP_NETLIST) $(TOP_FUNC_SDC) $(TOP_LAYOUT_SCRIPTS) $(PORT_VIEWS)/tfa_port.lef,echo '$(PORT_ROUTER_VERSION) $(PORT_DONT_USE)'; $(top_config_head))
 
 $(TOP_STAMPS)/place.key: $(TOP_BUILD)/floorplan.def FORCE
 	$(call content_key,$(TOP_BUILD)/floorplan.def $(TOP_RESULTS)/2_floorplan.sdc flow/tfa_top/post_global_place.tcl flow/tfa_top/post_detail_place.tcl flow/tfa_top/port_buffers.tcl flow/tfa_top/ideal_clock_pins.tcl flow/scan_stitch.tcl $(TOP_REPAIR_SCRIPTS),$(call top_config_section,PLACE))
