@@ -172,3 +172,69 @@ No layout was built from T14. A routed change needs the first two mended in
 the same ECO (hold buffers on the five, and a faster path or stage for the
 row returns), the useful-skew step bounded by the new latest register, and
 then the whole sign-off of the new layout, which did not fit in this pass.
+
+Trial T15: T14 routed (not delivered)
+-------------------------------------
+
+T15 put T14's V3 into the routed ECO of R49's tree, as a step ahead of the
+useful-skew step (``flow/tfa_top/trials/tree_align.tcl``, sourced through
+``flow/tfa_top/trials/tree_align.patch``, neither in the flow). It takes the
+gate-clock step's delay buffers and then clkbuf_11_0 out before the core
+gate while the latest top clk_core register is later than 955 ps, takes
+clkbuf_7_1_0 and clkbuf_8_1_0 out of the top's clk_cfg branch, repairs hold
+with the flow's 10 ps margin, and bounds the useful-skew step by the same
+955 ps. It was built by ``make top`` with 4 threads (R50: 8) in a copy of
+R50's build, from R49's tree; the route stage and all after it ran again
+(35 minutes). The stage log:
+
+::
+
+    [INFO FLW-0996] tree align: latest top clk_core register 1021.7 ps (mean 972.3); chain u_core_gate_delay106104 u_core_gate_delay106102 clkbuf_11_0__f__035330_
+    [INFO FLW-0997] tree align: u_core_gate_delay106104 out, latest 996.2 ps (mean 946.8)
+    [INFO FLW-0997] tree align: u_core_gate_delay106102 out, latest 965.6 ps (mean 916.2)
+    [INFO FLW-0997] tree align: clkbuf_11_0__f__035330_ out, latest 949.1 ps (mean 899.7)
+    [INFO FLW-0998] tree align: clk_cfg branch clkbuf_7_1_0__035329_ clkbuf_8_1_0__035329_ out; worst setup -92.8 ps, worst hold -7.3 ps
+    [INFO FLW-0999] tree align: 1573 hold buffers; worst setup -92.8 ps, worst hold 10.0 ps
+    [INFO FLW-0982] useful skew: 268 registers clocked later, worst setup -117.8 ps, worst hold -49.6 ps
+    [INFO FLW-0985] useful skew: 402 cells sized or added after, worst setup -51.2 ps
+
+The hold figure of -49.6 ps (u_cfg.request_wdata[5]) is the flow's session
+with both corners loaded, where the divided clock takes the slow corner's
+latency at the fast one too; flat timing, one corner a session, reads hold
+met (below). T15 routed with no router violation and no antenna violation,
+and its SLVT recovery left 26.69% of the cells SLVT (27.33% of the area).
+
+Flat timing and clock arrival of T15 (``make flat-timing arrival-top``):
+
+=============================================  ==========  ==========  ==========
+Figure                                         R44         R50         T15
+=============================================  ==========  ==========  ==========
+worst setup, flat, func SS                     -65.8       -60.8       -54.4
+TNS, flat, func SS (ns)                        --          -7.6        -7.5
+setup into the partitions, flat                -9.3        -16.0       +35.6
+partitions' outputs into the top, flat         --          --          -48.7
+hold, flat, func SS / FF                       met         +12.4/+5.2  +12.4/+5.4
+hold at FF into the bank macros, flat          met         10.2        5.4
+top clk_core registers, late max               966.3       1,033.1     969.5
+top clk_cfg registers, late max                1,048.1     1,004.6     1,005.6
+paths between clocks over their skew limit     --          0           5
+=============================================  ==========  ==========  ==========
+
+The worst setup path is the parser's u_parser.la_key[3] into
+early_seg_queue[17]; the partitions' outputs into u_admission.row_return
+miss by up to 48.7 ps (u_port0/adm_row_queue[0]), as T14 foresaw. Against
+R44, T15 is better in flat setup and into the partitions, but the latest top
+clk_core register still comes 3.2 ps after R44's (969.5 ps: the useful-skew
+step's buffers overshoot its 955 ps bound, as on R50), and the arrival check
+fails on five paths between clk_cfg and clk_core at up to 124.1 ps of skew
+against 120 ps (u_clocking.port_cfg_reset and port_core_reset, and
+g_distribution[0] against u_cfg.port_addr[1]), where R50 has none: the
+top's clk_cfg registers now spread from 788.8 ps (u_route_table) to 945.1 ps
+(u_cfg.port_addr, midway), 156.2 ps against 120 ps, since the 18 registers
+outside the moved branch stayed. Hold at FF into bank 0's macros fell from
+10.2 ps to 5.4 ps (u_bank0.g_macro[3] wd_in[86]), still met, and is the
+worst hold of the design at FF.
+
+T15 is not in the flow: the clk_cfg branch has to move as a whole, the
+useful-skew bound has to rest on measured arrival, and the row returns need
+a faster path, and then the whole sign-off of the new layout has to run.
