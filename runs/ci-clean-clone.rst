@@ -62,3 +62,14 @@ machine:
 - Commit 6f7146b: the top's part of CI (its flow to GDS, floorplan and route
   checks, early run and equivalence) was run again on the same clone, whose
   partition and earlier steps it leaves as they were: passed in 37 minutes (the same placement, routing and router figures as R34, no router violation, floorplan check passed with 8 chains, early run sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3, final netlist proved equal to the RTL in 35 s).
+- Commit 8236620 ran to the end in 71 minutes with 8 threads and an empty
+  HOME (``ci: benches exit 0, partition checks exit 0, top exit 0``): tests
+  (56), design, bench, coverage and mutants of both levels, the partition's
+  flow with its floorplan and route checks, early run (sdc 22 of 22,
+  constrained 19 of 19, exceptions 3 of 3), placement, grid, slack (30 of
+  30), routing (5 of 5) and equivalence (49 s), and the top's flow to the
+  routed stage with its floorplan and route checks and early run (sdc 21 of
+  21, constrained 19 of 19, exceptions 3 of 3). The CI run before it, on
+  commit 4dde7c6, stopped after 21 minutes when the machine's disk was full
+  (``No space left on device`` while the top's synthesis wrote its netlist);
+  the work folders of earlier layout runs had filled it, and were removed.
