@@ -767,3 +767,12 @@ signal 9), and ran again with ``-j 2``::
             note: black boxes with no layout, taken as their LEF pins: fakeram_256x128
             note: the deck ran on 734 of the die's 3666 windows; --seed draws others
             note: 1318584 markers lie in 15 rules that stock blocks break too, and are not judged
+
+Timing audit of the partition, tried again
+------------------------------------------
+
+``signoff run signoff/tfa_port.toml --only sdc,constrained,exceptions,clocks -j 2`` on P17, at low
+priority beside trials T14 and T15 and a clean-clone CI run: the slack sessions of both modes
+ended within an hour, and the audit's func-mode pass at SS had covered 685 of the 4,748 ports
+after 93 minutes (the count of port entries in its audit table). It was stopped with the
+session, so the four rows stay 'tool:' rows.

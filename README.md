@@ -135,9 +135,9 @@ Open, each in [signoff/pending](signoff/pending) or below:
   checks on the head). The flow's own equivalence (57 s), scan shift (72 chains), floorplan and
   router DRC checks pass on R50.
 - The timing audit (sdc, constrained, exceptions, clocks) runs on one thread and does not end
-  within a session at either level (tried again on P17 in this pass with sign-off 1.6d: 650 of
-  4,748 ports in its func-mode pass at SS after 85 minutes at low priority, stopped to free memory
-  for the routing check; the pass before reached 924 in 2 hours 50 minutes); it is a
+  within a session at either level (tried again on P17 with sign-off 1.6d beside trial T15:
+  685 of 4,748 ports in its func-mode pass at SS after 93 minutes, stopped at the end of the
+  session; earlier tries reached 650 in 85 minutes and 924 in 2 hours 50 minutes); it is a
   `tool:` row in the pending list, with the early run on each placement (in CI) and the project's
   own flat-timing and clock-arrival scripts standing in. The top's levels check needs a whole
   partition run that says PASS, which the audit keeps open.
