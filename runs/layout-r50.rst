@@ -235,6 +235,19 @@ outside the moved branch stayed. Hold at FF into bank 0's macros fell from
 10.2 ps to 5.4 ps (u_bank0.g_macro[3] wd_in[86]), still met, and is the
 worst hold of the design at FF.
 
+Sign-off's slack check ran on T15 alone (``--only slack -j 3``, from the
+trial's copy; electrical, routing, drc, lvs and the other checks were not
+run on it)::
+
+    OPEN  slack        35 of 36 items passed, 4930 s
+            fail setup/func/SS: -0.047177 ns (at least 0), u_admission.lookup[118]$_DFF_P_/QN to u_admission.h_ok[3]$_DFF_P_/D; 205 of 65997 endpoints miss, by 4.508 ns in all
+    figures: period_ns=0.67797 setup_slack_ns=-0.047177 hold_slack_ns=0.001015
+
+Setup is 7.1 ps better than R50's sign-off (-54.3 ps) and 11.9 ps better
+than R44's (-59.1 ps); hold is met at every corner in both modes, but its
+worst is now +1.0 ps at FF in shift mode (u_port0 into bank 0's macros on
+scan_clk; R50 +6.8 ps), +15.1 ps at FF in func mode.
+
 T15 is not in the flow: the clk_cfg branch has to move as a whole, the
 useful-skew bound has to rest on measured arrival, and the row returns need
 a faster path, and then the whole sign-off of the new layout has to run.

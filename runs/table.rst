@@ -98,7 +98,7 @@ work tree between commits, as named.
    "T13", "tfa_top", "R49's final, T12 then T11 (not delivered)", "final (unrouted edits)", "-57.1", "-7,715", "--", "--", "--", "--", "layout-r50.rst"
    "R50", "tfa_top", "18483d4: R49 with useful skew and sizing in the routed ECO", "final, sign-off", "-54.3 (sign-off; flat -60.8, router -60.8)", "-7,623 (flat)", "+5.2 (flat FF)", "--", "0", "223,212", "layout-r50.rst"
    "T14", "tfa_top", "R50's final, top branches' clock buffers taken out (timing only, not delivered)", "final (unrouted edits)", "-60.8 (V3, views)", "--", "-8.5 (V3, FF, 5 ends)", "--", "--", "--", "layout-r50.rst"
-   "T15", "tfa_top", "R49's tree, T14's V3 in the routed ECO ahead of useful skew (4 threads, not delivered)", "final", "-54.4 (flat)", "-7,495 (flat)", "+5.4 (flat FF)", "--", "0", "--", "layout-r50.rst"
+   "T15", "tfa_top", "R49's tree, T14's V3 in the routed ECO ahead of useful skew (4 threads, not delivered)", "final, sign-off slack", "-47.2 (sign-off; flat -54.4)", "-7,495 (flat)", "+1.0 (sign-off FF, shift)", "--", "0", "--", "layout-r50.rst"
 
 Synthesis estimates of the top (flat, the flow's own synthesis script):
 

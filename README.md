@@ -119,8 +119,8 @@ Open, each in [signoff/pending](signoff/pending) or below:
   gain as much, but the partitions' outputs into u_admission.row_return miss setup by up to
   58.1 ps and five endpoints miss hold at FF by up to 8.5 ps. Trial T15 routed it in the ECO
   with hold repair and the useful-skew step bounded at 955 ps (record of run R50; its script and
-  patch in flow/tfa_top/trials/ apply to the flow of commit 6503a70 and are not part of the build): flat setup -54.4 ps, into the partitions +35.6 ps, hold
-  met (+5.4 ps at FF), but the latest top clk_core register at 969.5 ps (3.2 ps past R44's), the
+  patch in flow/tfa_top/trials/ apply to the flow of commit 6503a70 and are not part of the build): sign-off setup -47.2 ps at SS (slack check only), flat setup -54.4 ps, into the partitions +35.6 ps, hold
+  met (flat +5.4 ps at FF, sign-off +1.0 ps at FF in shift mode), but the latest top clk_core register at 969.5 ps (3.2 ps past R44's), the
   partitions' outputs into u_admission.row_return at -48.7 ps, and five paths between clk_cfg and
   clk_core over the 120 ps skew limit (up to 124.1 ps), so R50 stays the delivered layout.
 - Skew (requirement 6, `make arrival-top`): no path between clocks is over its limit at either
