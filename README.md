@@ -30,7 +30,9 @@ again in a clean clone. The top's are from run R50: the scripts of commit 18483d
 65e9d9b) on P17's views, built by `make top` on 8 threads from R49's clean-clone build, whose
 placement and tree it keeps, sign-off 1.6d (`--only slack,electrical,corners,parasitics`, `--only
 size,structure,placement,macros,crossings,equiv,lvs`, `--only routing`, `--only drc` and `--only lvs`). The
-commits after it change no command of the flow, and the RTL of the head (with the admission's
+commits after it change no command of the flow (c539e60 only makes the top's stage keys name the
+partition's LEF by a relative path), trials T14 and T15 on R50 run the scripts in
+flow/tfa_top/trials/ of commit 6503a70 outside the build, and the RTL of the head (with the admission's
 lane mend) synthesizes to R50's netlist byte for byte. Flat timing, the clock arrival check,
 equivalence, scan shift and the floorplan and router DRC checks are the project's own targets on
 R50. The RTL checks (design, bench, coverage, mutants) are `make test` on commit dd49ebc, whose
