@@ -189,13 +189,19 @@ The rates in the table come from the sign-off bench run on the RTL with the two-
 check and the four-stage retire scan.
 
 ``make bench-lanes4`` runs the bench on a copy of the package with ``LANES = 4``: every run above
-but ``reset_min``, three lane runs, which also run there at ``LANES = 1``, since sign-off's list
+but ``reset_min``, four lane runs, which also run there at ``LANES = 1``, since sign-off's list
 holds twelve runs, and ``lanes_queue_pairs``. ``lanes_deadline`` sends one TLP to port 1 and wants
 its frame on mac1 by the deadline, ``lanes_rate`` sends four 8 DW completions for port 0 in every
 beat and wants one beat a cycle at ``LANES = 4`` (1/(2 ceil(4/LANES) - 1) in general), and
 ``lanes_closes`` closes a frame with every start of such beats. ``lanes_queue_pairs`` sends two
 8 DW completions for one queue to each of two ports in every beat and wants one beat a cycle (0.2
-at ``LANES = 1``), then fills queue 0 with such pairs while mac0 stalls. Admission also asserts at
+at ``LANES = 1``), then fills queue 0 with such pairs while mac0 stalls. ``lanes_unrouted`` puts
+an unrouted completion between two starts of one queue in a beat, with exact route keys so that
+key 0x0000 matches nothing: with two 9 DW completions for queue 0 of port 0 around a 10 DW
+unrouted one in every beat at FRAME_LIMIT 16, every frame must hold one completion and
+DROP_UNROUTED must count every unrouted one; then, with mac1 stalled on a posted write of one
+requester to port 1, that requester's next write follows two completions and an unrouted one to
+port 0 in a beat and must start a frame of its own that leaves after the write at port 1. Admission also asserts at
 most ``LANES`` starts of a port in a part, three closes a port in a beat, and each queue's space
 and fill after a part as the segments that went leave them. The tracker asserts that the end
 count of a start that goes is its queue's admitted count plus one.

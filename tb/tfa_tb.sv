@@ -1124,6 +1124,7 @@ module tfa_tb;
       "lanes_rate": run_lanes_rate();
       "lanes_closes": run_lanes_closes();
       "lanes_queue_pairs": run_lanes_queue_pairs();
+      "lanes_unrouted": run_lanes_unrouted();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -2270,6 +2271,133 @@ module tfa_tb;
     wait_fabric(2000, "four closes a beat for port 0");
     drain();
     reg_write(REG_FRAME_LIMIT, 32'd512);
+  endtask
+
+  // An unrouted TLP between two starts of one queue in a part. Route entry e takes key
+  // 0x1000 + e exactly to global queue e, so key 0x0000 matches nothing.
+  // Input A: beats of a 9-DW completion for queue 0 of port 0 at DW 0, a 10-DW unrouted
+  // completion at DW 9 and another 9-DW completion for the same queue at DW 19, with
+  // FRAME_LIMIT 16 at port 0 and a deadline of 1500. Any two of the completions pass the limit,
+  // so each frame must hold one, and DROP_UNROUTED counts every unrouted one.
+  // Input B: a posted write of requester 0x0F00 to queue 0 of port 1 waits there with mac1
+  // stalled. A beat later opens a 9-DW completion frame on queue 0 of port 0, and the next beat
+  // holds a second 9-DW completion for it, an unrouted 10-DW completion and the requester's next
+  // write, to queue 0 of port 0. The write moves to another queue, so it must start a frame of
+  // its own, and that frame must leave only after the write at port 1 was sent.
+  task automatic run_lanes_unrouted();
+    localparam int BEATS = 16;
+    localparam int LIMIT = 16;
+    Tlp a;
+    Tlp u;
+    Tlp b;
+    Tlp w1;
+    Tlp w2;
+    int count;
+    int first_eof;
+    int second_sof;
+    int beat_cycle;
+    int unrouted_before;
+    bit [31:0] value;
+    start_up(0);
+    for (int e = 0; e < 32; e++) begin
+      reg_write(REG_ROUTE_KEY + 16'(e), {16'hffff, 16'h1000 + 16'(e)});
+      reg_write(REG_ROUTE_DEST + 16'(e), route_dest_reg(e));
+    end
+    program_ports(1500, LIMIT_RESET);
+    reg_write(REG_FRAME_LIMIT, 32'(LIMIT));
+    set_macs(MAC_READY);
+    drain();
+    sb.log_frames = 1;
+    sb.frame_log.delete();
+
+    // input A, left out with +unrouted_input_b to see input B alone
+    if (!$test$plusargs("unrouted_input_b")) begin
+      a = build_tlp(stim.next_id, 16'h0e70, 16'h1000, K_CPLD, 6, 0, 0, 0);
+      u = build_tlp(stim.next_id + 1, 16'h0e70, 16'h0000, K_CPLD, 7, 0, 0, 0);
+      b = build_tlp(stim.next_id + 2, 16'h0e70, 16'h1000, K_CPLD, 6, 0, 0, 0);
+      stim.next_id += 3;
+      a.port = 0;
+      b.port = 0;
+      if (a.dw.size() != 9 || u.dw.size() != 10 || b.dw.size() != 9)
+        fail($sformatf("input A: TLPs of %0d, %0d and %0d DW, expected 9, 10 and 9", a.dw.size(), u.dw.size(),
+                       b.dw.size()));
+      reg_read(REG_DROP_UNROUTED, value);
+      unrouted_before = int'(value);
+      for (int n = 0; n < BEATS; n++) begin
+        stim.send(a, 0, 1);
+        stim.send(u);
+        stim.send(b);
+      end
+      wait_fabric(400, "input A");
+      drain();
+      count = 0;
+      foreach (sb.frame_log[i]) begin
+        if (sb.frame_log[i].port == 0) begin
+          count++;
+          if (sb.frame_log[i].tlps != 1 || sb.frame_log[i].payload > LIMIT)
+            fail($sformatf("input A: port 0 queue %0d frame of %0d TLPs and %0d DW at FRAME_LIMIT %0d (sent at %0d)",
+                           sb.frame_log[i].queue % QUEUES, sb.frame_log[i].tlps, sb.frame_log[i].payload, LIMIT,
+                           sb.frame_log[i].sof));
+        end
+      end
+      if (count != 2 * BEATS)
+        fail($sformatf("input A: %0d frames on port 0 for %0d completions", count, 2 * BEATS));
+      reg_read(REG_DROP_UNROUTED, value);
+      if (int'(value) != unrouted_before + BEATS)
+        fail($sformatf("input A: DROP_UNROUTED %0d after %0d unrouted TLPs, %0d before", value, BEATS, unrouted_before));
+      note($sformatf("input A: %0d completions in %0d frames of one each, DROP_UNROUTED %0d", 2 * BEATS, count, value));
+    end
+
+    // input B
+    set_deadlines(64);
+    sb.mac_set_mode(1, MAC_STALL);
+    sb.frame_log.delete();
+    w1 = build_tlp(stim.next_id, 16'h0f00, 16'h1008, K_MWR, 2, 0, 0, 0);
+    a = build_tlp(stim.next_id + 1, 16'h0e71, 16'h1000, K_CPLD, 6, 0, 0, 0);
+    b = build_tlp(stim.next_id + 2, 16'h0e71, 16'h1000, K_CPLD, 6, 0, 0, 0);
+    u = build_tlp(stim.next_id + 3, 16'h0e71, 16'h0000, K_CPLD, 7, 0, 0, 0);
+    w2 = build_tlp(stim.next_id + 4, 16'h0f00, 16'h1000, K_MWR, 2, 0, 0, 0);
+    stim.next_id += 5;
+    w1.port = 1;
+    a.port = 0;
+    b.port = 0;
+    w2.port = 0;
+    if (w1.dw.size() != 5 || w2.dw.size() != 5)
+      fail($sformatf("input B: writes of %0d and %0d DW, expected 5", w1.dw.size(), w2.dw.size()));
+    alone(w1, 200);
+    stim.send(a, 0, 1);
+    stim.send(b, 0, 1);
+    stim.send(u);
+    stim.send(w2);
+    wait_fabric(600, "input B");
+    beat_cycle = last_accept;
+    while (cycle - beat_cycle < 600)
+      tick();
+    sb.mac_set_mode(1, MAC_READY);
+    drain();
+    first_eof = -1;
+    second_sof = -1;
+    foreach (sb.frame_log[i]) begin
+      if (sb.frame_log[i].port == 1 && sb.frame_log[i].writes > 0)
+        first_eof = sb.frame_log[i].eof;
+      if (sb.frame_log[i].port == 0 && sb.frame_log[i].writes > 0) begin
+        second_sof = sb.frame_log[i].sof;
+        if (!sb.frame_log[i].first_posted || sb.frame_log[i].first_requester != 16'h0f00)
+          fail($sformatf("input B: the fenced write is not the first of its frame on port 0 (%0d TLPs, %0d DW, first from requester %h)",
+                         sb.frame_log[i].tlps, sb.frame_log[i].payload, sb.frame_log[i].first_requester));
+      end
+      if (sb.frame_log[i].port == 0 && sb.frame_log[i].payload > LIMIT && sb.frame_log[i].tlps > 1)
+        fail($sformatf("input B: port 0 frame of %0d TLPs and %0d DW at FRAME_LIMIT %0d", sb.frame_log[i].tlps,
+                       sb.frame_log[i].payload, LIMIT));
+    end
+    if (first_eof < 0 || second_sof < 0)
+      fail($sformatf("input B: write frames seen on port 1 %0d and port 0 %0d", first_eof >= 0, second_sof >= 0));
+    if (second_sof <= first_eof)
+      fail($sformatf("input B: the write on port 0 started at %0d, its requester's earlier write on port 1 ended at %0d",
+                     second_sof, first_eof));
+    note($sformatf("input B: write on port 1 sent by %0d, the fenced write's own frame on port 0 from %0d (beat at %0d)",
+                   first_eof, second_sof, beat_cycle));
+    sb.log_frames = 0;
   endtask
 
   // Beats of four 8-DW completions at DW 0, 8, 16 and 24 with fab_valid held high and every MAC

@@ -82,6 +82,21 @@ module tfa_tb_scoreboard;
   int last_eof_cycle[PORTS];
   int queue_frames[GLOBAL_QUEUES];
 
+  // Frames checked while log_frames is set, for runs that judge what each frame holds.
+  typedef struct {
+    int port;
+    int queue;
+    int tlps;
+    int payload;
+    int sof;
+    int eof;
+    bit [15:0] first_requester;
+    bit first_posted;
+    int writes;
+  } frame_note_t;
+  bit log_frames;
+  frame_note_t frame_log[$];
+
   // MAC MODELS
   int mac_mode[PORTS];
   int mac_percent[PORTS];
@@ -148,6 +163,8 @@ module tfa_tb_scoreboard;
     beat_serial = 0;
     sent_cycle = -1;
     frames_checked = 0;
+    log_frames = 0;
+    frame_log.delete();
     tlps_checked = 0;
     tlps_lost = 0;
     failed = 0;
@@ -669,6 +686,22 @@ module tfa_tb_scoreboard;
       last_sof_cycle[port] = sof_cycle;
       last_eof_cycle[port] = eof_cycle;
       queue_frames[queue]++;
+      if (log_frames) begin
+        frame_note_t n;
+        n.port = port;
+        n.queue = queue;
+        n.tlps = count;
+        n.payload = payload;
+        n.sof = sof_cycle;
+        n.eof = eof_cycle;
+        n.first_requester = taken[0].requester;
+        n.first_posted = taken[0].posted;
+        n.writes = 0;
+        foreach (taken[i])
+          if (taken[i].posted)
+            n.writes++;
+        frame_log.push_back(n);
+      end
       if (verbose)
         $display("NOTE cycle %0d port %0d queue %0d frame %0d: %0d TLPs %0d DW%s%s", eof_cycle, port,
                  queue % QUEUES, seq, count, payload, version_flags[0] ? " TRUNC" : "", err ? " ERR" : "");

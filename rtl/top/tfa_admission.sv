@@ -557,9 +557,11 @@ module tfa_admission
   // With more lanes a part can hold several starts of one queue. Every sum
   // that a start needs of the earlier starts of its queue is made a cycle
   // ahead with the target, once for each earlier start that may close last,
-  // so that the decision only selects among them with the close bits. The
-  // part's range is left out, because the earlier starts of a queue are in
-  // range whenever the later one is.
+  // so that the decision only selects among them with the close bits. A
+  // start and the continuation are members of a run only when both they and
+  // the target hold a routed start, so the queue field of a slot without one
+  // (an unrouted TLP) never counts. The part's range is left out, because
+  // the earlier starts of a queue are in range whenever the later one is.
   logic [3:0][3:0]              run_member;     // earlier start j of the target on the queue of start k
   logic [3:0][TAKEN_W-1:0]      taken_before;   // lengths of the earlier starts of its queue
   logic [3:0][TAKEN_W-1:0]      taken_through;  // and its own
@@ -615,7 +617,7 @@ module tfa_admission
           logic [4:0]              ahead_taken;
 
           // earlier starts of its queue, and the continuation
-          cont_member = run_valid[b][0] && !run_gone[b][0] && (run_queue[b][0] == run_queue[b][k+1]);
+          cont_member = run_valid[b][0] && !run_gone[b][0] && run_valid[b][k+1] && (run_queue[b][0] == run_queue[b][k+1]);
           cont_width = cont_member ? run_last[b][0] + 5'd1 : 5'd0;
           for (int j = 0; j < 4; j++) begin
             member[j] = (j < k) && run_valid[b][j+1] && (run_queue[b][j+1] == run_queue[b][k+1]);
@@ -651,7 +653,7 @@ module tfa_admission
 
           if (run_source == 2'(b)) begin
             for (int j = 0; j < 4; j++) begin
-              run_member[k][j] <= member[j] && !run_gone[b][j+1];
+              run_member[k][j] <= member[j] && !run_gone[b][j+1] && run_valid[b][k+1];
               run_length[k][j] <= run[j];
             end
             taken_before[k] <= taken;
