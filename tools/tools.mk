@@ -312,10 +312,10 @@ phase-port: $(XCHECK)/cells_L.v $(XCHECK)/cells_SL.v
 # puts the reset, and it fails that way at LANES = 1 too with other seeds.
 LANES4 = $(BUILD)/lanes4
 LANES4_TESTS = lanes_deadline lanes_rate lanes_closes workload deadline length_end_start length_end_continuation \
-  ordering errors ecc phase resets reset_sweep review_a review_b corners lanes_queue_pairs
+  ordering errors ecc phase resets reset_sweep review_a review_b corners lanes_queue_pairs lanes_unrouted
 # The lane tests also run at the delivered LANES = 1 here, since sign-off's
 # bench holds twelve runs.
-LANES1_TESTS = lanes_deadline lanes_rate lanes_closes
+LANES1_TESTS = lanes_deadline lanes_rate lanes_closes lanes_unrouted
 LANES4_FILES = $(LANES4)/tfa_pkg.sv $(filter-out rtl/common/tfa_pkg.sv,$(shell cat tb/tfa_tb.f)) $(CELL_MODELS)
 
 .PHONY: bench-lanes4
