@@ -141,6 +141,9 @@ for {set round 0} {$round < 2} {incr round} {
 }
 utl::info FLW 974 "routed ECO: [llength $eco_added] hold buffers at bank macro inputs"
 
+# TREE ALIGN
+source $::env(TOP_FLOW_DIR)/tree_align.tcl
+
 # USEFUL SKEW
 source $::env(TOP_FLOW_DIR)/useful_skew.tcl
 

@@ -10,10 +10,14 @@
 #
 # A register qualifies while its worst setup slack as a capture is under 0,
 # its launched paths keep the margin after one more buffer, its hold keeps the
-# margin, and its clock, by a fixed estimate of one buffer's delay, stays no
-# later than the latest of the top's other clk_core registers. Wire and load
-# can make a buffer slower than the estimate, so the latest register can
-# still move out by a few ps.
+# margin, and its clock stays no later than the latest of the top's other
+# clk_core registers (or the tree-align bound, if lower). For slack the step
+# is a fixed estimate of one buffer's delay (skew_step). For the bound it is
+# the delay that a skew buffer took once routed (skew_routed_step: 33.4 ps
+# from one skew buffer's input to the next on trial T15, against 22 ps in the
+# session), and each buffer already in front of the register adds what the
+# session did not see of it (skew_routed_step - skew_step), since a new net
+# has no extracted wire in the session.
 #
 # Sourced by routed_eco.tcl on the extracted wires; it adds to eco_added and
 # eco_nets, which are legalized and routed there.
@@ -23,6 +27,7 @@ set skew_step 22.0
 set skew_setup_margin 10.0
 set skew_hold_margin 15.0
 set skew_rounds 4
+set skew_routed_step 36.0
 
 # Hold is judged at the fast corner, where the buffer takes about 0.7 of its
 # slow-corner delay.
@@ -39,6 +44,9 @@ foreach pin [all_registers -clock [get_clocks clk_core] -edge_triggered -clock_p
     continue
   }
   set skew_latest [expr {max($skew_latest, [get_property $pin arrival_max_rise])}]
+}
+if {[info exists ::tree_align_core_cap]} {
+  set skew_latest [expr {min($skew_latest, $::tree_align_core_cap)}]
 }
 utl::info FLW 980 [format "useful skew: latest top clk_core register at %.1f ps" $skew_latest]
 
@@ -129,7 +137,9 @@ for {set round 0} {$round < $skew_rounds} {incr round} {
       continue
     }
     set clock_pin [get_pins $name/CLK]
-    if {[get_property $clock_pin arrival_max_rise] + $skew_step > $skew_latest
+    set in_front [expr {[dict exists $skew_moved $name] ? [dict get $skew_moved $name] : 0}]
+    if {[get_property $clock_pin arrival_max_rise] + $in_front * ($skew_routed_step - $skew_step)
+          + $skew_routed_step > $skew_latest
         || [skew_pin_slack $cell output slack_max] - $skew_step < $skew_setup_margin
         || [skew_pin_slack $cell input slack_min] - $skew_fast_step < $skew_hold_margin} {
       continue
