@@ -123,3 +123,66 @@ Not checked
   the new sums.
 * LANES = 2 and 3 were not synthesized or simulated.
 * Sign-off was not run.
+
+A slot without a routed start in a queue run
+--------------------------------------------
+
+With LANES above 1 an unrouted TLP between two starts of one queue in a part
+let the second start pass FRAME_LIMIT, or pass its fence and overtake its
+requester's earlier write. Block g_runs took start j as a member of target
+slot k's run when j was valid and on k's queue, without asking whether slot k
+held a routed start. The unrouted TLP's slot is not valid but carries the
+queue field of the starts around it, so it became a member of that queue's
+run, the first-close follow moved the last close to it, and the real start
+after it was judged against the empty run from there.
+
+The mend (commit 3d83f32) registers run_member and the continuation's
+membership only for a target slot that holds a routed start
+(run_valid[b][k+1]). The sums made for an invalid target are then never
+selected, and the follow and the decision only walk over starts that exist.
+The rest of the part's decision was read for other places where a slot
+without a routed start counts as one: the decision's close, open and FIFO
+terms and the port counts select on run_member or t_range, and the overlay
+hits on t_range, so none is left.
+
+Tests. ``lanes_unrouted`` in ``make bench-lanes4`` runs the two inputs of
+the fault: beats of a 9 DW completion, a 10 DW unrouted one and another 9 DW
+completion for one queue at FRAME_LIMIT 16 (input A), then a requester's
+write held at port 1 by a stalled mac1 and its next write behind two
+completions and an unrouted TLP to port 0 (input B). On the RTL of commit
+8141146 at LANES = 4 it fails on input A (``port 0: frame of 2 TLPs with
+payload 18 DW over FRAME_LIMIT 16``) and, run with ``+unrouted_input_b``,
+on input B (``ordering: posted write 0 of requester 0f00 sent at cycle 2712
+after its write 1``). With the mend it passes: 32 completions in 32 frames,
+DROP_UNROUTED 16, and the write's own frame starting 26 cycles after the
+earlier write was sent. ``make bench-lanes4`` on the mended RTL: all 18 runs
+at LANES = 4 and the four lane runs at LANES = 1 pass (workload 0.9305,
+lanes_queue_pairs 1.0000 beats a cycle).
+
+Synthesis (``make synth-admission``, 2 threads, figures in ps):
+
+=============================================  =====  ====  ============================
+RTL                                            LANES  Miss  Latest path (estimate)
+=============================================  =====  ====  ============================
+8141146, before the mend                       4      63    apply_end[20] -> lookup[114]
+target's valid in member (first form)          4      98    apply_end[21] -> lookup[151]
+target's valid in run_member only              4      93    apply_end[30] -> lookup[35]
+valid in member and continuation               4      65    apply_end[10] -> lookup[72]
+3d83f32: valid in run_member and continuation  4      63    h_stage[4] -> lookup[119]
+65e9d9b (R50) and 3d83f32                      1      14    d_end[0] -> lookup[168]
+=============================================  =====  ====  ============================
+
+The mend does not touch the latest paths, which run through the deadline
+report and the state update into the queue lookup; the forms differ by how
+synthesis maps those adders (the first form's netlist is 1,201 cells smaller
+and 35 ps slower on that path). The kept form misses by 63 ps, as before the
+mend.
+
+At LANES = 1 the admission synthesized alone from R50's RTL (commit
+65e9d9b) and from the mended RTL gives the same netlist byte for byte
+(SHA-256 59e1ff57...f690), and ``make equiv-admission`` proves R50's
+netlist equal to the mended RTL (7 s). The whole top synthesized at LANES = 1
+from R50's RTL and from the mended RTL gives one netlist byte for byte
+(SHA-256 a105aada...d3ca), which holds the admission and the tracker, so the
+delivered netlist is unchanged. At LANES = 4 the mended netlist is proved
+equal to its RTL (10 s).
