@@ -776,3 +776,29 @@ priority beside trials T14 and T15 and a clean-clone CI run: the slack sessions 
 ended within an hour, and the audit's func-mode pass at SS had covered 685 of the 4,748 ports
 after 93 minutes (the count of port entries in its audit table). It was stopped with the
 session, so the four rows stay 'tool:' rows.
+
+Partition P17 built again, whole run started
+--------------------------------------------
+
+``signoff run signoff/tfa_port.toml -j 3`` (sign-off 1.6d, niced) on the partition that R51's
+clean build made again (P17's layout, figure for figure). It was stopped after 62 minutes to
+give the machine to the top's whole run, with every check that had reported passing::
+
+    PASS  lock, size (2 of 2), placement (4 of 4), design (14 of 14), structure (7 of 7)
+    PASS  crossings    3 of 3 items passed, 214 s
+    PASS  lvs          7 of 7 items passed, 408 s
+    PASS  grid         7 of 7 items passed, 425 s
+    PASS  equiv        5 of 5 items passed, 611 s
+    PASS  coverage     4 of 4 items passed, 1516 s
+    PASS  bench        16 of 16 items passed, 1730 s
+    PASS  power        5 of 5 items passed, 1897 s
+    PASS  rtl          6 of 6 items passed, 1917 s
+    PASS  parasitics, electrical (13 of 13), slack (30 of 30), corners (11 of 11), 2089 s
+    PASS  ir           2 of 2 items passed, 2290 s
+    PASS  routing      5 of 5 items passed, 3096 s
+    PASS  gatesim      22 of 22 items passed, 3720 s
+
+drc and mutants had not reported. The timing audit's func-mode pass at SS had covered 411 of the
+4,748 ports 27 minutes after it started (the count of port entries in its audit table), so the
+four audit rows stay 'tool:' rows, and the top's levels check has no whole partition run that
+says PASS.
