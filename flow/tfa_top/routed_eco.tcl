@@ -170,3 +170,6 @@ foreach name [lsort -unique $eco_nets] {
 }
 global_route -end_incremental
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+
+# ELECTRICAL LIMITS
+source $::env(TOP_FLOW_DIR)/electrical_eco.tcl
