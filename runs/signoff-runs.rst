@@ -802,3 +802,69 @@ drc and mutants had not reported. The timing audit's func-mode pass at SS had co
 4,748 ports 27 minutes after it started (the count of port entries in its audit table), so the
 four audit rows stay 'tool:' rows, and the top's levels check has no whole partition run that
 says PASS.
+
+Whole run on the top R52
+------------------------
+
+``signoff run signoff/tfa_top.toml -j 4 --record`` (sign-off 1.6d) on R52 (the scripts of commit
+2f56e0c, RTL of 3d83f32, on P17's views), alone on the machine but for the project's flat timing,
+equivalence and scan runs in its first half hour. After 2 hours 17 minutes every check had
+reported but the timing audit, drc, lvs, routing, ir, mutants, levels and goals::
+
+    PASS  lock (2 of 2), size (2 of 2), design (14 of 14), structure (6 of 6)
+    N/A   frozen, rebuilt (nothing listed), antenna (the kit has no antenna rules)
+    PASS  equiv        6 of 6 items passed, 447 s
+    PASS  grid         7 of 7 items passed, 1308 s
+    PASS  placement    4 of 4 items passed, 1506 s
+    PASS  coverage     3 of 3 items passed, 1596 s
+    PASS  bench        16 of 16 items passed, 2050 s
+    PASS  rtl          6 of 6 items passed, 2234 s
+    PASS  crossings    4 of 4 items passed, 3412 s
+    PASS  gatesim      24 of 24 items passed, 3670 s
+    PASS  macros       11 of 11 items passed, 4719 s
+    PASS  power        4 of 4 items passed, 4920 s
+    PASS  electrical   13 of 13 items passed, 5020 s
+    PASS  parasitics   3 of 3 items passed, 5024 s
+    OPEN  slack        35 of 36 items passed, 5031 s
+            fail setup/func/SS: -0.05498 ns (at least 0), u_admission.lookup[79]$_DFF_P_/QN to u_admission.h_ok[2]$_DFF_P_/D; 244 of 65997 endpoints miss, by 5.785 ns in all
+    PASS  corners      11 of 11 items passed, 5032 s
+
+Every electrical limit is met at every corner in both modes (worst slew u_port1/in_data[918] at
+295.9 ps against its 306.9 ps, worst capacitance 17.0 fF on hold203909/Y against 23.0 fF), where
+R51 failed on hold208555/Y at 521.5 ps. The slack reports give setup -55.0 ps at SS, +79.4 ps at
+TT and +105.0 ps at FF in func mode and +310.0 ps at SS in shift mode; hold +24.3 ps at SS,
++15.4 ps at TT and +0.8 ps at FF in both modes, the last on u_port0's bank writes into
+u_bank0.g_macro[3] (an estimate, on the macros' typical-only views; R50 +6.8 ps); the MAC outputs
++58.9 ps at SS (mac1_data[910]).
+
+The drc check was then running two windows at a time beside the two single-threaded audit
+sessions (162 of its windows in about 50 minutes), which would have taken the run past the
+session, so the run was stopped at 2 hours 18 minutes. The audit's port pass had covered 925 of
+the top's 5,477 pins in func mode at SS and 1,107 in shift mode after about 54 minutes (the count
+of port entries in its audit tables). The checks that had not reported ran in a run of their own
+(below).
+
+``signoff run signoff/tfa_top.toml --only drc,lvs,routing,ir,mutants,levels,goals -j 10`` on R52,
+alone on the machine, 2 hours 6 minutes::
+
+    PASS  mutants      2 of 2 items passed, 1417 s
+    PASS  lvs          7 of 7 items passed, 3374 s
+            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+    PASS  ir           2 of 2 items passed, 4912 s
+    PASS  drc          3 of 3 items passed, 5402 s
+            note: the deck ran on 734 of the die's 3666 windows; --seed draws others
+    PASS  routing      5 of 5 items passed, 6956 s
+    OPEN  levels       0 of 1 items passed, 0 s
+            fail tfa_port: no run of its own has judged this GDS; see 'signoff help levels' [open: tool: ...]
+    OPEN  goals        0 of 1 items passed, 0 s
+            error bench_ingress_beats_per_cycle: this run measured no figure bench_ingress_beats_per_cycle; ...
+    figures: wire_length_um=4.414e+06
+
+The static IR drop is 1.77% on VDD and 1.74% on VSS (an estimate: the power of the macros and
+partitions is what their views state). The mutant check caught 26 of 30 and 15 of 20 control
+mutants (verification plan, section Mutants). goals measured no workload figure in this run,
+since bench ran in the whole run, and stays open under its pending row (0.9475 against 1.0);
+levels stays open under its 'tool:' row. Together the two runs judged every check of the
+configuration on R52 but the timing audit (sdc, constrained, exceptions, clocks), which the first
+run stopped within its port pass, and faults and record, which report at the end of a whole run
+and so did not report.

@@ -99,6 +99,8 @@ work tree between commits, as named.
    "R50", "tfa_top", "18483d4: R49 with useful skew and sizing in the routed ECO", "final, sign-off", "-54.3 (sign-off; flat -60.8, router -60.8)", "-7,623 (flat)", "+5.2 (flat FF)", "--", "0", "223,212", "layout-r50.rst"
    "T14", "tfa_top", "R50's final, top branches' clock buffers taken out (timing only, not delivered)", "final (unrouted edits)", "-60.8 (V3, views)", "--", "-8.5 (V3, FF, 5 ends)", "--", "--", "--", "layout-r50.rst"
    "T15", "tfa_top", "R49's tree, T14's V3 in the routed ECO ahead of useful skew (4 threads, not delivered)", "final, sign-off slack", "-47.2 (sign-off; flat -54.4)", "-7,495 (flat)", "+1.0 (sign-off FF, shift)", "--", "0", "--", "layout-r50.rst"
+   "R51", "tfa_top", "9ed4967: R49's tree with tree align before useful skew in the routed ECO (RTL of 3d83f32)", "final, sign-off (part)", "-55.0 (sign-off; flat -61.8, router -61.8)", "-8,948 (flat)", "+4.5 (flat FF)", "--", "0", "223,289", "layout-r51.rst"
+   "R52", "tfa_top", "2f56e0c: R51 with the electrical step after routing (RTL of 3d83f32)", "final, sign-off", "-55.0 (sign-off; flat -61.8, router -61.8)", "-8,947 (flat)", "+4.7 (flat FF)", "--", "0", "223,292", "layout-r52.rst"
 
 Synthesis estimates of the top (flat, the flow's own synthesis script):
 
