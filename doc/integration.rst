@@ -55,9 +55,9 @@ the SDC's drivers on the ports. The MAC registers lie inside the partitions, beh
 the partition's own tree. The insertion limits are 645 ps to core flops and 765 ps to
 divided-clock flops, and the skew within a group must stay within 120 ps across the hierarchy.
 ``make top`` writes the table from the routed database (``build/tfa_top/abstract/clock_latency.rst``,
-by ``flow/tfa_top/latency_table.py``), and the one below is that file of run R50.
+by ``flow/tfa_top/latency_table.py``), and the one below is that file of run R52.
 
-.. list-table:: Clock arrival at the port registers, run R50
+.. list-table:: Clock arrival at the port registers, run R52
    :header-rows: 1
    :widths: 30 12 15 15 14 14
 
@@ -69,51 +69,51 @@ by ``flow/tfa_top/latency_table.py``), and the one below is that file of run R50
      - Mean, fast (ps)
    * - fab_valid, fab_data, fab_sop, fab_eop, fab_ready
      - clk_core
-     - 888.7 to 925.6
-     - 552.1 to 582.2
-     - 909.4
-     - 571.8
+     - 820.5 to 856.0
+     - 512.5 to 541.5
+     - 841.3
+     - 532.2
    * - sync_pulse
      - clk_core
-     - 910.4 to 910.4
-     - 579.0 to 579.0
-     - 909.4
-     - 571.8
+     - 841.6 to 841.6
+     - 539.0 to 539.0
+     - 841.3
+     - 532.2
    * - mac0_*
      - clk_mac0
-     - 866.4 to 877.9
-     - 541.2 to 555.8
-     - 869.2
-     - 544.1
+     - 866.5 to 878.0
+     - 541.3 to 555.9
+     - 869.3
+     - 544.2
    * - mac1_*
      - clk_mac1
-     - 862.7 to 874.2
-     - 538.8 to 553.4
-     - 865.5
-     - 541.7
+     - 862.9 to 874.4
+     - 539.0 to 553.6
+     - 865.7
+     - 541.9
    * - mac2_*
      - clk_mac2
-     - 879.5 to 891.0
-     - 547.1 to 561.7
-     - 882.3
-     - 550.0
+     - 879.6 to 891.1
+     - 547.2 to 561.8
+     - 882.4
+     - 550.1
    * - mac3_*
      - clk_mac3
-     - 882.9 to 894.4
-     - 549.1 to 563.7
-     - 885.7
-     - 552.0
+     - 883.1 to 894.6
+     - 549.3 to 563.9
+     - 885.9
+     - 552.2
    * - cfg_*
      - clk_cfg
-     - 851.1 to 872.3
-     - 534.0 to 547.8
-     - 864.2
-     - 538.0
+     - 790.6 to 898.2
+     - 498.7 to 564.9
+     - 799.9
+     - 505.6
 
 The clk_core and clk_cfg means are those of the top's own registers, as sign-off reads the
-partitions by their timing views. The partitions' clk_core registers are clocked within 39 ps of
-the top's (means of 871.1 to 891.3 ps against 909.6 ps at SS, R50, flat timing), and their
-clk_cfg registers at 901.6 to 902.6 ps.
+partitions by their timing views. The partitions' clk_core registers are clocked 30 to 50 ps
+after the top's (means of 871.3 to 891.5 ps against 841.3 ps at SS, R52, flat timing), and their
+clk_cfg registers at 901.8 to 902.7 ps.
 
 Resets
 ======

@@ -8,59 +8,57 @@ hardened port partition (`tfa_port`, placed four times) inside a top (`tfa_top`)
 macros. The specification is [doc/specification.rst](doc/specification.rst), the ports and
 registers are in [doc/interface.rst](doc/interface.rst).
 
-![Routed port partition, run P17](doc/tfa_port_layout.png) ![Routed top, run R50](doc/tfa_top_layout.png)
+![Routed port partition, run P17](doc/tfa_port_layout.png) ![Routed top, run R52](doc/tfa_top_layout.png)
 
 **Not signed off.** Both levels are routed to GDS from one make target, with no router violation,
 and their last netlists are proved equal to the RTL. The partition passes every check of its
-sign-off run but the timing audit, which does not end within a session. The top (R50) was judged
-in sign-off by slack, electrical, corners, parasitics, size, structure, placement, equiv, macros,
-crossings, routing, drc and lvs, which pass but slack. Setup misses by 54.3 ps at SS on the top's own paths in the
-admission and the parser. Hold is met at every corner in both modes, and every electrical limit
-is met. Flat timing misses setup on the same paths and into partition 0, the top's clock
-insertion is over its cap, and the top's clk_core registers spread past the skew limit. ir, grid,
-power, antenna, gatesim and the RTL checks of a whole run were not run on R50. The open items are
-listed below and in [signoff/pending](signoff/pending).
+sign-off run but the timing audit, which does not end within a session. The top (R52) had its
+whole sign-off run: every check passes but slack (setup -55.0 ps at SS on the top's own paths in the admission
+and the parser), levels and goals, which are open, and the timing audit, which does not end within
+a session. Hold is met at every corner in both modes, and every electrical limit is met. Flat timing misses setup on the top's own paths and on the
+partitions' outputs into u_admission.row_return, the top's clock insertion is over its cap, and
+the top's clk_core registers spread past the skew limit. The open items are listed below and in
+[signoff/pending](signoff/pending).
 
 ## Targets and results
 
 Figures name their run (records in [runs/](runs/table.rst)) and the commit they come from. The
 partition figures are from run P17, the scripts of commit 17ac2ea built on 8 threads as CI builds
 them, which give P16's DEF again (RTL of commit 30e2cea for the partition); this pass built P17
-again in a clean clone. The top's are from run R50: the scripts of commit 18483d4 (RTL of commit
-65e9d9b) on P17's views, built by `make top` on 8 threads from R49's clean-clone build, whose
-placement and tree it keeps, sign-off 1.6d (`--only slack,electrical,corners,parasitics`, `--only
-size,structure,placement,macros,crossings,equiv,lvs`, `--only routing`, `--only drc` and `--only lvs`). The
-commits after it change no command of the flow (c539e60 only makes the top's stage keys name the
-partition's LEF by a relative path), trials T14 and T15 on R50 run the scripts in
-flow/tfa_top/trials/ of commit 6503a70 outside the build, and the RTL of the head (with the admission's
-lane mend) synthesizes to R50's netlist byte for byte. Flat timing, the clock arrival check,
+again from an empty build folder, figure for figure. The top's are from run R52: the scripts of
+commit 2f56e0c and the RTL of commit 3d83f32 (whose LANES = 1 netlist is R50's byte for byte) on
+P17's views, built by `make port` and `make top` on 8 threads from an empty build folder, and the
+whole sign-off run of sign-off 1.6d (`signoff run signoff/tfa_top.toml -j 4 --record`, stopped
+after 2 hours 18 minutes with every check reported but the timing audit, drc, lvs, routing, ir,
+mutants, levels and goals, which ran next in `--only drc,lvs,routing,ir,mutants,levels,goals -j 10`). The
+commits after 2f56e0c change no command of the flow. Flat timing, the clock arrival check,
 equivalence, scan shift and the floorplan and router DRC checks are the project's own targets on
-R50. The RTL checks (design, bench, coverage, mutants) are `make test` on commit dd49ebc, whose
-RTL is the head's; figures marked R47 come from the last whole sign-off run, on an earlier layout.
+R52. Run R51 (scripts of commit 9ed4967) is R52 without the electrical step; trials T14 and T15
+on R50 run the scripts in flow/tfa_top/trials/ of commit 6503a70 outside the build.
 
 | Target (specification) | Limit | Partition `tfa_port` | Top `tfa_top` |
 |---|---|---|---|
-| Clock period, SS | 677.966 ps | final +19.9 ps; sign-off setup +30.0 ps | sign-off -54.3 ps at SS on 224 of 65,997 ends, TNS -5.4 ns (u_admission.lookup into h_ok; R49 -86.1 ps, R44 -59.1 ps); router -60.8 ps; flat -60.8 ps (the parser's route lookup), -16.0 ps into partition 0 (R44 -9.3 ps), the partitions' own paths met: **open** |
-| MAC ports (budgets from the partition's MAC registers) | outputs 610 ps, ready 745 ps | | sign-off +42.8 ps at the MAC outputs (mac3_data[111], SS), as written with a virtual clock at the registers' mean; flat: outputs +97.7 ps, macN_ready +67.7 ps at the worst partition |
-| Hold | met | final +8.1 ps; sign-off +12.4 ps at SS, +6.2 ps at FF | sign-off in both modes +24.3 ps at SS, +6.8 ps at FF; flat +12.4 ps at SS, +5.2 ps at FF (func), +4.4 ps at FF (shift) |
-| Bank reads and writes (top) | met | | flat hold at FF +10.2 ps at worst (banks 0 and 1), with no hold buffer from the routed ECO; flat setup into the banks met |
-| Placed setup (trial netlist) | within 5% (-34 ps) | -14.2 ps on global route | -23.0 ps after placement, -115.0 ps after the tree on placement wires (R49's stages, which R50 keeps) |
+| Clock period, SS | 677.966 ps | final +19.9 ps; sign-off setup +30.0 ps | sign-off -55.0 ps at SS on 244 of 65,997 ends, TNS -5.8 ns (u_admission.lookup[79] into h_ok[2]; R44 -59.1 ps, R50 -54.3 ps); router -61.8 ps; flat -61.8 ps (the parser's route lookup; R44 -65.8 ps), the partitions' outputs into u_admission.row_return -49.9 ps (R50 met them), into the partitions +37.7 ps (distribution stages +54.1 ps; R44 -9.3 ps), the partitions' own paths met: **open** |
+| MAC ports (budgets from the partition's MAC registers) | outputs 610 ps, ready 745 ps | | sign-off +58.9 ps at the MAC outputs (mac1_data[910], SS), as written with a virtual clock at the registers' mean; flat: outputs +115.1 ps, macN_ready +67.7 ps at the worst partition |
+| Hold | met | final +8.1 ps; sign-off +12.4 ps at SS, +6.2 ps at FF | sign-off in both modes +24.3 ps at SS, +0.8 ps at FF (u_port0's bank writes into u_bank0.g_macro[3], an estimate on the macros' typical-only views; R50 +6.8 ps); flat +12.4 ps at SS, +4.7 ps at FF (func and shift) |
+| Bank reads and writes (top) | met | | flat setup into the banks +41.5 ps, out of them +37.7 ps; flat hold at FF +4.7 ps at worst (bank 0) |
+| Placed setup (trial netlist) | within 5% (-34 ps) | -14.2 ps on global route | -23.0 ps after placement, -115.0 ps after the tree on placement wires (R49's stages, which R52 keeps) |
 | Cells | 70,000 a partition, 38,000 the top (estimate) | 108,108 synthesized: **over** | 108,867 synthesized: **over** |
 | Utilization, placed | 64% / 62% | 63.0% | 61.5% placed, 62.5% final |
 | Outline | about 1.6 times as tall as wide | 198.4 x 185.8 um | die 468.8 x 773.3 um (1.65) |
 | Routing layers | M1 to M6 / M1 to M7 | M6 | M7 |
-| Router DRC | 0 | 0; sign-off drc 3 of 3, routing 5 of 5 | 0; sign-off drc 3 of 3 (on the deck's sample of 734 of 3,666 windows), routing 5 of 5 (R50) |
-| Static IR drop | 0.6% / 2.4% | 0.25% (sign-off) | 1.75% on VDD and on VSS (sign-off ir 2 of 2, R47); not run on R48 to R50 |
-| Slew, capacitance, fanout, port buffers (sign-off electrical) | limits met | every limit met | every limit met (R50) |
-| SLVT share, by cell count | under 28% | 15.61% placed, 14.66% final (10.65% of the cell area) | 18.56% placed, 25.82% final (26.44% of the cell area) |
-| Clock insertion, core / divided flops | 645 / 765 ps | 404.3 / 392.0 ps at SS from the clk_core port (partition alone) | top registers up to 1,033.1 ps (645.1 ps at FF), partitions' up to 987.4 ps, clk_cfg 1,004.6 ps, clk_macN up to 956.5 ps at SS (flat; R49 1,021.8 ps, R44 966.3 ps): **open** |
-| Clock skew within a domain and between clocks | 60 ps in a partition / 120 ps across the hierarchy | clk_core spread 50.6 ps, 40.3 ps between clocks at SS (partition alone) | no path between clocks over its limit; every partition domain within 60 ps; the top's clk_core registers spread 589.2 ps at SS with the four divider registers on their gate's clock (115.7 ps without them and the bank macros), so the clock arrival check fails: **open** |
+| Router DRC | 0 | 0; sign-off drc 3 of 3, routing 5 of 5 | 0 (route check, R52); sign-off drc 3 of 3 (on the deck's sample of 734 of 3,666 windows), routing 5 of 5 (R52) |
+| Static IR drop | 0.6% / 2.4% | 0.25% (sign-off) | 1.77% on VDD and 1.74% on VSS (sign-off ir 2 of 2, R52; an estimate, since the macros' and partitions' power is what their views state) |
+| Slew, capacitance, fanout, port buffers (sign-off electrical) | limits met | every limit met | every limit met (sign-off electrical 13 of 13, R52; 58 drivers sized on the routed wires by the electrical step) |
+| SLVT share, by cell count | under 28% | 15.61% placed, 14.66% final (10.65% of the cell area) | 18.56% placed, 26.7% final (27.33% of the cell area; floorplan check, R52) |
+| Clock insertion, core / divided flops | 645 / 765 ps | 404.3 / 392.0 ps at SS from the clk_core port (partition alone) | top registers up to 960.0 ps (604.4 ps at FF), partitions' up to 987.6 ps, clk_cfg 958.8 ps in the top and 964.8 ps in the partitions, clk_macN up to 956.7 ps at SS (flat; R44 966.3 ps, R50 1,033.1 ps): **open** |
+| Clock skew within a domain and between clocks | 60 ps in a partition / 120 ps across the hierarchy | clk_core spread 50.6 ps, 40.3 ps between clocks at SS (partition alone) | no path between clocks over its limit; every partition domain within 60 ps; the top's clk_core registers spread 543.5 ps at SS with the four divider registers on their gate's clock (110.5 ps without them and the bank macros), so the clock arrival check fails: **open** |
 | Expired deadline to the first MAC beat | 16 core cycles | 14 from the TLP's arrival (port_tb) | 13 (tfa_tb deadline) |
 | Ingress beats a cycle, workload | at least 1.0 | | 0.9475 (tfa_tb workload): **open** |
-| Equivalence of the last netlist | proved | routed netlist proved in 69 s; sign-off equiv 5 of 5 | final netlist proved in 57 s (`make equiv-top`, R50); sign-off equiv 6 of 6 (R50) |
-| Testbench | passes | 11 of 11 runs; sign-off bench 16 of 16, gatesim 22 of 22 | sign-off bench 16 of 16 (`make test`, commit dd49ebc), gatesim 24 of 24 (R47, not run on R48 to R50); 20 of 20 runs at LANES = 4 and 1 (`make bench-lanes4`) |
-| Coverage (sign-off) | 90% of lines and branches | passes (4 of 4 items) | passes (3 of 3 items) |
-| Mutants (sign-off) | 26 of 30, 14 of 20 control | passes (2 of 2 items) | passes (2 of 2 items) |
+| Equivalence of the last netlist | proved | routed netlist proved in 69 s; sign-off equiv 5 of 5 | final netlist proved in 38 s (`make equiv-top`, R52); sign-off equiv 6 of 6 (R52) |
+| Testbench | passes | 11 of 11 runs; sign-off bench 16 of 16, gatesim 22 of 22 | sign-off bench 16 of 16 and gatesim 24 of 24 (R52); 22 of 22 runs at LANES = 4 and 1 (`make bench-lanes4`, commit 6ea5c49) |
+| Coverage (sign-off) | 90% of lines and branches | passes (4 of 4 items) | passes (3 of 3 items, R52) |
+| Mutants (sign-off) | 26 of 30, 14 of 20 control | passes (2 of 2 items) | passes (2 of 2 items, R52: 26 of 30 and 15 of 20 control caught; the survivors are in the verification plan, section Mutants) |
 
 ## What is closed and what is open
 
@@ -70,24 +68,24 @@ the changes that the specification lists since; LANES from 1 to 4 in the top (th
 LANES = 4 in `make test`; LANES = 1, delivered, gives the same admission and tracker netlists
 as before); both benches with their coverage and mutant checks in CI; both levels routed to GDS
 from `make top`, with the partition's abstract and its slow, typical and fast views, and the top's
-LEF, slow and fast Liberty and port clock latency table (in the integration notes, R50), each view
+LEF, slow and fast Liberty and port clock latency table (in the integration notes, R52), each view
 written in a session of its own; the final netlists proved equal to the RTL; the floorplan check
 (utilization, pin sides, the delivered orientation of every partition and bank macro, channels,
 layers, the SLVT share by cell count, scan chains), the router DRC check, the equivalence rules and
 CI, which takes the partition to its final layout and the top through detailed routing and its
 routed ECO, with the benches running beside the flow; the project's own checks that `make signoff`
 runs before the sign-off command, each seen to fail on a bad input: scan shift through every chain
-of the routed partition (16 chains) and top (72 chains, R50), the requirement 9 clock arrival check
+of the routed partition (16 chains) and top (72 chains, R52), the requirement 9 clock arrival check
 of the partition (passes) and of the flat top (fails, below), the four-state no-unknown simulation
 of both levels (passes), the divider-edge simulation of both levels' RTL and netlists (passes), and
 flat timing across the hierarchy (open, below).
 
 The partition's sign-off run on P17 (every check but the timing audit) passed lock, size,
 placement, design, structure, grid, crossings, equiv, lvs, bench, coverage, rtl, power, electrical,
-parasitics, slack, corners, routing, ir, gatesim, drc and mutants. The top's runs on R50 are
+parasitics, slack, corners, routing, ir, gatesim, drc and mutants. The top's whole run on R52 is
 summarized in the table above and in [runs/signoff-runs.rst](runs/signoff-runs.rst); the layout
-record is [runs/layout-r50.rst](runs/layout-r50.rst), and R49's, on which R50 builds, is
-[runs/layout-r49.rst](runs/layout-r49.rst).
+record is [runs/layout-r52.rst](runs/layout-r52.rst), and R51's, on which R52 builds, is
+[runs/layout-r51.rst](runs/layout-r51.rst).
 The MAC budgets are written as specified (610 ps at the outputs, 745 ps at macN_ready, minimum 0)
 and count from the mean arrival at the partition's clk_mac registers: in a session on the
 partition's views, from a virtual clock per MAC whose latency is clk_macN at mac_clk_in plus the
@@ -98,51 +96,44 @@ the placement of this pass passes sdc (21 of 21).
 
 Open, each in [signoff/pending](signoff/pending) or below:
 
-- Top setup: -54.3 ps at SS on 224 ends in sign-off (R49 -86.1 ps, R44 -59.1 ps), on the top's
-  own paths through the admission lookup into h_ok, u_admission.h_ok into u_tracker.t_view and
-  close_ready, and the parser's route lookup into early_seg_queue; flat timing reads -60.8 ps
-  (R44 -65.8 ps). The routed ECO gives useful skew register by register (217 capture registers
-  clocked later, 19 launching registers earlier) and sizes the late paths once more on the
-  extracted wires (record of run R50). The registers left are those that both capture and launch
-  failing paths, so the rest needs faster logic. The distribution stages into partition 0 miss by
-  16.0 ps in flat timing (R44 -9.3 ps); their launch registers have too little hold into the
-  partition to be clocked earlier.
-- Top clock insertion against the 645 ps cap: up to 1,033.1 ps to the top's registers (645.1 ps
-  at FF) and 987.4 ps to the partitions' (flat, SS; R49 1,021.8 ps, R44 966.3 ps); clk_cfg
-  1,004.6 ps and clk_macN up to 956.5 ps against 765 ps. The latest top registers are admission
-  lookup registers that the useful-skew step clocked later, by more than its fixed estimate of one
-  buffer allowed for. Every partition's clock pin lies about 790 um of wire from the root
-  multiplexer, which bounds any tree at about 800 ps to the partitions' registers (record of runs
-  R43 and R44).
-  Trial T14 on R50's final database (timing only, with the partitions' views; record of run R50)
-  took the gate-clock step's delay buffers and one tree buffer out before the core gate, and two
-  buffers out of the divider gate's branch to the top's clk_cfg registers: the latest top clk_core
-  register then comes about 73 ps earlier (about 960 ps flat) and the paths into the partitions
-  gain as much, but the partitions' outputs into u_admission.row_return miss setup by up to
-  58.1 ps and five endpoints miss hold at FF by up to 8.5 ps. Trial T15 routed it in the ECO
-  with hold repair and the useful-skew step bounded at 955 ps (record of run R50; its script and
-  patch in flow/tfa_top/trials/ apply to the flow of commit 6503a70 and are not part of the build): sign-off setup -47.2 ps at SS (slack check only), flat setup -54.4 ps, into the partitions +35.6 ps, hold
-  met (flat +5.4 ps at FF, sign-off +1.0 ps at FF in shift mode), but the latest top clk_core register at 969.5 ps (3.2 ps past R44's), the
-  partitions' outputs into u_admission.row_return at -48.7 ps, and five paths between clk_cfg and
-  clk_core over the 120 ps skew limit (up to 124.1 ps), so R50 stays the delivered layout.
+- Top setup: -55.0 ps at SS on 244 ends in sign-off, TNS -5.8 ns (R44 -59.1 ps, R50 -54.3 ps), on the
+  top's own paths through the admission lookup into h_ok, u_admission.h_ok into u_tracker.t_view
+  and close_ready, and the parser's route lookup into early_seg_queue. Flat timing reads -61.8 ps
+  (R44 -65.8 ps) on the same paths. The routed ECO gives useful skew register by register (253 capture registers
+  clocked later, 36 launching registers earlier) and sizes the late paths once more on the
+  extracted wires; the registers left both capture and launch failing paths, so the rest needs
+  faster logic.
+- The partitions' outputs into u_admission.row_return miss setup by up to 49.9 ps in flat timing
+  (u_port0/adm_row_queue[0] into row_return[0]), where R50 met them: the tree-align step clocks
+  the top's registers about 73 ps earlier while the partitions' stay, and the row_return
+  registers launch paths with too little setup to be clocked later. A faster path or a stage for
+  the row returns was not built.
+- Top clock insertion against the 645 ps cap: up to 960.0 ps to the top's registers (604.4 ps
+  at FF) and 987.6 ps to the partitions' (flat, SS; R44 966.3 ps); clk_cfg 958.8 ps in the top
+  and 964.8 ps in the partitions, and clk_macN up to 956.7 ps, against 765 ps. Every partition's
+  clock pin lies about 790 um of wire from the root multiplexer, which bounds any tree at about
+  800 ps to the partitions' registers (record of runs R43 and R44).
 - Skew (requirement 6, `make arrival-top`): no path between clocks is over its limit at either
   corner or mode and every partition domain spreads under 60 ps, but the top's clk_core registers
-  spread 589.2 ps at SS (364.8 ps at FF, scan_clk the same), since the four divider registers run
+  spread 543.5 ps at SS (336.4 ps at FF, scan_clk the same), since the four divider registers run
   on the divider gate's own clock net, about 530 ps before the other registers, so that the gate's
-  enable launches from the gate's clock; the top's other flip-flops spread 115.7 ps (R49 104.0 ps).
-- Sign-off of R50 ran slack, electrical, corners and parasitics (above; electrical meets every
-  limit), and size, structure, placement, equiv, macros, crossings, routing, drc and lvs, which
-  pass. ir, grid, power, antenna, gatesim and the RTL checks of the
-  top's sign-off were not run on R50 (R47's run passed those it ran; `make test` runs the RTL
-  checks on the head). The flow's own equivalence (57 s), scan shift (72 chains), floorplan and
-  router DRC checks pass on R50.
+  enable launches from the gate's clock; the top's other flip-flops spread 110.5 ps.
+- Sign-off hold at FF is met by 0.8 ps on u_port0's bank writes into u_bank0.g_macro[3] (R50
+  +6.8 ps), an estimate on the macros' typical-only views; flat timing reads +4.7 ps there.
+- Mutants: 4 of 30 and 5 of 20 control mutants survive the top's check on R52 (the check passes);
+  control mutant 109 (the port tail's head mask not cleared by a core reset) has no test yet
+  (verification plan, section Mutants).
+- R52's sign-off was one whole run, stopped after 2 hours 18 minutes so that drc could have the
+  machine, and one run of the checks it had not reached (drc, lvs, routing, ir, mutants, levels,
+  goals); faults and record, which report at the end of a whole run, did not report
+  ([runs/signoff-runs.rst](runs/signoff-runs.rst)).
 - The timing audit (sdc, constrained, exceptions, clocks) runs on one thread and does not end
-  within a session at either level (tried again on P17 with sign-off 1.6d beside trial T15:
-  685 of 4,748 ports in its func-mode pass at SS after 93 minutes, stopped at the end of the
-  session; earlier tries reached 650 in 85 minutes and 924 in 2 hours 50 minutes); it is a
-  `tool:` row in the pending list, with the early run on each placement (in CI) and the project's
-  own flat-timing and clock-arrival scripts standing in. The top's levels check needs a whole
-  partition run that says PASS, which the audit keeps open.
+  within a session at either level (on R52's whole run, 925 of the top's 5,477 pins in func mode and 1,107 in shift mode after
+  about 54 minutes; on the partition's P17 in this pass, 411 of
+  4,748 ports in its func-mode pass at SS after 27 minutes, and earlier 685 in 93 minutes and 924
+  in 2 hours 50 minutes); it is a `tool:` row in the pending list, with the early run on each
+  placement (in CI) and the project's own flat-timing and clock-arrival scripts standing in. The
+  top's levels check needs a whole partition run that says PASS, which the audit keeps open.
 - The workload reaches 0.9475 ingress beats a cycle against 1.0; the 4 KB queues are too small for
   its skew at line rate ([runs/workload-throughput.rst](runs/workload-throughput.rst)). 256
   requesters reach 0.232 (the 32 requester slots that the architecture fixes).
