@@ -3,6 +3,9 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 
+# PARTITION BRANCHES
+source $::env(TOP_FLOW_DIR)/partition_branches.tcl
+
 # DIVIDER ENABLE
 # The tree builder balances the registers behind the clk_cfg gate against the
 # rest, so the gate's clock pin is reached several hundred ps before the

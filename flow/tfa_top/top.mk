@@ -70,7 +70,7 @@ $(TOP_STAMPS)/judge.key: $(TOP_BUILD)/place.def FORCE
 	$(call content_key,$(TOP_BUILD)/place.def flow/tfa_top/judge.tcl flow/tfa_top/ideal_clock_pins.tcl,$(call top_config_section,ROUTE))
 
 $(TOP_STAMPS)/cts.key: $(TOP_BUILD)/place.def FORCE
-	$(call content_key,$(TOP_BUILD)/place.def $(TOP_RESULTS)/3_place.sdc flow/tfa_top/pre_cts.tcl flow/tfa_top/post_cts.tcl flow/tfa_top/bank_clocks.tcl flow/tfa_top/gate_clocks.tcl $(TOP_REPAIR_SCRIPTS),$(call top_config_section,CTS))
+	$(call content_key,$(TOP_BUILD)/place.def $(TOP_RESULTS)/3_place.sdc flow/tfa_top/pre_cts.tcl flow/tfa_top/post_cts.tcl flow/tfa_top/partition_branches.tcl flow/tfa_top/bank_clocks.tcl flow/tfa_top/gate_clocks.tcl $(TOP_REPAIR_SCRIPTS),$(call top_config_section,CTS))
 
 $(TOP_STAMPS)/route.key: $(TOP_BUILD)/cts.def FORCE
 	$(call content_key,$(TOP_BUILD)/cts.def $(TOP_RESULTS)/4_cts.sdc $(TOP_ROUTE_SCRIPTS) flow/tfa_top/routed_eco.tcl flow/tfa_top/tree_align.tcl flow/tfa_top/useful_skew.tcl flow/tfa_top/electrical_eco.tcl,$(call top_config_section,ROUTE))

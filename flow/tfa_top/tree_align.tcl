@@ -21,8 +21,8 @@
 # Sourced by routed_eco.tcl; it adds to eco_added and eco_nets, which are
 # legalized and routed there.
 set align_block [ord::get_db_block]
-set align_core_cap 955.0
-set align_cfg_cap 940.0
+set align_core_cap 925.0
+set align_cfg_cap 910.0
 set align_tolerance 10.0
 set align_steps 8
 
