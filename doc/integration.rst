@@ -55,9 +55,9 @@ the SDC's drivers on the ports. The MAC registers lie inside the partitions, beh
 the partition's own tree. The insertion limits are 645 ps to core flops and 765 ps to
 divided-clock flops, and the skew within a group must stay within 120 ps across the hierarchy.
 ``make top`` writes the table from the routed database (``build/tfa_top/abstract/clock_latency.rst``,
-by ``flow/tfa_top/latency_table.py``), and the one below is that file of run R52.
+by ``flow/tfa_top/latency_table.py``), and the one below is that file of run R53.
 
-.. list-table:: Clock arrival at the port registers, run R52
+.. list-table:: Clock arrival at the port registers, run R53
    :header-rows: 1
    :widths: 30 12 15 15 14 14
 
@@ -69,51 +69,51 @@ by ``flow/tfa_top/latency_table.py``), and the one below is that file of run R52
      - Mean, fast (ps)
    * - fab_valid, fab_data, fab_sop, fab_eop, fab_ready
      - clk_core
-     - 820.5 to 856.0
-     - 512.5 to 541.5
-     - 841.3
-     - 532.2
+     - 789.1 to 843.4
+     - 499.9 to 529.6
+     - 811.3
+     - 513.5
    * - sync_pulse
      - clk_core
-     - 841.6 to 841.6
-     - 539.0 to 539.0
-     - 841.3
-     - 532.2
+     - 809.2 to 809.2
+     - 518.8 to 518.8
+     - 811.3
+     - 513.5
    * - mac0_*
      - clk_mac0
-     - 866.5 to 878.0
-     - 541.3 to 555.9
-     - 869.3
-     - 544.2
+     - 843.7 to 855.2
+     - 533.2 to 547.8
+     - 846.5
+     - 536.1
    * - mac1_*
      - clk_mac1
-     - 862.9 to 874.4
-     - 539.0 to 553.6
-     - 865.7
-     - 541.9
+     - 839.3 to 850.8
+     - 530.1 to 544.7
+     - 842.1
+     - 533.0
    * - mac2_*
      - clk_mac2
-     - 879.6 to 891.1
-     - 547.2 to 561.8
-     - 882.4
-     - 550.1
+     - 839.8 to 851.3
+     - 530.7 to 545.3
+     - 842.6
+     - 533.6
    * - mac3_*
      - clk_mac3
-     - 883.1 to 894.6
-     - 549.3 to 563.9
-     - 885.9
-     - 552.2
+     - 843.3 to 854.8
+     - 532.8 to 547.4
+     - 846.1
+     - 535.7
    * - cfg_*
      - clk_cfg
-     - 790.6 to 898.2
-     - 498.7 to 564.9
-     - 799.9
-     - 505.6
+     - 772.3 to 859.2
+     - 489.2 to 544.4
+     - 778.6
+     - 494.3
 
 The clk_core and clk_cfg means are those of the top's own registers, as sign-off reads the
-partitions by their timing views. The partitions' clk_core registers are clocked 30 to 50 ps
-after the top's (means of 871.3 to 891.5 ps against 841.3 ps at SS, R52, flat timing), and their
-clk_cfg registers at 901.8 to 902.7 ps.
+partitions by their timing views. The partitions' clk_core registers are clocked 36 to 41 ps
+after the top's (means of 847.7 to 852.2 ps against 811.3 ps at SS, R53, flat timing), and their
+clk_cfg registers at 882.2 to 883.6 ps.
 
 Resets
 ======

@@ -362,8 +362,8 @@ Four control mutants survive. They need cases the bench does not build yet:
   is used only for a fenced frame that opens and closes within one cycle's close points, which no
   case produces yet.
 
-The top's whole sign-off run on layout R52 (RTL of commit 3d83f32) passes the check with 26 of 30
-mutants and 15 of 20 control mutants caught. Its draw holds the survivors above under other
+The top's sign-off runs on layouts R52 and R53 (RTL of commit 3d83f32) pass the check with 26 of
+30 mutants and 15 of 20 control mutants caught, with the same survivors. Its draw holds the survivors above under other
 numbers (19, 103 and 105 for 20, 104 and 106; mutant 26 now at line 136 of the parser) and one
 more control survivor:
 
