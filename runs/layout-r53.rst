@@ -123,3 +123,30 @@ between clocks is over its limit, and every partition domain spreads under
 ``make equiv-top`` proves the final netlist equal to the RTL (94 s), and
 ``make scan-top`` shifts through all 72 chains (1,872 bits checked). The
 sign-off runs on R53 are in the sign-off record.
+
+Sign-off
+--------
+
+The whole run (``signoff run signoff/tfa_top.toml -j 8 --record``) was
+stopped after 54 minutes, before its timing audit had begun, since the
+audit would have ended on its 180-minute time-out past the end of the
+session; the run of the other checks with ``--record`` that followed was
+stopped after 2 hours 5 minutes. Both are in the sign-off record. On R53,
+lock, size, design, structure, placement, bench, equiv, coverage, rtl,
+gatesim, grid, mutants, crossings, power, macros, parasitics and corners
+pass. slack is open with setup -23.5 ps at SS in func mode on 34 of 65,997
+ends (TNS -0.39 ns; u_port0/adm_row_queue[2] into
+u_admission.row_return[5]; R52 -55.0 ps). Hold is met in both modes at every
+corner, +21.9 ps at SS (R52 +24.3 ps) and +6.6 ps at FF (R52 +0.8 ps; an
+estimate on the macros' typical-only views). The MAC outputs meet their
+budget by 42.2 ps at SS (mac3_data[178]; R52 +58.9 ps). electrical fails on
+one pin, hold245534/Y at 353.4 ps of slew against 320 ps at SS in both
+modes, a hold buffer of the tree-align step (R52 met every limit). drc,
+routing and ir were stopped unfinished, and lvs, levels, goals, faults and
+record did not report, so runs/signoff.csv still holds R47's figures.
+
+So R53 meets the two insertion figures that were listed before the repairs
+(966.9 ps and 936.0 ps) and is ahead of R52 in sign-off and flat setup, the
+row returns, the insertion and hold at FF, but behind it in the electrical
+check, the MAC budgets, hold at SS and the top's flip-flop spread, all
+listed above and in the pending list.

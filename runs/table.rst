@@ -101,6 +101,7 @@ work tree between commits, as named.
    "T15", "tfa_top", "R49's tree, T14's V3 in the routed ECO ahead of useful skew (4 threads, not delivered)", "final, sign-off slack", "-47.2 (sign-off; flat -54.4)", "-7,495 (flat)", "+1.0 (sign-off FF, shift)", "--", "0", "--", "layout-r50.rst"
    "R51", "tfa_top", "9ed4967: R49's tree with tree align before useful skew in the routed ECO (RTL of 3d83f32)", "final, sign-off (part)", "-55.0 (sign-off; flat -61.8, router -61.8)", "-8,948 (flat)", "+4.5 (flat FF)", "--", "0", "223,289", "layout-r51.rst"
    "R52", "tfa_top", "2f56e0c: R51 with the electrical step after routing (RTL of 3d83f32)", "final, sign-off", "-55.0 (sign-off; flat -61.8, router -61.8)", "-8,947 (flat)", "+4.7 (flat FF)", "--", "0", "223,292", "layout-r52.rst"
+   "R53", "tfa_top", "ded7b81: R52 with the partitions' clock branches at BUFx12f and tree-align caps 30 ps lower (RTL of 3d83f32)", "final, sign-off (part)", "-23.5 (sign-off; flat -32.2, router -32.2)", "-1,215 (flat)", "+6.2 (flat FF)", "--", "0", "222,960", "layout-r53.rst"
 
 Synthesis estimates of the top (flat, the flow's own synthesis script):
 

@@ -8,57 +8,59 @@ hardened port partition (`tfa_port`, placed four times) inside a top (`tfa_top`)
 macros. The specification is [doc/specification.rst](doc/specification.rst), the ports and
 registers are in [doc/interface.rst](doc/interface.rst).
 
-![Routed port partition, run P17](doc/tfa_port_layout.png) ![Routed top, run R52](doc/tfa_top_layout.png)
+![Routed port partition, run P17](doc/tfa_port_layout.png) ![Routed top, run R53](doc/tfa_top_layout.png)
 
 **Not signed off.** Both levels are routed to GDS from one make target, with no router violation,
 and their last netlists are proved equal to the RTL. The partition passes every check of its
-sign-off run but the timing audit, which does not end within a session. The top (R52) had its
-whole sign-off run: every check passes but slack (setup -55.0 ps at SS on the top's own paths in the admission
-and the parser), levels and goals, which are open, and the timing audit, which does not end within
-a session. Hold is met at every corner in both modes, and every electrical limit is met. Flat timing misses setup on the top's own paths and on the
-partitions' outputs into u_admission.row_return, the top's clock insertion is over its cap, and
-the top's clk_core registers spread past the skew limit. The open items are listed below and in
-[signoff/pending](signoff/pending).
+sign-off run but the timing audit, which does not end within a session. The top (R53) had one
+whole sign-off run, stopped after 54 minutes, and one run of the remaining checks with `--record`
+(every check that reported passes but slack, which is open at -23.5 ps of setup, and electrical, which fails on one pin over its slew limit; drc, routing and ir were stopped unfinished at the end of the session, and lvs, levels, goals and record did not report). The timing audit (sdc, constrained, exceptions, clocks) does not end within a
+session, so no whole run of the top has ended and faults has not reported. Flat timing misses
+setup on the top's own paths and on the partitions' outputs into u_admission, the clock insertion
+is over its caps, and the top's clk_core registers spread past the skew limit. The open items are
+listed below and in [signoff/pending](signoff/pending).
 
 ## Targets and results
 
 Figures name their run (records in [runs/](runs/table.rst)) and the commit they come from. The
 partition figures are from run P17, the scripts of commit 17ac2ea built on 8 threads as CI builds
 them, which give P16's DEF again (RTL of commit 30e2cea for the partition); this pass built P17
-again from an empty build folder, figure for figure. The top's are from run R52: the scripts of
-commit 2f56e0c and the RTL of commit 3d83f32 (whose LANES = 1 netlist is R50's byte for byte) on
-P17's views, built by `make port` and `make top` on 8 threads from an empty build folder, and the
-whole sign-off run of sign-off 1.6d (`signoff run signoff/tfa_top.toml -j 4 --record`, stopped
-after 2 hours 18 minutes with every check reported but the timing audit, drc, lvs, routing, ir,
-mutants, levels and goals, which ran next in `--only drc,lvs,routing,ir,mutants,levels,goals -j 10`). The
-commits after 2f56e0c change no command of the flow. Flat timing, the clock arrival check,
-equivalence, scan shift and the floorplan and router DRC checks are the project's own targets on
-R52. Run R51 (scripts of commit 9ed4967) is R52 without the electrical step; trials T14 and T15
-on R50 run the scripts in flow/tfa_top/trials/ of commit 6503a70 outside the build.
+again from an empty build folder, figure for figure. The top's are from run R53: the scripts of
+commit ded7b81 and the RTL of commit 3d83f32 on P17's views, built by `make port` and `make top`
+on 8 threads from an empty build folder, and its two sign-off runs of sign-off 1.6d ([runs/signoff-runs.rst](runs/signoff-runs.rst)):
+the whole run (`signoff run signoff/tfa_top.toml -j 8 --record`), stopped after 54 minutes with
+lock, size, design, structure, placement, bench, equiv, coverage, rtl, gatesim, grid, mutants and
+crossings reported, and `--only lock,size,design,bench,placement,macros,grid,routing,power,ir,drc,lvs,corners,parasitics,slack,electrical,levels,goals,faults --record -j 12`,
+whose drc, routing and ir were stopped unfinished after 2 hours at the end of the session, and
+which was stopped in lvs, so that lvs and record did not report; runs/signoff.csv still holds R47's figures. The commits after ded7b81 change no command of the flow. Flat
+timing, the clock arrival check, equivalence, scan shift and the floorplan and router DRC checks
+are the project's own targets on R53. R52 (scripts of commit 2f56e0c) is the layout before;
+trials T14 and T15 on R50 run the scripts in flow/tfa_top/trials/ of commit 6503a70 outside the
+build.
 
 | Target (specification) | Limit | Partition `tfa_port` | Top `tfa_top` |
 |---|---|---|---|
-| Clock period, SS | 677.966 ps | final +19.9 ps; sign-off setup +30.0 ps | sign-off -55.0 ps at SS on 244 of 65,997 ends, TNS -5.8 ns (u_admission.lookup[79] into h_ok[2]; R44 -59.1 ps, R50 -54.3 ps); router -61.8 ps; flat -61.8 ps (the parser's route lookup; R44 -65.8 ps), the partitions' outputs into u_admission.row_return -49.9 ps (R50 met them), into the partitions +37.7 ps (distribution stages +54.1 ps; R44 -9.3 ps), the partitions' own paths met: **open** |
-| MAC ports (budgets from the partition's MAC registers) | outputs 610 ps, ready 745 ps | | sign-off +58.9 ps at the MAC outputs (mac1_data[910], SS), as written with a virtual clock at the registers' mean; flat: outputs +115.1 ps, macN_ready +67.7 ps at the worst partition |
-| Hold | met | final +8.1 ps; sign-off +12.4 ps at SS, +6.2 ps at FF | sign-off in both modes +24.3 ps at SS, +0.8 ps at FF (u_port0's bank writes into u_bank0.g_macro[3], an estimate on the macros' typical-only views; R50 +6.8 ps); flat +12.4 ps at SS, +4.7 ps at FF (func and shift) |
-| Bank reads and writes (top) | met | | flat setup into the banks +41.5 ps, out of them +37.7 ps; flat hold at FF +4.7 ps at worst (bank 0) |
-| Placed setup (trial netlist) | within 5% (-34 ps) | -14.2 ps on global route | -23.0 ps after placement, -115.0 ps after the tree on placement wires (R49's stages, which R52 keeps) |
+| Clock period, SS | 677.966 ps | final +19.9 ps; sign-off setup +30.0 ps | sign-off -23.5 ps at SS on 34 of 65,997 ends, TNS -0.39 ns (u_port0/adm_row_queue[2] into u_admission.row_return[5]; R52 -55.0 ps); router -32.2 ps; flat -32.2 ps (u_route_table.entry_key[4][4] into u_admission.overlay's scan input; R52 -61.8 ps), the partitions' outputs into u_admission -24.3 ps (row_return; R52 -49.9 ps), into the partitions +44.4 ps (distribution stages +63.7 ps; R52 +54.1 ps), the partitions' own paths met: **open** |
+| MAC ports (budgets from the partition's MAC registers) | outputs 610 ps, ready 745 ps | | sign-off +42.2 ps at the MAC outputs (mac3_data[178], SS; R52 +58.9 ps), as written with a virtual clock at the registers' mean; flat: outputs +90.7 ps (R52 +115.1 ps), macN_ready +56.2 ps (R52 +67.7 ps) at the worst partition |
+| Hold | met | final +8.1 ps; sign-off +12.4 ps at SS, +6.2 ps at FF | sign-off in func mode and shift mode +21.9 ps at SS (R52 +24.3 ps), +6.6 ps at FF (u_port0's bank writes into u_bank0.g_macro[3], an estimate on the macros' typical-only views; R52 +0.8 ps); flat +12.0 ps at SS (R52 +12.4 ps), +6.2 ps at FF (func and shift) |
+| Bank reads and writes (top) | met | | flat setup into the banks +44.0 ps, out of them +44.4 ps; flat hold at FF +9.8 ps at worst (bank 0) |
+| Placed setup (trial netlist) | within 5% (-34 ps) | -14.2 ps on global route | -23.0 ps after placement, -115.0 ps after the tree on placement wires (R49's stages) |
 | Cells | 70,000 a partition, 38,000 the top (estimate) | 108,108 synthesized: **over** | 108,867 synthesized: **over** |
-| Utilization, placed | 64% / 62% | 63.0% | 61.5% placed, 62.5% final |
+| Utilization, placed | 64% / 62% | 63.0% | 61.5% placed, 62.4% final |
 | Outline | about 1.6 times as tall as wide | 198.4 x 185.8 um | die 468.8 x 773.3 um (1.65) |
 | Routing layers | M1 to M6 / M1 to M7 | M6 | M7 |
-| Router DRC | 0 | 0; sign-off drc 3 of 3, routing 5 of 5 | 0 (route check, R52); sign-off drc 3 of 3 (on the deck's sample of 734 of 3,666 windows), routing 5 of 5 (R52) |
-| Static IR drop | 0.6% / 2.4% | 0.25% (sign-off) | 1.77% on VDD and 1.74% on VSS (sign-off ir 2 of 2, R52; an estimate, since the macros' and partitions' power is what their views state) |
-| Slew, capacitance, fanout, port buffers (sign-off electrical) | limits met | every limit met | every limit met (sign-off electrical 13 of 13, R52; 58 drivers sized on the routed wires by the electrical step) |
-| SLVT share, by cell count | under 28% | 15.61% placed, 14.66% final (10.65% of the cell area) | 18.56% placed, 26.7% final (27.33% of the cell area; floorplan check, R52) |
-| Clock insertion, core / divided flops | 645 / 765 ps | 404.3 / 392.0 ps at SS from the clk_core port (partition alone) | top registers up to 960.0 ps (604.4 ps at FF), partitions' up to 987.6 ps, clk_cfg 958.8 ps in the top and 964.8 ps in the partitions, clk_macN up to 956.7 ps at SS (flat; R44 966.3 ps, R50 1,033.1 ps): **open** |
-| Clock skew within a domain and between clocks | 60 ps in a partition / 120 ps across the hierarchy | clk_core spread 50.6 ps, 40.3 ps between clocks at SS (partition alone) | no path between clocks over its limit; every partition domain within 60 ps; the top's clk_core registers spread 543.5 ps at SS with the four divider registers on their gate's clock (110.5 ps without them and the bank macros), so the clock arrival check fails: **open** |
+| Router DRC | 0 | 0; sign-off drc 3 of 3, routing 5 of 5 | 0 (route check, R53); sign-off drc stopped after 347 of its 734 windows at the end of the session, routing stopped with 4 of 5 items passed (R52: drc 3 of 3, routing 5 of 5) |
+| Static IR drop | 0.6% / 2.4% | 0.25% (sign-off) | not judged on R53 (sign-off ir stopped unfinished); R52 1.77% on VDD and 1.74% on VSS (an estimate, since the macros' and partitions' power is what their views state) |
+| Slew, capacitance, fanout, port buffers (sign-off electrical) | limits met | every limit met | one pin over: hold245534/Y at 353.4 ps against 320 ps at SS in both modes (sign-off electrical 11 of 13, R53; R52 met every limit): **open** |
+| SLVT share, by cell count | under 28% | 15.61% placed, 14.66% final (10.65% of the cell area) | 18.56% placed, 25.77% final (25.98% of the cell area; floorplan check, R53) |
+| Clock insertion, core / divided flops | 645 / 765 ps | 404.3 / 392.0 ps at SS from the clk_core port (partition alone) | top registers up to 930.1 ps (582.6 ps at FF), partitions' up to 946.6 ps, clk_cfg 917.6 ps in the top and 944.6 ps in the partitions, clk_macN up to 915.7 ps at SS (flat, R53; R52 960.0, 987.6, 958.8, 964.8 and 956.7 ps): **open** |
+| Clock skew within a domain and between clocks | 60 ps in a partition / 120 ps across the hierarchy | clk_core spread 50.6 ps, 40.3 ps between clocks at SS (partition alone) | no path between clocks over its limit; every partition domain within 60 ps; the top's clk_core registers spread 526.8 ps at SS with the four divider registers on their gate's clock (117.7 ps without them and the bank macros; R52's record 110.5 ps), so the clock arrival check fails: **open** |
 | Expired deadline to the first MAC beat | 16 core cycles | 14 from the TLP's arrival (port_tb) | 13 (tfa_tb deadline) |
 | Ingress beats a cycle, workload | at least 1.0 | | 0.9475 (tfa_tb workload): **open** |
-| Equivalence of the last netlist | proved | routed netlist proved in 69 s; sign-off equiv 5 of 5 | final netlist proved in 38 s (`make equiv-top`, R52); sign-off equiv 6 of 6 (R52) |
-| Testbench | passes | 11 of 11 runs; sign-off bench 16 of 16, gatesim 22 of 22 | sign-off bench 16 of 16 and gatesim 24 of 24 (R52); 22 of 22 runs at LANES = 4 and 1 (`make bench-lanes4`, commit 6ea5c49) |
-| Coverage (sign-off) | 90% of lines and branches | passes (4 of 4 items) | passes (3 of 3 items, R52) |
-| Mutants (sign-off) | 26 of 30, 14 of 20 control | passes (2 of 2 items) | passes (2 of 2 items, R52: 26 of 30 and 15 of 20 control caught; the survivors are in the verification plan, section Mutants) |
+| Equivalence of the last netlist | proved | routed netlist proved in 69 s; sign-off equiv 5 of 5 | final netlist proved in 94 s (`make equiv-top`, R53); sign-off equiv 6 of 6 (R53) |
+| Testbench | passes | 11 of 11 runs; sign-off bench 16 of 16, gatesim 22 of 22 | sign-off bench 16 of 16 and gatesim 24 of 24 (R53); 22 of 22 runs at LANES = 4 and 1 (`make bench-lanes4`, commit 6ea5c49) |
+| Coverage (sign-off) | 90% of lines and branches | passes (4 of 4 items) | passes (3 of 3 items, R53) |
+| Mutants (sign-off) | 26 of 30, 14 of 20 control | passes (2 of 2 items) | passes (2 of 2 items, R53: 26 of 30 and 15 of 20 control caught; the survivors are in the verification plan, section Mutants) |
 
 ## What is closed and what is open
 
@@ -68,72 +70,82 @@ the changes that the specification lists since; LANES from 1 to 4 in the top (th
 LANES = 4 in `make test`; LANES = 1, delivered, gives the same admission and tracker netlists
 as before); both benches with their coverage and mutant checks in CI; both levels routed to GDS
 from `make top`, with the partition's abstract and its slow, typical and fast views, and the top's
-LEF, slow and fast Liberty and port clock latency table (in the integration notes, R52), each view
+LEF, slow and fast Liberty and port clock latency table (in the integration notes, R53), each view
 written in a session of its own; the final netlists proved equal to the RTL; the floorplan check
 (utilization, pin sides, the delivered orientation of every partition and bank macro, channels,
 layers, the SLVT share by cell count, scan chains), the router DRC check, the equivalence rules and
 CI, which takes the partition to its final layout and the top through detailed routing and its
 routed ECO, with the benches running beside the flow; the project's own checks that `make signoff`
 runs before the sign-off command, each seen to fail on a bad input: scan shift through every chain
-of the routed partition (16 chains) and top (72 chains, R52), the requirement 9 clock arrival check
+of the routed partition (16 chains) and top (72 chains, R53), the requirement 9 clock arrival check
 of the partition (passes) and of the flat top (fails, below), the four-state no-unknown simulation
 of both levels (passes), the divider-edge simulation of both levels' RTL and netlists (passes), and
 flat timing across the hierarchy (open, below).
 
 The partition's sign-off run on P17 (every check but the timing audit) passed lock, size,
 placement, design, structure, grid, crossings, equiv, lvs, bench, coverage, rtl, power, electrical,
-parasitics, slack, corners, routing, ir, gatesim, drc and mutants. The top's whole run on R52 is
+parasitics, slack, corners, routing, ir, gatesim, drc and mutants. The top's two sign-off runs on R53 are
 summarized in the table above and in [runs/signoff-runs.rst](runs/signoff-runs.rst); the layout
-record is [runs/layout-r52.rst](runs/layout-r52.rst), and R51's, on which R52 builds, is
-[runs/layout-r51.rst](runs/layout-r51.rst).
+record is [runs/layout-r53.rst](runs/layout-r53.rst), and R52's, on which R53 builds, is
+[runs/layout-r52.rst](runs/layout-r52.rst).
 The MAC budgets are written as specified (610 ps at the outputs, 745 ps at macN_ready, minimum 0)
 and count from the mean arrival at the partition's clk_mac registers: in a session on the
 partition's views, from a virtual clock per MAC whose latency is clk_macN at mac_clk_in plus the
 partition's mean tree that the clock latency file beside the view gives; in flat timing, from the
 register nearest the mean. The layout flow, which holds both corners in one session, counts them
 from mac_clk_in with each corner's tree from the same file taken off the delays. The early run on
-the placement of this pass passes sdc (21 of 21).
+the top's placement, which R53 shares with R52, passed sdc (21 of 21) in CI.
 
 Open, each in [signoff/pending](signoff/pending) or below:
 
-- Top setup: -55.0 ps at SS on 244 ends in sign-off, TNS -5.8 ns (R44 -59.1 ps, R50 -54.3 ps), on the
-  top's own paths through the admission lookup into h_ok, u_admission.h_ok into u_tracker.t_view
-  and close_ready, and the parser's route lookup into early_seg_queue. Flat timing reads -61.8 ps
-  (R44 -65.8 ps) on the same paths. The routed ECO gives useful skew register by register (253 capture registers
-  clocked later, 36 launching registers earlier) and sizes the late paths once more on the
-  extracted wires; the registers left both capture and launch failing paths, so the rest needs
-  faster logic.
-- The partitions' outputs into u_admission.row_return miss setup by up to 49.9 ps in flat timing
-  (u_port0/adm_row_queue[0] into row_return[0]), where R50 met them: the tree-align step clocks
-  the top's registers about 73 ps earlier while the partitions' stay, and the row_return
-  registers launch paths with too little setup to be clocked later. A faster path or a stage for
-  the row returns was not built.
-- Top clock insertion against the 645 ps cap: up to 960.0 ps to the top's registers (604.4 ps
-  at FF) and 987.6 ps to the partitions' (flat, SS; R44 966.3 ps); clk_cfg 958.8 ps in the top
-  and 964.8 ps in the partitions, and clk_macN up to 956.7 ps, against 765 ps. Every partition's
-  clock pin lies about 790 um of wire from the root multiplexer, which bounds any tree at about
-  800 ps to the partitions' registers (record of runs R43 and R44).
+- Top setup: -23.5 ps at SS on 34 ends in sign-off, TNS -0.39 ns (R52 -55.0 ps), on the partitions' outputs into u_admission.row_return and dl_end and on the top's own paths. Flat timing reads -32.2 ps (R52 -61.8 ps), TNS -1.2 ns, on the
+  top's own paths (u_route_table.entry_key[4][4] into u_admission.overlay's scan input). The routed
+  ECO gives useful skew register by register (236 capture registers clocked later, 50 launching
+  registers earlier) and sizes the late paths once more on the extracted wires.
+- The partitions' outputs into u_admission miss setup by up to 24.3 ps in flat timing
+  (u_port0/adm_row_queue[2] into row_return[5]; u_port2/adm_dl_dw[1] into dl_end[21] by 23.2 ps;
+  R52 -49.9 ps): the top's registers are clocked about 37 ps before the partitions' on the mean,
+  and the row_return registers launch paths with too little setup to be clocked later. A faster
+  path or a stage for the row returns was not built.
+- Top clock insertion against the 645 ps cap: up to 930.1 ps to the top's registers (582.6 ps
+  at FF) and 946.6 ps to the partitions' (flat, SS; R52 960.0 ps and 987.6 ps); clk_cfg 917.6 ps
+  in the top and 944.6 ps in the partitions, and clk_macN up to 915.7 ps, against 765 ps. Every
+  partition's clock pin lies about 790 um of wire from the root multiplexer, which bounds any tree
+  at about 800 ps to the partitions' registers (record of runs R43 and R44).
 - Skew (requirement 6, `make arrival-top`): no path between clocks is over its limit at either
   corner or mode and every partition domain spreads under 60 ps, but the top's clk_core registers
-  spread 543.5 ps at SS (336.4 ps at FF, scan_clk the same), since the four divider registers run
-  on the divider gate's own clock net, about 530 ps before the other registers, so that the gate's
-  enable launches from the gate's clock; the top's other flip-flops spread 110.5 ps.
-- Sign-off hold at FF is met by 0.8 ps on u_port0's bank writes into u_bank0.g_macro[3] (R50
-  +6.8 ps), an estimate on the macros' typical-only views; flat timing reads +4.7 ps there.
-- Mutants: 4 of 30 and 5 of 20 control mutants survive the top's check on R52 (the check passes);
+  spread 526.8 ps at SS (334.5 ps at FF, scan_clk 529.8 ps), since the four divider registers run
+  on the divider gate's own clock net, about 500 ps before the other registers, so that the gate's
+  enable launches from the gate's clock; the top's other flip-flops spread 117.7 ps (R52's record
+  110.5 ps).
+- Behind R52 on R53, and met: the MAC budgets in flat timing (outputs +90.7 ps against R52's
+  +115.1 ps, on two INVx1 of the flow's timing repair and a BUFx2 at the port between the
+  partition's pin and mac3_data[178]; macN_ready +56.2 ps against +67.7 ps) and in sign-off
+  (+42.2 ps against +58.9 ps), hold at SS (flat +12.0 ps against +12.4 ps, sign-off +21.9 ps
+  against +24.3 ps), the spread above, and the clk_cfg to clk_core skew (100.3 ps against
+  99.4 ps, limit 120 ps). Not mended in this pass.
+- Electrical (sign-off): one pin over its slew limit on R53, hold245534/Y at 353.4 ps against
+  320 ps at SS in both modes, a hold buffer of the tree-align step, where R52 met every limit; the
+  flow's final session read one pin over a limit before its SLVT recovery. Not mended in this pass.
+- Mutants: 4 of 30 and 5 of 20 control mutants survive the top's check on R53 (the check passes);
   control mutant 109 (the port tail's head mask not cleared by a core reset) has no test yet
   (verification plan, section Mutants).
-- R52's sign-off was one whole run, stopped after 2 hours 18 minutes so that drc could have the
-  machine, and one run of the checks it had not reached (drc, lvs, routing, ir, mutants, levels,
-  goals); faults and record, which report at the end of a whole run, did not report
-  ([runs/signoff-runs.rst](runs/signoff-runs.rst)).
+- No whole sign-off run of the top has ended: the whole run on R53 was stopped after 54 minutes,
+  since its timing audit starts about 90 minutes into a run and gives up only after its 180
+  minutes (patience 3), past the end of the session. The remaining checks ran in one `--only` run
+  with `--record`, whose drc (347 of 734 windows), routing and ir did not end within the session
+  and were stopped, so lvs and record did not report on R53 and runs/signoff.csv still holds
+  R47's figures (setup -0.0918 ns). faults (no fault is listed in the configuration) reports
+  only at the end of a whole run and did not report ([runs/signoff-runs.rst](runs/signoff-runs.rst)).
 - The timing audit (sdc, constrained, exceptions, clocks) runs on one thread and does not end
-  within a session at either level (on R52's whole run, 925 of the top's 5,477 pins in func mode and 1,107 in shift mode after
-  about 54 minutes; on the partition's P17 in this pass, 411 of
-  4,748 ports in its func-mode pass at SS after 27 minutes, and earlier 685 in 93 minutes and 924
-  in 2 hours 50 minutes); it is a `tool:` row in the pending list, with the early run on each
-  placement (in CI) and the project's own flat-timing and clock-arrival scripts standing in. The
-  top's levels check needs a whole partition run that says PASS, which the audit keeps open.
+  within a session at either level. Its port pass asks the timer for the paths from each input and
+  to each output, before and after the exceptions; in a session that loads the partition P17 as
+  the audit does, a question from an input took 6 to 9 s (with or without the SDC's reference pin)
+  and one to an output under 2 ms. On R52's whole run it had reached 925 of the top's 5,477 pins
+  in func mode after about 54 minutes, and on the partition's P17 924 of 4,748 ports in 2 hours
+  50 minutes. It is a `tool:` row in the pending list, with the early run on each placement (in
+  CI) and the project's own flat-timing and clock-arrival scripts standing in. The top's levels
+  check needs a whole partition run that says PASS, which the audit keeps open.
 - The workload reaches 0.9475 ingress beats a cycle against 1.0; the 4 KB queues are too small for
   its skew at line rate ([runs/workload-throughput.rst](runs/workload-throughput.rst)). 256
   requesters reach 0.232 (the 32 requester slots that the architecture fixes).
